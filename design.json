@@ -1,0 +1,133 @@
+{
+  "top": "d2drx",
+  "files": [
+    "rtl/d2drx_pkg.sv",
+    "rtl/sync2.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clk_gate.sv",
+    "rtl/clk_mux.sv",
+    "rtl/chan_capture.sv",
+    "rtl/wire_loop.sv",
+    "rtl/lane_repair.sv",
+    "rtl/prbs_align.sv",
+    "rtl/mon_count.sv",
+    "rtl/elastic_buf.sv",
+    "rtl/chan_regs.sv",
+    "rtl/d2drx_chan.sv",
+    "rtl/hist_ram.sv",
+    "rtl/eyescan_slice.sv",
+    "rtl/eyescan.sv",
+    "rtl/repair_ctrl.sv",
+    "rtl/mgmt_decoder.sv",
+    "rtl/stream_out.sv",
+    "rtl/d2drx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "rx_wclk0",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_wclk1",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_wclk2",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_wclk3",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_wrst0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_wrst1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_wrst2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_wrst3_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "d2drx_tb",
+    "files": [
+      "tb/d2drx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 40,
+    "timescale": "1ps/1fs",
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=stuck",
+      "+test=closed",
+      "+test=skew",
+      "+test=offsets",
+      "+test=retrain",
+      "+test=mgmt",
+      "+test=loop",
+      "+test=partner_map",
+      "+test=eot"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/d2drx_model.py",
+  "macros": [
+    {
+      "name": "fakeregfile_128x64",
+      "model": "models/fakeregfile_128x64.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/d2drx/config.mk",
+    "sdc": [
+      "constraints/d2drx.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_stream_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,458 @@
+..
+   ===========================================================================
+   interface.rst : D2DRX ports, registers and protocols
+   ===========================================================================
+
+#########################
+D2DRX Interface Reference
+#########################
+
+D2DRX receives one die-to-die parallel link of 64 lanes on four channels and
+delivers a 1,024-bit flit stream. This document gives every port and register
+of the block (``d2drx``) and of its channel partition (``d2drx_chan``), the
+management packet format, the training protocol seen by the link partner, and
+the outcome wherever two requests can meet on one address or resource. The
+plan, sizes and budgets are in the D2DRX Specification.
+
+1. Conventions
+==============
+
+All buses are little-endian (bit 0 is the least significant). Serial bit 0 of
+a 16-bit word is the first bit in time. Channel ``c`` is 0 to 3, wire ``w`` is
+0 to 17 (wires 16 and 17 are the spares), and lane ``l`` is 0 to 15. All
+management registers are 32 bits wide and word-addressed. Reserved bits read
+as 0 and ignore writes.
+
+The following constants are used throughout.
+
+=================  ==========  =====================================================
+Constant           Value       Meaning
+=================  ==========  =====================================================
+``EB_DEPTH``       8           elastic buffer entries per lane (set in ``d2drx_pkg``)
+``FRAME_WORDS``    2048        training frame length in words
+``LOCK_WORDS``     4160        aligner time-out: two frames and 64 words
+``EOT_WORD``       16'hFFFF    end-of-training word
+``CADENCE``        8 of 9      core cycles that carry a read strobe
+=================  ==========  =====================================================
+
+2. Block ports (d2drx)
+======================
+
+The block's ports are listed below by interface. ``N`` is the channel number.
+
+.. table:: Front-end ports, west edge, one set per channel
+
+   ========================  ===  =====  ==============================================
+   Port                      Dir  Width  Function
+   ========================  ===  =====  ==============================================
+   ``rx_wclkN``              in   1      word clock of channel N, 1.0 GHz
+   ``rx_wrstN_n``            in   1      reset of channel N's word-clock domain, active low
+   ``afeN_data``             in   288    data sample word of wire w at [16w+15:16w]
+   ``afeN_edge``             in   288    edge sample word of wire w at [16w+15:16w]
+   ``afeN_mon``              in   288    monitor sample word of wire w at [16w+15:16w]
+   ``afeN_pi_code``          out  126    phase-interpolator code of wire w at [7w+6:7w]
+   ``afeN_mon_phase``        out  5      monitor phase offset
+   ``afeN_mon_volt``         out  4      monitor voltage offset
+   ========================  ===  =====  ==============================================
+
+.. table:: Flit adapter, management, clock and test ports, east edge
+
+   ========================  ===  =====  ==============================================
+   Port                      Dir  Width  Function
+   ========================  ===  =====  ==============================================
+   ``core_clk``              in   1      core clock, 1.125 GHz
+   ``core_rst_n``            in   1      core reset, active low
+   ``fa_data``               out  1024   flit; channel c lane l at [256c+16l+15:256c+16l]
+   ``fa_valid``              out  1      ``fa_data`` holds a flit in this cycle
+   ``fa_link_up``            out  1      link trained and carrying flits
+   ``fa_retrain``            in   1      start training (each cycle it is high)
+   ``mgmt_req_data``         in   32     request word
+   ``mgmt_req_valid``        in   1      request word valid
+   ``mgmt_req_last``         in   1      last word of a request packet
+   ``mgmt_req_ready``        out  1      request word accepted
+   ``mgmt_rsp_data``         out  32     response word
+   ``mgmt_rsp_valid``        out  1      response word valid
+   ``mgmt_rsp_last``         out  1      last word of a response packet
+   ``mgmt_rsp_ready``        in   1      response word accepted
+   ``scan_clk``              in   1      scan shift clock, 100 MHz
+   ``test_mode``             in   1      selects ``scan_clk`` on every clock tree
+   ``scan_en``               in   1      scan shift enable
+   ``scan_in``               in   36     chain inputs (8c+k: partition c chain k; 32+k: top chain k)
+   ``scan_out``              out  36     chain outputs, numbered as ``scan_in``
+   ========================  ===  =====  ==============================================
+
+In functional mode ``test_mode`` and ``scan_en`` are 0. The RTL declares the
+scan ports and drives ``scan_out`` low; the chains are stitched after
+synthesis.
+
+Each wire's front-end words are launched by the AFE on the rising edge of
+``rx_wclkN`` and are valid from 350 ps after it until the next rising edge. The
+block applies ``afeN_pi_code``, ``afeN_mon_phase`` and ``afeN_mon_volt`` from
+registers clocked by ``rx_wclkN``, and the AFE takes them at the next rising
+edge. All ``fa_`` and ``mgmt_`` ports are synchronous to ``core_clk``.
+
+3. Partition ports (d2drx_chan)
+===============================
+
+The partition has the front-end ports of one channel without the channel
+number (``rx_wclk``, ``rx_wrst_n``, ``afe_data``, ``afe_edge``, ``afe_mon``,
+``afe_pi_code``, ``afe_mon_phase``, ``afe_mon_volt``) on its west edge, and the
+ports below on its east edge. Every ``ch_`` port is synchronous to
+``core_clk``.
+
+.. table:: Partition east-edge ports
+
+   ========================  ===  =====  ==============================================
+   Port                      Dir  Width  Function
+   ========================  ===  =====  ==============================================
+   ``core_clk``              in   1      core clock
+   ``core_rst_n``            in   1      core reset, active low
+   ``ch_rd_en``              in   1      read strobe, high on 8 core cycles in 9
+   ``ch_rd_go``              in   1      data lanes are read on each ``ch_rd_en``
+   ``ch_data``               out  256    lane l at [16l+15:16l], registered
+   ``ch_mon_count``          out  5      monitor disagreement count, registered
+   ``ch_mon_valid``          out  1      ``ch_mon_count`` holds a count-lane word
+   ``ch_ready``              out  1      every data lane started and at target fill
+   ``ch_error``              out  1      a data lane overflowed or underflowed
+   ``ch_reg_req``            in   1      register request
+   ``ch_reg_we``             in   1      register request is a write
+   ``ch_reg_addr``           in   4      register address
+   ``ch_reg_wdata``          in   18     write data
+   ``ch_reg_ack``            out  1      request done, one cycle
+   ``ch_reg_rdata``          out  18     read data, valid with ``ch_reg_ack``
+   ``scan_clk``              in   1      scan shift clock
+   ``test_mode``             in   1      scan clock select
+   ``scan_en``               in   1      scan shift enable
+   ``scan_in``               in   8      chain inputs
+   ``scan_out``              out  8      chain outputs
+   ========================  ===  =====  ==============================================
+
+3.1 Read port
+-------------
+
+On a cycle in which ``ch_rd_en`` is high, the count lane is read if it has
+started (section 6.2), and the 16 data lanes are read if ``ch_rd_go`` is also
+high. The words read appear on ``ch_data`` and ``ch_mon_count`` in the next
+cycle, with ``ch_mon_valid`` high if the count lane was read. ``ch_data`` and
+``ch_mon_count`` hold their values in cycles without a read.
+
+``ch_ready`` is high when every data lane has started writing since the last
+``DESKEW`` request and the least-filled data lane, by the synchronized write
+pointer, holds at least ``TARGET`` words. ``ch_error`` is high from the first
+overflow or underflow of any data lane until the next ``DESKEW`` request.
+
+3.2 Register bus
+----------------
+
+The top starts a request by raising ``ch_reg_req`` with ``ch_reg_we``,
+``ch_reg_addr`` and ``ch_reg_wdata`` held stable. The partition raises
+``ch_reg_ack`` for exactly one cycle when the request is done, with the read
+data on ``ch_reg_rdata`` in that cycle. The top lowers ``ch_reg_req`` in the
+cycle after the acknowledge and keeps it low for at least one cycle. A write
+to a register that the word-clock domain uses is acknowledged only after the
+word-clock domain has taken the new value.
+
+The partition registers are listed in the next table. All reset to the values
+shown on ``core_rst_n``; ``rx_wrst_n`` alone leaves them unchanged.
+
+.. table:: Partition registers
+
+   =====  ==========  ===  ==============================================================
+   Addr   Name        Acc  Fields (reset value)
+   =====  ==========  ===  ==============================================================
+   0      CTRL        RW   [0] LOOP_EN (0), [1] COUNT_EN (0), [2] ALIGN_EN (0), [3] DESKEW (0)
+   1      RETIRE      RW   [17:0] retired-wire mask (0)
+   2      MON         RW   [4:0] phase (16), [8:5] voltage (8), [13:9] wire (0)
+   3      GAIN        RW   [3:0] Kp (4), [7:4] Ki (8)
+   4      TARGET      RW   [3:0] target fill in words (1)
+   5      LOCK        RO   [15:0] lane l aligned
+   6      TIMEOUT     RO   [15:0] lane l not aligned within ``LOCK_WORDS``
+   7      STATUS      RO   [0] ready, [1] count lane started, [2] overflow, [3] underflow
+   =====  ==========  ===  ==============================================================
+
+Writing CTRL with a 0-to-1 change of ALIGN_EN restarts every aligner and the
+lock time-out. Writing a 0-to-1 change of DESKEW arms every data lane to start
+writing at its next frame marker and clears the overflow and underflow flags.
+Writing COUNT_EN from 0 to 1 starts the count lane. Clearing a bit stops the
+function. A write of a value that the register already holds changes nothing.
+Addresses 8 to 15 read as 0 and ignore writes.
+
+4. Front-end data path
+======================
+
+4.1 Phase detector and loop
+---------------------------
+
+For each wire and word, bit ``i`` of the data word ``d`` is compared with its
+predecessor ``p`` (bit ``i-1``, or bit 15 of the previous word for ``i = 0``).
+Where ``p`` differs from ``d[i]``, the edge sample ``e[i]`` votes early when it
+equals ``p`` and late when it equals ``d[i]``. The vote is the number of early
+bits minus the number of late bits, from -16 to 16.
+
+The loop keeps a 16-bit integrator ``I`` in units of 1/512 code (reset value
+32,768, code 64). Each word-clock cycle with LOOP_EN set,
+
+* ``I = clamp(I + Ki * vote, 0, 65535)``, and
+* ``code = clamp((I + 16 * Kp * vote) >> 9, 0, 127)``, where the shift is an
+  arithmetic shift of the signed sum,
+
+with ``I`` on the right-hand side of the second line already updated by the
+same vote. A higher code samples later. With LOOP_EN clear the integrator
+holds and the code is ``I >> 9``. A reset of either domain returns ``I`` to
+its reset value.
+
+The loop latency is exactly five word-clock cycles. The words that the AFE
+launches at rising edge E0 are captured on the falling edge that follows, and
+the code computed from them is on ``afe_pi_code`` after rising edge E4, so the
+AFE applies it at E5.
+
+The front end samples each wire three times a bit. The data sampler sits at
+the phase that the wire's code selects, 1/128 UI a code step. The edge sampler
+sits half a UI before it. The monitor sampler sits (phase - 16)/32 UI after the
+data sampler and (voltage - 8) steps above its threshold, so MON's reset value
+puts it on the data sampler. These are properties of the front end that the
+block relies on; the block itself only drives the codes and offsets.
+
+4.2 Lane repair
+---------------
+
+RETIRE marks up to two wires as retired. Lane ``l`` is carried by the
+``l``-th wire, counting from wire 0, that is not retired. With no wire
+retired, lanes 0 to 15 use wires 0 to 15. A RETIRE value with more than two
+bits set is never applied (section 7.4).
+
+4.3 Training pattern and word alignment
+---------------------------------------
+
+During training the partner sends on every wire a PRBS-15 frame of
+``FRAME_WORDS`` words, restarted on all wires at the same word. The generator
+is a 15-bit Fibonacci register ``s``: each step outputs ``s[14]`` and shifts in
+``s[14] ^ s[13]`` (x^15 + x^14 + 1). Bit ``k`` of a frame is the output of
+step ``k`` after the register is loaded with the seed, and word ``j`` of the
+frame holds frame bits ``16j`` to ``16j+15``.
+
+Lane pattern ``n`` (0 to 17) uses the seed ``15'h2AAA ^ (n * 15'h0111)``.
+The partner sends pattern ``l`` on the wire that carries lane ``l`` under the
+current repair map, and patterns 16 and 17, in that order, on the wires that
+carry no lane. Before any map is confirmed, the map is the one with no wire
+retired.
+
+Each aligner searches its lane for the first word of its own pattern at any
+of the 16 bit offsets. It is aligned when, from that word, it has received a
+whole frame of its pattern followed by the first word of the next frame, all
+at the same offset. An aligner that is not aligned ``LOCK_WORDS`` words after
+ALIGN_EN rose sets its TIMEOUT bit. Once its lane has started writing
+(section 6.2), an aligner keeps its offset and stops checking the pattern.
+
+4.4 Monitor count
+-----------------
+
+For the wire selected in MON (before repair, so the spares can be scanned),
+the monitor count is the number of bits in which the data word and the
+monitor word differ, from 0 to 16. It is written to the count lane.
+
+5. Elastic buffers
+==================
+
+Each of the 16 data lanes and the count lane has a buffer of ``EB_DEPTH``
+entries. The write and read pointers count modulo ``2 * EB_DEPTH`` in a folded
+Gray code: the first and last ``EB_DEPTH`` codes of the 5-bit reflected Gray
+code, so that every step, including the wrap, changes exactly one bit. The
+write pointer crosses into the core domain through a two-flop synchronizer and
+the read pointer crosses back. Storage words have no reset.
+
+A lane's write pointer is reset by ``core_rst_n`` only. A word-clock reset
+stops the writes and leaves the pointer where it is. While a lane is not armed
+for a start, its read pointer follows the synchronized write pointer, so the
+lane holds no words. An overflow is a write into an entry that the read
+pointer, as synchronized into the word-clock domain, has not passed. An
+underflow is a read of a lane whose synchronized fill is 0.
+
+6. Link training
+================
+
+6.1 Sequence
+------------
+
+Training is run by the top. It starts after ``core_rst_n`` is released, after
+any ``rx_wrstN_n`` is released, on the TRAIN bit of CTRL, on ``fa_retrain``,
+and after a data-lane error while the link is up. A start while training is
+running restarts it from step 1. ``fa_link_up`` and ``fa_valid`` are low from
+the first cycle of training.
+
+=====  ==========  ==================================================================
+State  Name        Action
+=====  ==========  ==================================================================
+0      IDLE        no training since reset
+1      SETTLE      CTRL cleared, then LOOP_EN and COUNT_EN set; wait LOOP_SETTLE cycles
+2      SCAN        eye scan of all 72 wires (skipped when SKIP_SCAN is set)
+3      RETIRE      each channel's failed wires become its RETIRE mask
+4      MAP_WAIT    RETIRE written to the partitions; wait for MAP_ACK
+5      ALIGN       ALIGN_EN set; wait until every lane is aligned or has timed out
+6      DESKEW      DESKEW set; wait until every channel's ``ch_ready`` is high
+7      EOT_WAIT    data lanes read; wait for ``EOT_WORD`` on all 64 lanes in one beat
+8      LINK_UP     flits delivered
+9      FAILED      a channel has more failed wires than spares, or alignment failed
+=====  ==========  ==================================================================
+
+In RETIRE a wire has failed when its eye width is below MARGIN or its run
+covers all 32 phases. A channel with more than two failed wires sets its
+EXHAUSTED bit, and training ends in FAILED. In ALIGN, each timed-out lane's
+wire is added to its channel's mask and training returns to MAP_WAIT. After
+the third ALIGN that ends with a timed-out lane, or when a mask would exceed
+two wires, training ends in FAILED with EXHAUSTED set for each channel
+concerned.
+
+6.2 Deskew and link up
+----------------------
+
+In DESKEW each data lane starts writing at its next frame marker, so the first
+word written is word 0 of a frame. The count lane starts writing when COUNT_EN
+rises and is read once its synchronized fill reaches TARGET. When every
+channel's ``ch_ready`` is high, ``ch_rd_go`` rises for all four partitions in
+the same cycle, so all 64 lanes are read together from frame word 0, and
+STATUS.DESKEWED is set.
+
+The partner learns DESKEWED through management, then sends ``EOT_WORD`` once
+on every lane in the same word, followed by flits. ``EOT_WORD`` cannot occur
+in a PRBS-15 pattern. The first beat after the one that holds ``EOT_WORD`` on
+all 64 lanes is the first flit; ``fa_link_up`` rises with or before its
+``fa_valid``. From then on ``fa_valid`` is high on exactly 8 core cycles in 9,
+and never while ``fa_link_up`` is low.
+
+6.3 Resets
+----------
+
+``core_rst_n`` returns every register of the block to its reset value, drops
+``fa_link_up`` and ``fa_valid`` at once, and holds ``mgmt_req_ready`` low
+while asserted (``mgmt_req_ready`` is gated by the reset pin itself, so no
+request word is accepted at the edge at which the reset arrives). After
+release, training starts.
+
+``rx_wrstN_n`` restarts channel N's loops, aligners and capture, and stops its
+buffer writes; its write pointers and registers keep their values. It also
+clears ``fa_valid`` and ``fa_link_up`` at the first core edge after it is
+asserted, before any word written after the reset can be read. The other
+channels keep their state. After release, training starts.
+
+7. Management
+=============
+
+7.1 Packets
+-----------
+
+A request packet is a header word followed, for a write, by LENGTH data words.
+``mgmt_req_last`` marks the last word. A response packet is a header word
+followed, for a successful read, by LENGTH data words, with ``mgmt_rsp_last``
+on the last word. Requests are served in order, one at a time.
+
+.. table:: Request header
+
+   =======  =========  ===================================================
+   Bits     Field      Meaning
+   =======  =========  ===================================================
+   [31:28]  OP         1 read, 2 write; others are rejected
+   [27:24]  TAG        returned in the response
+   [23:16]  LENGTH-1   number of registers minus one, at consecutive addresses
+   [15:0]   ADDR       first register address
+   =======  =========  ===================================================
+
+.. table:: Response header
+
+   =======  =========  ===================================================
+   Bits     Field      Meaning
+   =======  =========  ===================================================
+   [31:28]  OP         the request's OP
+   [27:24]  TAG        the request's TAG
+   [23:16]  LENGTH-1   the request's LENGTH-1
+   [15:4]   0
+   [3:0]    STATUS     0 done, 1 bad OP, 2 bad length, 3 bad address, 4 busy,
+                       5 bad value
+   =======  =========  ===================================================
+
+A read of an unmapped address, or a packet whose ``mgmt_req_last`` does not
+fall on the expected word, is rejected with no register written. A write
+packet that is too long is consumed up to its last word. A rejected write
+changes nothing; a write packet with several words is applied word by word,
+and stops at the first word that is rejected, whose STATUS is returned.
+
+7.2 Register map
+----------------
+
+.. table:: Management registers
+
+   ===============  ============  ===  ===========================================================
+   Address          Name          Acc  Fields (reset value)
+   ===============  ============  ===  ===========================================================
+   0x0000           ID            RO   32'hD2D0_0100
+   0x0001           CTRL          WO   [0] TRAIN, [1] MAP_ACK, [2] SCAN; each a one-cycle request
+   0x0002           CONFIG        RW   [0] SKIP_SCAN (0), [7:4] SCAN_CHANNELS (4'hF)
+   0x0003           STATUS        RO   [3:0] state, [4] link up, [5] DESKEWED, [6] scan running,
+                                       [11:8] EXHAUSTED per channel, [15:12] ERROR per channel,
+                                       [17:16] alignment rounds
+   0x0004           SCAN_TIMING   RW   [7:0] SETTLE core cycles (24), [23:8] DWELL valid beats (64)
+   0x0005           MARGIN        RW   [5:0] eye-width floor in phases (8)
+   0x0006           TARGET        RW   [3:0] target fill (1)
+   0x0007           LOOP          RW   [3:0] Kp (4), [7:4] Ki (8), [23:8] LOOP_SETTLE (1024)
+   0x0010 + c       RETIRE[c]     RW   [17:0] retired-wire mask of channel c (0)
+   0x0014 + c       LOCK[c]       RO   [15:0] lanes aligned, [31:16] lanes timed out
+   0x0100+32c+w     EYE[c][w]     RO   eye result of wire w of channel c (section 8)
+   ===============  ============  ===  ===========================================================
+
+A DWELL of 0 counts as 1. LOOP, TARGET and CONFIG take effect at the next
+training. ERROR[c] is set by a data-lane overflow or underflow in channel c and
+cleared by the next training. LOCK[c] holds the values read at the end of the
+last ALIGN.
+
+7.3 Requests that meet
+----------------------
+
+The outcome is defined wherever two requests can meet on one resource.
+
+* A TRAIN, ``fa_retrain`` or error restart during training restarts it from
+  step 1. Requests in the same cycle count once.
+* A MAP_ACK outside MAP_WAIT is ignored and answered with STATUS 0.
+* A write to RETIRE[c] is applied only in IDLE, LINK_UP and FAILED with at most
+  two bits set; during training it is answered with STATUS 4 and in any state
+  with more than two bits set with STATUS 5, and the mask is unchanged. In
+  RETIRE and ALIGN only the training sequence writes the masks. A mask written
+  in LINK_UP takes effect at the next training.
+* A SCAN while a scan is running, or during training, is answered with STATUS
+  4 and changes nothing. A training start during a management scan stops the
+  scan after its current point; the results of the wires not finished keep
+  their previous values.
+* A read of EYE[c][w] in the cycle in which its result is written returns the
+  whole old or the whole new result; which one is not defined.
+
+8. Eye scan
+===========
+
+The eye scan steps the monitor of each channel over 32 phases by 16 voltages
+for each of its 18 wires in turn. The four channels are scanned in parallel.
+For each point, in the order voltage 0 to 15 and within it phase 0 to 31, the
+channel's MON register is written, SETTLE core cycles pass, and the monitor
+counts of the next DWELL count-lane words are added into one 32-bit bin that
+saturates at 2^32-1. The bins of phases 2k and 2k+1 of voltage v form one
+64-bit word (phase 2k in bits [31:0]) at word 16v + k, held in the channel's
+two histogram memories (voltages 0 to 7 in the first, 8 to 15 in the second).
+
+After the 512 points of a wire, the words are read back in order. Along each
+voltage row, a run is a set of consecutive phases whose bins are 0. The
+result is the longest run over all rows; of equal runs the first found (lowest
+voltage, then lowest phase) is kept.
+
+.. table:: EYE result word
+
+   =======  ===========  =====================================================
+   Bits     Field        Meaning
+   =======  ===========  =====================================================
+   [4:0]    CENTER       (first phase + last phase) / 2, rounded down
+   [10:5]   WIDTH        run length in phases, 0 to 32 (0: no zero bin)
+   [14:11]  ROW          voltage of the run
+   [15]     CLIP_LOW     the run includes phase 0
+   [16]     CLIP_HIGH    the run includes phase 31
+   [31]     VALID        a scan has finished this wire since reset
+   =======  ===========  =====================================================
+
+A wire whose WIDTH is 0 has CENTER and ROW 0. A run over all 32 phases has
+both clip bits set.
