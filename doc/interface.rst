@@ -28,7 +28,7 @@ The following constants are used throughout.
 =================  ==========  =====================================================
 Constant           Value       Meaning
 =================  ==========  =====================================================
-``EB_DEPTH``       8           elastic buffer entries per lane (set in ``d2drx_pkg``)
+``EB_DEPTH``       10 to 12    elastic buffer entries per lane (set in ``d2drx_pkg``)
 ``FRAME_WORDS``    2048        training frame length in words
 ``LOCK_WORDS``     4160        aligner time-out: two frames and 64 words
 ``EOT_WORD``       16'hFFFF    end-of-training word
@@ -177,6 +177,48 @@ Writing COUNT_EN from 0 to 1 starts the count lane. Clearing a bit stops the
 function. A write of a value that the register already holds changes nothing.
 Addresses 8 to 15 read as 0 and ignore writes.
 
+3.3 AFE pin order
+-----------------
+
+The front end of one channel (module ``d2drx_afe``, 40.000 x 62.000 um) has
+all of its signal pins on M4 along its east edge, which faces the
+partition's west edge. The pins are grouped wire by wire from south to
+north, one pin per M4 track (0.048 um pitch, tracks at y = 0.012 +
+0.048 n). Within a wire the order is the 16 data bits, the 16 edge bits,
+the 16 monitor bits and the 7 code bits, each from bit 0 upward. The clock
+and the monitor offsets sit between wires 8 and 9, with two free tracks on
+each side of ``rx_wclk``. The pin order is given in the next table.
+
+.. table:: AFE east-edge pin order (y in um from the AFE south edge)
+
+   =======  ============================================================================  ============  ======  ======
+   Group    Pins, from south to north                                                        M4 tracks   South   North
+   =======  ============================================================================  ============  ======  ======
+   wire 0   afe_data[0:15], afe_edge[0:15], afe_mon[0:15], afe_pi_code[0:6]                   15 to 69   0.720   3.336
+   wire 1   afe_data[16:31], afe_edge[16:31], afe_mon[16:31], afe_pi_code[7:13]              85 to 139   4.080   6.696
+   wire 2   afe_data[32:47], afe_edge[32:47], afe_mon[32:47], afe_pi_code[14:20]            155 to 209   7.440  10.056
+   wire 3   afe_data[48:63], afe_edge[48:63], afe_mon[48:63], afe_pi_code[21:27]            225 to 279  10.800  13.416
+   wire 4   afe_data[64:79], afe_edge[64:79], afe_mon[64:79], afe_pi_code[28:34]            295 to 349  14.160  16.776
+   wire 5   afe_data[80:95], afe_edge[80:95], afe_mon[80:95], afe_pi_code[35:41]            365 to 419  17.520  20.136
+   wire 6   afe_data[96:111], afe_edge[96:111], afe_mon[96:111], afe_pi_code[42:48]         435 to 489  20.880  23.496
+   wire 7   afe_data[112:127], afe_edge[112:127], afe_mon[112:127], afe_pi_code[49:55]      505 to 559  24.240  26.856
+   wire 8   afe_data[128:143], afe_edge[128:143], afe_mon[128:143], afe_pi_code[56:62]      575 to 629  27.600  30.216
+   middle   afe_mon_phase[0:4], rx_wclk, afe_mon_volt[0:3]                                  639 to 652  30.672  31.320
+   wire 9   afe_data[144:159], afe_edge[144:159], afe_mon[144:159], afe_pi_code[63:69]      661 to 715  31.728  34.344
+   wire 10  afe_data[160:175], afe_edge[160:175], afe_mon[160:175], afe_pi_code[70:76]      731 to 785  35.088  37.704
+   wire 11  afe_data[176:191], afe_edge[176:191], afe_mon[176:191], afe_pi_code[77:83]      801 to 855  38.448  41.064
+   wire 12  afe_data[192:207], afe_edge[192:207], afe_mon[192:207], afe_pi_code[84:90]      871 to 925  41.808  44.424
+   wire 13  afe_data[208:223], afe_edge[208:223], afe_mon[208:223], afe_pi_code[91:97]      941 to 995  45.168  47.784
+   wire 14  afe_data[224:239], afe_edge[224:239], afe_mon[224:239], afe_pi_code[98:104]   1011 to 1065  48.528  51.144
+   wire 15  afe_data[240:255], afe_edge[240:255], afe_mon[240:255], afe_pi_code[105:111]  1081 to 1135  51.888  54.504
+   wire 16  afe_data[256:271], afe_edge[256:271], afe_mon[256:271], afe_pi_code[112:118]  1151 to 1205  55.248  57.864
+   wire 17  afe_data[272:287], afe_edge[272:287], afe_mon[272:287], afe_pi_code[119:125]  1221 to 1275  58.608  61.224
+   =======  ============================================================================  ============  ======  ======
+
+The partition's west-edge pins follow the same order from south to north, so
+that each wire's connections run straight across the port-buffer strip. Their
+exact positions are set by the partition's pin placement.
+
 4. Front-end data path
 ======================
 
@@ -301,7 +343,8 @@ EXHAUSTED bit, and training ends in FAILED. In ALIGN, each timed-out lane's
 wire is added to its channel's mask and training returns to MAP_WAIT. After
 the third ALIGN that ends with a timed-out lane, or when a mask would exceed
 two wires, training ends in FAILED with EXHAUSTED set for each channel
-concerned.
+concerned. A data-lane overflow or underflow in DESKEW or EOT_WAIT ends
+training in FAILED with ERROR set for that channel.
 
 6.2 Deskew and link up
 ----------------------

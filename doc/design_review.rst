@@ -1,0 +1,89 @@
+..
+   ===========================================================================
+   design_review.rst : review findings on the D2DRX plan
+   ===========================================================================
+
+###################
+D2DRX Design Review
+###################
+
+1. Findings on the plan
+=======================
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it. Each fault below was shown with its failing case, and the
+plan was changed as stated. Sections named in the fix column are those of the
+D2DRX Specification. The findings are listed in the next table.
+
+.. table:: Review findings
+
+   ===  ==================================================  ========  ====================================================  ========================================
+   No.  Failing case                                        Severity  Fix                                                   Covered by
+   ===  ==================================================  ========  ====================================================  ========================================
+   R1   Wire 5 of channel 2 is stuck at 0. Its lane never   high      Count lanes start with training, so the scan runs     bench run ``stuck``
+        locks, reads never start and the link stays down              before alignment. A run over all 32 phases fails the
+        with both spares free. Scanned, the stuck wire                wire. A lane not aligned within ``LOCK_WORDS`` has
+        shows 512 zero bins and passes.                               its wire retired. (6.2)
+   R2   The PRBS-15 period is odd, so all 16 bit offsets    high      The partner restarts each lane pattern from a fixed   bench runs ``offsets`` and ``skew``
+        give valid words. Two lanes 3 UI apart both lock              seed at a word start every 2,048 words. The seed's
+        at offset 0, and their markers are 6,144 words                offset is the boundary and the restart the marker.
+        apart.                                                        (6.1)
+   R3   A reflected Gray pointer at depth 9 or 12 changes   high      Folded Gray code modulo 2 x ``EB_DEPTH``, one bit     pointer assertion on every bench run,
+        three bits at the wrap, so ``sync2`` can read a               per step at every depth. (5)                          ``skew`` through several wraps
+        pointer far off and drop the link. Neither
+        sign-off nor zero-delay simulation shows it.
+   R4   Rising-edge capture over a 0 ps minimum input       high      C registers capture on the falling edge, with chains  partition clock tree with hold repair at
+        delay needs three delay cells on each of 864                  of their own. (4.1, 14)                               FF, hold-area script, timing sign-off
+        inputs, the whole 8% hold budget.                                                                                   (``--only timing``)
+   R5   ``rx_wrst1_n`` falls in mid-traffic. Storage        high      Storage has no reset, the write pointer holds, and    bench run ``resets``
+        clears and the pointer steps 6 to 0, so zeros or              each ``rx_wrstN_n`` clears ``fa_valid`` and
+        stale words leave marked valid for 2 to 3 beats.              ``fa_link_up`` at the first core edge. (3.2)
+   R6   Channel 1 has wires 3, 9 and 14 below the floor.    high      Training ends in FAILED with EXHAUSTED set and        bench run ``closed``
+        Two are retired and wire 14 still carries a lane              ``fa_link_up`` low. At most three alignment rounds.
+        with the link up.                                             (6.2)
+   R7   ``fa_retrain`` in mid-stream. ``fa_valid`` follows  medium    ``fa_valid`` is the cadence ANDed with link up,       assertion on every bench run, bench run
+        the read cadence, so training words leave marked              registered. Link up falls in the first cycle of       ``retrain``
+        valid.                                                        training. (5, 6.2)
+   R8   ``core_rst_n`` falls 0.2 ns after edge k. The       high      Ready is the register ANDed with the reset pin.       bench runs ``resets`` and ``mgmt``
+        registered ready stays high to edge k+1, where a              (3.2)
+        word is taken and lost.
+   R9   At depth 6 with lanes two words apart, word 7       high      The range is derived from the depth, both pointer     bench run ``skew`` at the edge of the
+        overwrites word 1 before it is read. A one-cycle              crossings, the read-start pipeline and the cadence    range and one word beyond, rx_wclk
+        ``sync2`` slip fails one word.                                spread. Depths below 10 can overflow with no skew,    phase swept
+                                                                      so ``EB_DEPTH`` is 10 to 12. (6.5)
+   R10  An SRAM clock advance of 60 ps at SS is about 35    high      SRAM clock pins advanced about 80 ps at SS (46 ps at  top clock tree, schedule table,
+        ps at FF, against 55 ps of derated hold, so most              FF), within 110 ps. (10.3)                            hold-area script, flat timing at FF
+        of 640 SRAM inputs get a delay cell.
+   R11  The named registers (about 4,900) take 1,780 um2,   medium    Partition first cut 105 x 62 um, block 144 x 288 um.  first scan-inserted synthesis, CI
+        so 95 x 62 um is 63% full before hold cells.                  ``EB_DEPTH`` is set against a forecast of placed      floorplan check
+        Raising ``EB_DEPTH`` until the synthesized count              cells. (2.1, 9.1)
+        reaches 117,000 overshoots placed cells.
+   ===  ==================================================  ========  ====================================================  ========================================
+
+The pin counts, port budgets and insertion targets of the plan recompute as
+stated. The 1,001 west-edge pins use 44% of the M4 and M6 tracks on 62 um.
+
+2. Second review
+================
+
+A second review of the plan found two protocol faults. Each holds for the
+plan as written and is fixed in the D2DRX Interface Reference (sections 4.3,
+6.1 and 6.2). They are listed in the next table.
+
+.. table:: Second review
+
+   ===  ==================================================  ========  ====================================================  ========================================
+   No.  Failing case                                        Severity  Fix                                                   Covered by
+   ===  ==================================================  ========  ====================================================  ========================================
+   S1   The receiver remaps wires without the partner.      high      Training holds in MAP_WAIT after each repair until a  bench runs ``partner_map`` and ``stuck``
+        Wire 5 dies and lanes 5 to 15 move to wires 6 to              MAP_ACK write confirms that the partner applied the
+        16, while the partner still sends lane 6 on wire              same map. Each lane pattern has its own seed and is
+        6. Lanes that carry the same PRBS lock anyway, and            sent on all 18 wires. An aligner locks only after a
+        idle spares are retired as stuck.                             whole frame of its own pattern, so a lane that
+                                                                      carries another lane's pattern never aligns. (6.1,
+                                                                      6.3)
+   S2   Nothing marks where training words end and flits    high      Management reads DESKEWED. The partner then sends     bench run ``eot``
+        begin. ``fa_valid`` is the cadence ANDed with link            ``EOT_WORD`` on all lanes in one word, and link up
+        up, and the partner has no event at which to                  and ``fa_valid`` start with the word after it. (6.4)
+        switch.
+   ===  ==================================================  ========  ====================================================  ========================================

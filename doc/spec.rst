@@ -1,0 +1,704 @@
+..
+   ===========================================================================
+   spec.rst : D2DRX specification, floorplan and clocking
+   ===========================================================================
+
+###################
+D2DRX Specification
+###################
+
+1. Design
+=========
+
+D2DRX is the receiver of one 16 GT/s die-to-die parallel link of 64 lanes.
+It hands a 1,024-bit flit stream to the flit adapter at 1.024 Tb/s. The link
+arrives as four channels of 18 wires (16 lanes and 2 spares). Each channel
+carries its own forwarded clock, which the analog front end (AFE) divides by 8
+into the word clock ``rx_wclkN``. Every wire delivers 16-bit data, edge and
+monitor sample words once per word clock. The block is built in the ASAP7 PDK
+with OpenROAD-flow-scripts.
+
+The link partner sends all 64 lanes in lockstep from a PLL that shares the
+package reference with the die PLL. Every ``rx_wclkN`` therefore runs at
+exactly 8/9 of ``core_clk``, with an unknown and slowly wandering phase. The
+clocks are asynchronous for timing. No frequency offset is supported. The
+elastic buffers absorb phase and lane skew only, and an overflow or underflow
+takes the link down.
+
+Ports, registers, packet formats and the training protocol seen by the partner
+are defined in the D2DRX Interface Reference.
+
+2. Levels and units
+===================
+
+The design has two levels. The channel partition ``d2drx_chan`` is hardened
+once and placed four times (``u_chan0`` to ``u_chan3``). The top level
+``d2drx`` holds the units shared by the channels. The units and their planning
+estimates, at ``EB_DEPTH`` = 8, are listed below.
+
+.. table:: Units
+
+   ============  ==============  =========  ===============================================  ============
+   Level         Module          Instances  Function                                         Est. cells
+   ============  ==============  =========  ===============================================  ============
+   d2drx_chan    chan_capture            1  AFE sample registers, falling edge, 864 bits            1,900
+   d2drx_chan    wire_loop              18  phase detector, PI filter, 7-bit code                   8,100
+   d2drx_chan    lane_repair             1  18-to-16 shift mux, registered                            700
+   d2drx_chan    prbs_align             16  word-boundary search, barrel shift, lock                5,600
+   d2drx_chan    mon_count               1  disagreement count of the selected wire                   300
+   d2drx_chan    elastic_buf            17  16 data lanes and 1 count lane                          5,000
+   d2drx_chan    chan_regs               1  registers, status, clock-crossing handshakes            1,500
+   d2drx         d2drx_chan              4  hardened partition                                 4 x 25,000
+   d2drx         eyescan                 1  grid stepping, bins, run analysis, 4 slices             4,800
+   d2drx         hist_ram                8  wrapper of ``fakeregfile_128x64``                      macros
+   d2drx         repair_ctrl             1  training sequence, wire retirement                      1,500
+   d2drx         mgmt_decoder            1  management packets and register access                  2,500
+   d2drx         stream_out              1  read cadence, 1,024-bit output register                 2,600
+   d2drx         port buffers       ~4,000  buffers between west ports and partition pins           4,000
+   ============  ==============  =========  ===============================================  ============
+
+Kit cells are instantiated only in four wrappers: ``sync2`` (two-flop
+synchronizer), ``reset_sync``, ``clk_gate`` (ICG) and ``clk_mux`` (functional
+or scan clock).
+
+2.1 Size forecast and EB_DEPTH
+------------------------------
+
+The unit estimates sum to 23,100 cells per partition and 15,400 at the top,
+107,800 in all. The requirements estimate about 117,000 placed cells. A
+synthesized count is 5 to 10% below the placed count, because port buffers,
+clock-tree buffers and hold cells are added later. The placed-cell forecast
+is therefore
+
+   N\ :sub:`placed`\ (D) = 4 N\ :sub:`chan`\ (D) + N\ :sub:`top` + N\ :sub:`port` + N\ :sub:`tree` + N\ :sub:`hold`
+
+where N\ :sub:`chan` and N\ :sub:`top` are the scan-inserted synthesized
+counts at depth D and N\ :sub:`port` is the number of port buffers. Until the
+first partition clock tree exists, N\ :sub:`tree` + N\ :sub:`hold` is taken as
+5% of the synthesized count, and then replaced by the figures of that run.
+
+``EB_DEPTH`` is the depth from 10 to 12 whose forecast is nearest 117,000.
+Depths below 10 are excluded by the deskew range (section 6.5). The count is
+set from the first synthesis, which runs at depths 10 and 12, with depth 11
+interpolated. As an estimate from the unit table, each entry adds about 2,200
+cells over the four partitions (17 lanes x 16 bits of storage and its read
+mux), so depth 10 is expected to come nearest.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are listed in the next table. Setup uncertainty is 3% of each
+period and hold uncertainty 8 ps. Sign-off adds 5% OCV, and 10% on the
+SRAMs, whose timing is typical only.
+
+.. table:: Clocks
+
+   ==============  ==========  ===========================================  =====================================
+   Clock           Period      Enters at                                    Drives
+   ==============  ==========  ===========================================  =====================================
+   core_clk        888.9 ps    block east edge, middle                      top logic, SRAMs, partition read side
+   rx_wclk0..3     1000 ps     block west edge, partition N middle          partition N capture, loops, writes
+   scan_clk        10 ns       block east edge, north end                   every register in shift mode
+   ==============  ==========  ===========================================  =====================================
+
+Inside a partition the word clock is called ``rx_wclk``. The four word clocks
+are asynchronous to ``core_clk`` and to each other.
+
+3.2 Resets
+----------
+
+Each functional domain has its own active-low reset, asserted asynchronously
+and released through a ``reset_sync`` in that domain. Every other register
+has a synchronous reset, because ASAP7 has no scan flop with an asynchronous
+reset. Storage words of the elastic buffers have no reset. ``scan_clk`` has
+no reset of its own.
+
+The effect of each reset asserted alone is given in the next table.
+
+.. table:: Reset of one domain alone
+
+   ==============  =====================================================================================
+   Reset           Effect
+   ==============  =====================================================================================
+   core_rst_n      Every register of the block returns to its reset value, including the write
+                   pointers. ``fa_link_up`` and ``fa_valid`` fall at once. ``mgmt_req_ready`` is the
+                   ready register ANDed with the reset pin, so no request word is accepted at the edge
+                   at which the reset arrives. After release, training starts.
+   rx_wrstN_n      Channel N's capture, loops and aligners restart and its buffer writes stop. Its
+                   write pointers, storage and partition registers keep their values, so the core
+                   side never sees a pointer jump. The same pin asserts a core-domain ``reset_sync``
+                   in stream_out, which clears ``fa_valid`` and ``fa_link_up`` at the first core edge,
+                   before any word written after the reset can be read. The other channels keep
+                   their state. After release, training starts.
+   ==============  =====================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. After
+``core_rst_n`` is released, ``mgmt_req_ready`` stays low until the decoder's
+own synchronized reset has ended and its ready register is set, so a request
+presented in the first cycle after release waits for ready and is then served
+normally. ``fa_retrain`` is ignored while the core is in reset. A wire loop
+starts again from its reset integrator (code 64) in the first word-clock cycle
+after ``rx_wrstN_n`` is released.
+
+3.3 Modes
+---------
+
+The block has two modes, given in the next table.
+
+.. table:: Modes
+
+   ======  =========  =======  ==========================================================
+   Mode    test_mode  scan_en  Clocks
+   ======  =========  =======  ==========================================================
+   func    0          0        core_clk, rx_wclk0..3
+   shift   1          1        every ``clk_mux`` selects scan_clk, the only clock defined
+   ======  =========  =======  ==========================================================
+
+4. Data path and latencies
+==========================
+
+4.1 Capture and the wire loop
+-----------------------------
+
+The AFE launches each sample word at a rising edge of ``rx_wclk`` and holds it
+valid from 350 ps after that edge until the next one. The capture register
+(stage C) takes the three words on the falling edge. With the tree's insertion
+of 150 to 350 ps the falling edge lands at 650 to 850 ps, inside the valid
+window, so the 864 capture inputs need no hold padding.
+
+The loop latency is exactly five word-clock cycles, because the loop gains
+assume it. It is counted from the edge E0 at which the AFE launches a word to
+the edge E5 at which it applies the resulting code. The stages are listed in
+the next table.
+
+.. table:: Wire loop stages
+
+   =====  ========  ==============================================================
+   Stage  Edge      Work before the edge
+   =====  ========  ==============================================================
+   C      E0.5      AFE launch and the pin-to-register path (falling edge)
+   1      E1        early and late XORs of the 16 bit pairs, repair mux input
+   2      E2        vote sum, -16 to 16
+   3      E3        integrator update (one-cycle recurrence, saturated)
+   P      E4        code from the integrator and Kp x vote, drives ``afe_pi_code``
+   AFE    E5        code applied by the front end
+   =====  ========  ==============================================================
+
+The logic may be moved between stages 1 to P, but no stage may be added. A
+stage that misses its budget is closed with a scheduled clock offset
+(section 10.3).
+
+4.2 Data lanes
+--------------
+
+Data lanes pass C, then ``lane_repair`` (registered at E1, selects static
+outside training), then ``prbs_align`` (barrel shift over two words, two
+stages), then the elastic buffer write. ``mon_count`` selects one wire before
+repair, so the spares can be scanned, and counts the bits in which its data
+and monitor words differ. The count enters a 17th buffer lane with its own
+pointers.
+
+5. Elastic buffers and cadence
+==============================
+
+Each lane buffer holds ``EB_DEPTH`` words of 16 bits, written every word-clock
+cycle once the lane has started. The pointers count modulo 2 x ``EB_DEPTH`` in
+a folded Gray code, formed from the first and last ``EB_DEPTH`` codes of the
+5-bit reflected code. This code changes one bit per step at every depth from 6
+to 12. A plain reflected code changes three bits at the wrap for any depth
+that is not a power of two. The write pointer crosses into ``core_clk``
+through ``sync2``, and the read pointer crosses back for the overflow check.
+
+stream_out runs a 9-cycle counter from reset and raises ``ch_rd_en`` on 8
+core cycles in 9, for all four partitions at once. Eight reads in 9 x 888.9 ps
+= 8.0 ns match the write rate exactly. Within each 9-cycle period the reads
+run ahead of an even 1 ns spacing by 0, 111, 222 and so on up to
+7 x 111.1 = 778 ps, after which the skipped cycle restores the spacing. This
+0.78 ns is the cadence spread used in section 6.5.
+
+``fa_valid`` is the cadence ANDed with link up, registered. It is high on
+exactly 8 core cycles in 9 while the link is up, which gives
+8/9 x 1.125 GHz x 1,024 bits = 1.024 Tb/s. Each partition registers its read
+words at its east edge, and stream_out registers them again at the block's
+east edge.
+
+6. Deskew and training
+======================
+
+6.1 Training pattern and frame
+------------------------------
+
+A serial PRBS-15 alone marks no word boundary. Its period of 32,767 bits is
+odd, so every one of the 16 bit offsets yields a valid word stream. The
+partner therefore restarts each lane pattern from a fixed seed at a word start
+every 2,048 words (``FRAME_WORDS``), on all wires in the same word. The bit
+offset at which the seed appears is the word boundary, and the restart is the
+deskew marker.
+
+Lane pattern n (0 to 17) uses the seed ``15'h2AAA ^ (n * 15'h0111)``. The 18
+seeds are distinct and non-zero, so all patterns are the same sequence at
+different phases. A frame of 32,768 bits is one bit longer than the period,
+so every restart repeats one bit of the sequence. An aligner locks only after
+a whole frame of its own pattern followed by the first word of the next frame,
+all at one offset. On a wire that carries another pattern the other pattern's
+restart falls inside that frame and breaks the match, so a lane that carries
+another lane's pattern never aligns.
+
+``EOT_WORD`` (``16'hFFFF``) cannot appear in an aligned training word. The
+longest run of ones in a PRBS-15 is 15 bits, and an aligned word never spans a
+restart.
+
+6.2 Training sequence
+---------------------
+
+Training is run by ``repair_ctrl``. It starts after either kind of reset is
+released, on the TRAIN bit, on ``fa_retrain`` and after a data-lane error while
+the link is up. ``fa_link_up`` and ``fa_valid`` fall in the first cycle of
+training. The states and their bounds are given in the next table.
+
+.. table:: Training states
+
+   ==========  ===========================================================  =================================
+   State       Action                                                       Bound
+   ==========  ===========================================================  =================================
+   SETTLE      loops enabled, count lanes started                           LOOP_SETTLE cycles (0.91 us)
+   SCAN        eye scan of all 72 wires, channels in parallel               about 0.86 ms, or skipped
+   RETIRE      failed wires of each channel become its mask                 a few cycles
+   MAP_WAIT    masks written to the partitions, wait for MAP_ACK            none, paced by management
+   ALIGN       aligners search, lock or time out                            ``LOCK_WORDS`` (4.16 us)
+   DESKEW      lanes start at their next marker, wait for ``ch_ready``      one frame and the fill, 2.1 us
+   EOT_WAIT    data lanes read, wait for ``EOT_WORD`` on all 64 lanes       none, paced by the partner
+   LINK_UP     flits delivered                                              
+   FAILED      more failed wires than spares, or alignment failed
+   ==========  ===========================================================  =================================
+
+A wire fails in RETIRE when its eye width is below MARGIN or its zero-error
+run covers all 32 phases. A stuck wire never disagrees with its monitor, so
+all 512 of its bins are zero and its run covers all 32 phases. Such a wire
+therefore fails, as the reference documents advise for windows close to the
+full range (Multi-Lane LVDS ADC Interface: Per-Lane Deskew with IDELAY,
+"The training pattern decides whether the scan works"). The count lanes start in SETTLE, so the scan runs
+before any data lane is aligned.
+
+The scan time follows from the default timing. One point takes a MON write of
+about 8 core cycles through the register handshake, SETTLE = 24 cycles and
+DWELL = 64 valid beats (72 cycles), about 104 cycles in all. A wire takes
+512 x 104 + 256 read cycles, about 53,500 cycles, and 18 wires take about
+963,000 cycles, or 0.86 ms.
+
+``LOCK_WORDS`` = 4,160 follows from the frame. An aligner enabled just after a
+frame start waits up to 2,048 words for the next seed, then checks 2,048 words
+and the first word of the following frame, 4,097 words in all. The remaining
+63 words cover the ALIGN_EN crossing and the aligner pipeline, and
+4,160 = 65 x 64.
+
+A lane that times out has its wire added to its channel's mask, and training
+returns to MAP_WAIT. A channel has two spares, so at most two such rounds can
+succeed. The third ALIGN that ends with a timed-out lane ends training in
+FAILED, as does a mask that would exceed two wires. FAILED sets EXHAUSTED for
+each channel concerned and leaves ``fa_link_up`` low, so ``fa_valid`` is never
+high. A data-lane overflow or underflow in DESKEW or EOT_WAIT also ends
+training in FAILED, with ERROR set for the channel.
+
+6.3 Partner wire map
+--------------------
+
+The receiver's repair map must match the partner's, or lanes 5 to 15 can end
+up shifted by one wire. Training therefore holds in MAP_WAIT after every
+change of the masks until management writes MAP_ACK, which confirms that the
+partner has applied the same map. Before any map is confirmed the map is the
+one with no wire retired. The partner sends lane pattern l on the wire that
+carries lane l, and patterns 16 and 17 on the wires that carry no lane, so
+every wire carries a pattern and an idle spare is never retired as stuck.
+
+6.4 End of training
+---------------------
+
+In DESKEW every data lane starts writing at its next marker, so entry 0 of
+every lane holds frame word 0. When every channel's ``ch_ready`` is high,
+``ch_rd_go`` rises for all four partitions in the same cycle and STATUS.DESKEWED
+is set. The partner learns DESKEWED through management, then sends
+``EOT_WORD`` once on every lane in the same word, followed by flits. The first
+beat after the one that holds ``EOT_WORD`` on all 64 lanes is the first flit.
+``fa_link_up`` rises with or before its ``fa_valid``.
+
+6.5 Deskew range and EB_DEPTH
+-----------------------------
+
+A lane's latency is the time from the write of a word to its read. Two limits
+bound it. The read may not come before the synchronized write pointer shows
+the word (underflow), and the write D words later may not come before the
+read pointer, synchronized back into the word clock, shows the word as read
+(overflow). Both checks see the other side through ``sync2``. A pointer
+change is sampled by the first edge of the other clock after it, or by the
+next edge when the first flop resolves late, and is used one edge after the
+second flop.
+
+The read start is set by the lane that starts last. Its first words reach
+``ch_ready`` through its write-pointer crossing. ``ch_ready`` is registered in
+the partition, and ``ch_rd_go`` is registered once at the top from the four
+``ch_ready``. Reads begin with the next ``ch_rd_en``. A lane that starts S
+earlier than the last one has S more latency, and the cadence adds its spread.
+The terms are listed in the next table.
+
+.. table:: Deskew budget for depth D (ns)
+
+   =========================================================  ==========
+   Term                                                       Worst case
+   =========================================================  ==========
+   Write pointer sampled in core_clk (one cycle and 30 ps)          0.92
+   Second flop and the fill compare into ``ch_ready``               1.78
+   ``ch_rd_go`` register and the first read                         1.78
+   Skipped cycle and cadence spread (never both on one read)        0.89
+   Read pointer returned to rx_wclk (1.03 ns and 2 edges)           3.03
+   Total                                                            8.40
+   =========================================================  ==========
+
+Lanes can therefore start up to D - 8.4 ns apart. Lanes of one channel start
+whole words apart and share the word-clock edges at which the read pointer
+returns. Taken over every rx_wclk phase and cadence phase, their largest safe
+spread is D - 8 words. The latest lane keeps a margin of one core cycle
+(0.89 ns) against underflow at TARGET = 1, so the default TARGET needs no
+change. A lane's start is its arrival rounded up to its own word-clock edge,
+which adds up to 1 ns between lanes of different channels. The range at each
+depth is given in the next table.
+
+.. table:: Deskew range
+
+   ========  ======================  =====================  ====================
+   EB_DEPTH  Start spread, channels  Arrival skew, any two  Spread in a channel
+   ========  ======================  =====================  ====================
+   8         none                    none                   0 words
+   9         0.6 ns                  none                   1 word
+   10        1.6 ns                  0.6 ns (9 UI)          2 words
+   11        2.6 ns                  1.6 ns (25 UI)         3 words
+   12        3.6 ns                  2.6 ns (41 UI)         4 words
+   ========  ======================  =====================  ====================
+
+Depths 8 and 9 can overflow at some clock phases with no lane skew at all, so
+``EB_DEPTH`` is 10 to 12. The plan's figure of about two words at depth 8 left
+out the read pointer's return crossing, which the overflow check waits for.
+Phase wander after deskew is taken from the same range, so a link with arrival
+skew s keeps (D - 9.4 - s) ns for wander. One word beyond the range within a
+channel overflows at some rx_wclk phases only. A link at that edge trains on
+one attempt and fails on the next, the intermittent signature described in
+the reference guide on D-PHY lane alignment errors behind a SerDes ("What a
+D-PHY lane alignment error actually tells you"), so the testbench sweeps the
+phase.
+
+7. Eye scan and analysis
+========================
+
+Each channel slice of ``eyescan`` steps its monitor over 32 phases by 16
+voltages for each of its 18 wires, with the four slices in parallel. For each
+point it writes MON, waits SETTLE core cycles and adds the monitor counts of
+DWELL count-lane words into one 32-bit saturating bin. Bins of phases 2k and
+2k+1 of voltage v form one 64-bit word at address 16v + k, written whole.
+
+After the 512 points of a wire, the slice reads one word per cycle, row by row.
+The zero test of both bins and the run counter update lie in the SRAM read
+cycle, from ``rdata`` to the run registers, and this loop is not pipelined. The
+result is the middle of the longest run of zero-error bins along the phase
+axis, as the reference documents use it (Multi-Lane LVDS ADC
+Interface: Per-Lane Deskew with IDELAY, "Coarse phase plus a delay on every
+lane"). Its width, row and clip flags are kept
+with it. A run that touches phase 0 or 31 is clipped, and a grid with no zero
+bin gives width 0. The 72 results are held in a table at the top.
+
+8. Memories
+===========
+
+The eight histogram memories are ASAP7 ``fakeregfile_128x64`` macros, two per
+channel slice, each behind the ``hist_ram`` wrapper. Their properties are
+given in the next table.
+
+.. table:: Histogram memory
+
+   ====================  ====================================================
+   Property              Value
+   ====================  ====================================================
+   Size                  8.36 x 33.6 um, 128 words of 64 bits
+   Pins                  all signal pins on the west edge, M4
+   Clocks                separate rclk and wclk, both on ``core_clk``
+   Timing (typical)      read 218 ps, setup 50 ps, hold 50 ps
+   Derate                10%, because only a typical view exists
+   Power for IR          2 mW each
+   Contents              voltages 0 to 7 in the first, 8 to 15 in the second
+   ====================  ====================================================
+
+The kit ships no simulation model with these pins, so the project writes its
+own from the LEF. Timing that rests on the typical-only view is an estimate.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a 2:1 rectangle with its long side on the die edge (west). A
+strip about 4 um wide along the west edge holds the top's port buffers. The
+four partitions stand in a column beside it, channel 0 at the south, with
+plain channels of 12 um between them. The top region lies east of the column.
+
+The partition core is sized from its cell area at 57% utilization. The cell
+area is forecast as
+
+   A = N\ :sub:`flop` x 0.3645 um\ :sup:`2` + N\ :sub:`other` x 0.095 um\ :sup:`2` + A\ :sub:`hold`
+
+where 0.3645 um\ :sup:`2` is the area of ``SDFHx1``. The height is set by the
+west-edge pins and the width by the area. The first cut is worked out below.
+
+* The west edge has 3 x 288 + 126 + 5 + 4 + 2 = 1,001 pins.
+* A 62 um edge has 62 / 0.048 = 1,291 tracks on M4 and 62 / 0.064 = 968 on
+  M6, 2,259 in all. The pins use 44%, within the limit of half.
+* At depth 8 the 4,900 named registers take 1,786 um\ :sup:`2` and the
+  other 18,200 cells 1,729 um\ :sup:`2`, 3,515 um\ :sup:`2` in all.
+* A core of 105 x 62 = 6,510 um\ :sup:`2` holds 3,711 um\ :sup:`2` at 57%.
+  This leaves 196 um\ :sup:`2` for hold cells, 5.6% of the cell area.
+* The block is 4 x 62 + 3 x 12 + 2 x 2 = 288 um high and 288 / 2 = 144 um
+  wide, which is 4 + 105 + 35, leaving a top region about 35 um wide.
+
+At depth 10 the buffers gain 544 storage flops and their muxes, about
+250 um\ :sup:`2`, which no longer fits 105 x 62 um at 57%. With half of the
+hold budget (4%) the core then needs about 6,890 um\ :sup:`2`, or 111 x 62 um,
+and the block grows to about 150 x 300 um. These are estimates. The outline
+is fixed from the first scan-inserted synthesis at RTL freeze, by the same
+formula.
+
+9.2 Placement
+-------------
+
+Each channel's band at the top holds, from west to east, its eye-scan slice,
+its two SRAMs stacked with their pins facing west, and the output registers of
+its 256 bits against the east edge. Two SRAMs take 67.2 um of the 72 um band.
+``mgmt_decoder``, ``repair_ctrl`` and the cadence counter sit at the middle of
+the east edge, next to ``core_clk`` and the management ports.
+
+Inside a partition the data flows from west to east. The capture registers
+and the P registers form a column at the west edge, and the 18 loops follow
+in the order of their pins, then repair, aligners, buffers and the read side
+at the east edge. The west-edge pins follow the AFE pin order of the D2DRX
+Interface Reference, section 3.3.
+
+9.3 Routing layers
+------------------
+
+Partitions route on M1 to M6. The top routes up to M7 and keeps a third of
+the M7 tracks free for the neighbouring link's bump-field routes, by routing
+blockages in a regular pattern. The 1,024 bits cross the top region on M4 and
+M6, over the SRAMs on M5 and M6. M8 and M9 carry power only.
+
+10. Clock structure and schedule
+================================
+
+10.1 Trees
+-----------
+
+In each partition ``rx_wclk`` enters at the middle of the west edge, passes
+its ``clk_mux`` and drives one tree, with the falling-edge C registers on its
+leaves. ``core_clk`` enters the partition at the middle of its east edge and
+drives the read side. At the top, ``core_clk`` runs from the east pin through
+a trunk to the four partition pins, the top registers and the SRAM branches,
+balanced against the latency inside the partitions.
+
+10.2 Insertion and skew
+-----------------------
+
+The targets are given in the next table.
+
+.. table:: Clock targets
+
+   ========================================  ========
+   Target                                    Limit
+   ========================================  ========
+   rx_wclk insertion from the partition pin  350 ps
+   core_clk insertion from the block pin     595 ps
+   Skew outside scheduled pins, partition    80 ps
+   Skew of core_clk across the hierarchy     100 ps
+   Each scheduled offset                     110 ps
+   Hold buffers, each level                  8% of cell area
+   ========================================  ========
+
+The word-clock insertion sets both AFE paths, because their budgets are held
+at the pin. The falling edge samples at 500 ps plus insertion, so 350 ps puts
+it at 850 ps, still 150 ps before the next word. The P register must reach the
+pin 350 ps before the next edge, so insertion, clock-to-Q and the path share
+1000 - 350 - 30 = 620 ps, leaving about 200 ps of path at 350 ps insertion.
+The 595 ps of ``core_clk`` allows 350 ps for a partition's read-side tree and
+245 ps for the top trunk from the east pin to the farthest partition pin.
+
+10.3 Scheduled offsets
+----------------------
+
+Offsets are used where a loop cannot be pipelined or a fixed pin needs hold.
+The planned offsets are listed in the next table. Values are set by the clock
+tree runs, and the schedule table of the runs records each one with its
+value, the paths it serves and its hold-buffer cost.
+
+.. table:: Planned offsets
+
+   ===================================  ============  ================================================
+   Pins                                 Offset (SS)   Serves
+   ===================================  ============  ================================================
+   SRAM rclk and wclk (16 pins)         80 ps early   SRAM input hold, ``rdata`` to run registers
+   Wire-loop registers (stages 1 to P)  up to 110 ps  a loop stage that misses at placement
+   Run registers of the analysis loop   up to 110 ps  the read loop, if the SRAM advance is not enough
+   ===================================  ============  ================================================
+
+The SRAM advance is derived from the hold at its inputs. The SRAM needs
+50 ps x 1.1 = 55 ps of hold, plus 8 ps of uncertainty. A flop's clock-to-Q
+at FF is about 28 ps, so an FF advance of at least 35 ps lets every input
+meet hold without delay cells. Branch delays at FF are about 0.58 of those at
+SS, so an SS advance of 80 ps gives 46 ps at FF, 11 ps above that need. A
+60 ps advance would give only 35 ps at FF, and most of the 640 SRAM inputs
+would need a delay cell. The read loop gains the same 80 ps at SS, and the
+paths into the SRAM lose it, which leaves them
+889 - 27 - 80 - 55 - 70 = 657 ps. The advance is within the 110 ps limit.
+
+11. Power
+=========
+
+Each partition has M1 and M2 rails with M5 and M6 straps, and its supply pins
+are its M6 straps. The top has the same lower grid in its own region and an M8
+and M9 mesh over the whole block. The M8 straps lie over the partitions' M6
+pins and join them by via stacks through M7.
+
+The static drop of 3% per rail is shared between the levels, because a
+partition's own drop adds to the drop at its pins. At the typical corner of
+0.70 V, 3% is 21 mV. The partition takes 1.0% (7 mV), because its cells lie
+within a few microns of a via stack and its current is small. The top takes
+2.0% (14 mV), because its mesh carries the current of the whole block
+sideways from the feed points.
+
+The feed points are assumed bumps on M9. Die-to-die micro-bumps on an advanced
+package are placed at 25 to 55 um. The analysis assumes a 36 um square bump
+array, because 36 um divides the outline into 4 x 8 sites and gives every
+channel band the same pattern. Half of the sites are taken as supplies. VDD
+is at (18 + 72i, 18 + 72j) um and VSS at (54 + 72i, 54 + 72j) um from the
+block's south-west corner, eight of each. Most of the block lies within
+51 um of a feed point of each rail (half the diagonal of a 72 um cell), and
+the farthest corner 76 um. The chip's bump map
+replaces this assumption when it is known. Each SRAM is taken at 2 mW. The
+rest of the power comes from the workload run on the final netlist.
+
+12. Test
+========
+
+Scan uses SDFH flops swapped in after synthesis and stitched by location, in
+chains of one clock domain each, at most 1,200 flops long. The falling-edge
+capture registers have chains of their own. Reset synchronizers and the first
+stage of every synchronizer are kept out of the chains. Clock gates take
+``scan_en`` on their test enable. Scan ports are declared in the RTL at both
+levels. The chains are allotted as given in the next table.
+
+.. table:: Scan chains
+
+   =====================  ======  ==================================================
+   Level                  Chains  Use
+   =====================  ======  ==================================================
+   d2drx_chan (each)      8       capture registers, word-clock registers, read side
+   d2drx                  4       top registers
+   d2drx (ports)          36      ``scan_in[8c+k]`` for partition c, ``[32+k]`` for the top
+   =====================  ======  ==================================================
+
+A partition holds about 5,450 flops at depth 10, so its 8 chains carry the
+864 capture registers, the word-clock registers and the read side with room
+to spare. The exact split follows from the scan-inserted netlist. Shift
+mode runs at 100 MHz.
+
+13. Sign-off configuration
+==========================
+
+Each level has ``signoff/NAME.toml`` with NAME ``d2drx_chan`` and ``d2drx``,
+which includes the locked ``signoff/NAME.limits.toml``. The modes are
+``func`` and ``shift``, each with its own SDC, at the kit's SS, TT and FF
+corners. At the top, ``d2drx_chan`` is a hardened block with its LEF, GDS and
+Liberty, and ``fakeregfile_128x64`` is a macro with the project's model.
+Flops and clock buffers use LVT, SLVT is at most 32% of cells, and RVT is
+allowed.
+
+The workload run prints ``FIGURE stream_gbps`` (valid beats x 1,024 bits over
+the measured time), which is held to 1,023.5 Gb/s. The project's own scripts
+measure utilization, channel widths, the SLVT share, skew, insertion, the
+offsets, hold-buffer area, the M7 reservation, scan shift through every
+chain, unknown outputs after reset and flat timing across the hierarchy.
+
+14. Budgets
+===========
+
+The stage budgets are at SS 0.63 V 100 C, after uncertainty and before OCV,
+and are confirmed at the first placement. They are given in the next table,
+with clock-to-Q about 55 to 80 ps and setup about 15 to 25 ps at SS.
+
+.. table:: Stage budgets
+
+   ==================================  =====================================================  ===========
+   Path                                Budget                                                 First cut
+   ==================================  =====================================================  ===========
+   AFE pin to C register               500 + insertion - 350 - 30 - setup                     245 ps
+   C to stage 1 (half cycle)           500 - 30 - clock-to-Q - setup                          400 ps
+   Stage 1 to 2, 2 to 3, 3 to P        1000 - 30 - clock-to-Q - setup                         900 ps
+   P register to ``afe_pi_code``       1000 - 350 - 30 - insertion - clock-to-Q               300 ps
+   SRAM ``rdata`` to run registers     889 - 27 - 240 + advance - setup                       680 ps
+   ``fa_`` register to pin             889 - 440 - 27 - clock-to-Q                            350 ps
+   ``mgmt_`` pin to register           889 - 490 - 27                                         370 ps
+   AFE input hold at FF                1000 - (500 + insertion) - hold - 8                    400 ps
+   SRAM input hold at FF               clock-to-Q + path + advance - 55 - 8                   > 0
+   ==================================  =====================================================  ===========
+
+The first cut takes 150 ps of word-clock insertion at the AFE inputs (about
+90 ps at FF), 250 ps at the P registers, 240 ps for the derated SRAM read and
+an 80 ps advance.
+
+15. Risks
+=========
+
+The main risks are these:
+
+* Hold cells on scan shift paths at FF. Stitching by location along the
+  tree's leaves keeps them few.
+* The SRAM read loop, which rests on a typical-only view with a 10% derate.
+* Pin density on the partition's west edge, the port-buffer strip, and a top
+  region only about 35 um wide, narrower if the partition grows at depth 10.
+* Gray coding, pulse width and reconvergence, which the sign-off command does
+  not judge. The testbench asserts that every pointer register changes at most
+  one bit per edge.
+* The exact 9/8 clock ratio. With periods rounded to 889 ps and 1000 ps the
+  buffers drift by one entry every 8 us, so the testbench keeps femtosecond
+  precision.
+
+16. Test plan
+=============
+
+Each review finding and each case of the D2DRX Design Review is covered by a
+testbench run or a flow run, as listed in the next table. Every bench run also
+asserts that ``fa_valid`` implies ``fa_link_up`` and that no pointer register
+changes more than one bit per edge.
+
+.. table:: Coverage
+
+   ======  ===================================================  =====================================================
+   Item    Case                                                 Covered by
+   ======  ===================================================  =====================================================
+   R1      dead or stuck wire                                   bench run ``stuck``
+   R2      word boundary of the training pattern                bench runs ``offsets`` and ``skew``
+   R3      Gray pointers at every depth                         pointer assertion on every run, ``skew`` through wraps
+   R4      front-end hold                                       partition clock tree with hold repair, hold-area
+                                                                script, ``signoff run --only timing``
+   R5      word-clock reset in mid-traffic                      bench run ``resets``
+   R6      more failed wires than spares                        bench run ``closed``
+   R7      retrain in mid-traffic                               bench run ``retrain``
+   R8      request on the reset edge                            bench runs ``resets`` and ``mgmt``
+   R9      deskew range                                         bench run ``skew`` at the range edge and one word past
+   R10     SRAM input hold                                      top clock tree, schedule table, flat timing at FF
+   R11     first-cut sizes                                      first scan-inserted synthesis, CI floorplan check
+   S1      partner wire map                                     bench runs ``partner_map`` and ``stuck``
+   S2      end of training                                      bench run ``eot``
+   ------  ---------------------------------------------------  -----------------------------------------------------
+   Rate    1.024 Tb/s and activity for power                    bench run ``workload``
+   Loop    five-cycle latency and tracking                      bench run ``loop``
+   Mgmt    requests that meet, packet errors                    bench run ``mgmt``
+   ======  ===================================================  =====================================================
