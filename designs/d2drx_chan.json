@@ -51,10 +51,15 @@
       "rtl/hist_ram.sv",
       "rtl/eyescan_slice.sv",
       "rtl/eyescan.sv",
+      "rtl/reg_arbiter.sv",
       "rtl/repair_ctrl.sv",
       "rtl/mgmt_decoder.sv",
       "rtl/stream_out.sv",
       "rtl/d2drx.sv",
+      "tb/d2drx_tb_pkg.sv",
+      "tb/clock_source.sv",
+      "tb/link_model.sv",
+      "tb/mgmt_host.sv",
       "tb/d2drx_tb.sv"
     ],
     "inc": [],
@@ -66,16 +71,16 @@
     "instance": "dut.u_chan0",
     "plusargs": [
       "+test=workload",
-      "+test=resets",
-      "+test=stuck",
-      "+test=closed",
-      "+test=skew",
-      "+test=offsets",
-      "+test=retrain",
-      "+test=mgmt",
+      "+test=resets +seed=2",
+      "+test=stuck +seed=3",
+      "+test=closed +seed=4",
+      "+test=skew +seed=5",
+      "+test=offsets +seed=6",
+      "+test=retrain +seed=7",
+      "+test=mgmt +seed=8",
       "+test=loop",
-      "+test=partner_map",
-      "+test=eot"
+      "+test=partner_map +seed=9",
+      "+test=eot +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,69 @@
+// ============================================================================
+// clock_source.sv : core and word clocks in exact 9/8 ratio
+// ============================================================================
+
+`timescale 1fs/1fs
+
+module clock_source
+  import d2drx_tb_pkg::*;
+(
+  output logic core_clk,
+  output logic rx_wclk [CHANNELS]
+);
+
+  // Nine core periods make one frame of eight word-clock periods. The frame is
+  // rounded to 16 fs and the 18 core half periods are whole femtoseconds that
+  // add up to it, so no clock drifts against another.
+  real    period_ns;
+  longint frame_fs;
+  longint core_half_fs [18];
+  longint phase_fs [CHANNELS];
+  longint slip_fs  [CHANNELS];
+  bit     running = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.888889;
+    frame_fs = longint'(9.0 * period_ns * 1.0e6 / 16.0) * 16;
+    for (int k = 0; k < 18; k++)
+      core_half_fs[k] = frame_fs / 18 + ((k < frame_fs % 18) ? 1 : 0);
+    for (int n = 0; n < CHANNELS; n++)
+      slip_fs[n] = 0;
+  end
+
+  task automatic start(input longint phases [CHANNELS]);
+    phase_fs = phases;
+    running  = 1'b1;
+  endtask
+
+  // stretch one low phase of a word clock
+  task automatic slip(input int channel, input longint delay_fs);
+    slip_fs[channel] = delay_fs;
+  endtask
+
+  initial begin
+    core_clk = 1'b0;
+    wait (running);
+    forever
+      for (int k = 0; k < 18; k++) begin
+        #(core_half_fs[k]);
+        core_clk = ~core_clk;
+      end
+  end
+
+  for (genvar n = 0; n < CHANNELS; n++) begin : word_clock
+    initial begin
+      rx_wclk[n] = 1'b0;
+      wait (running);
+      #(phase_fs[n]);
+      forever begin
+        rx_wclk[n] = 1'b1;
+        #(frame_fs / 16);
+        rx_wclk[n] = 1'b0;
+        #(frame_fs / 16 + slip_fs[n]);
+        slip_fs[n] = 0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1070 @@
+// ============================================================================
+// d2drx_tb.sv : self-checking top-level testbench of d2drx
+// ============================================================================
+
+`timescale 1ns/1fs
+
+module d2drx_tb;
+
+  import d2drx_tb_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+  // The edge of the deskew range in whole words of lane skew at EB_DEPTH 8.
+  localparam int DESKEW_EDGE_WORDS = 1;
+
+  // Ordinary runs keep lane delays within a quarter word and start the four
+  // word clocks in phase. Coincident edges also halve the simulation time.
+  localparam int DEFAULT_DELAY = 4;
+  localparam int PHASE_SPREAD  = 0;
+
+  localparam int     POLL_CYCLES     = 40;
+  localparam int     SCAN_SETTLE     = 4;
+  localparam int     SCAN_DWELL      = 1;
+  localparam int     FAST_SETTLE     = 256;
+  localparam int     SCAN_LOOP       = 512;
+  localparam int     WINDOW_CYCLES   = 9000;
+  localparam longint WATCHDOG_NS     = 120_000;
+  localparam longint SCAN_WATCHDOG_NS = 500_000;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  logic core_clk;
+  logic rx_wclk [CHANNELS];
+
+  clock_source clocks (
+    .core_clk (core_clk),
+    .rx_wclk  (rx_wclk)
+  );
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+  logic               core_rst_n = 1'b0;
+  logic [3:0]         rx_wrst_n  = 4'h0;
+  logic [287:0]       afe_data     [CHANNELS];
+  logic [287:0]       afe_edge     [CHANNELS];
+  logic [287:0]       afe_mon      [CHANNELS];
+  logic [125:0]       afe_pi_code  [CHANNELS];
+  logic [4:0]         afe_mon_phase[CHANNELS];
+  logic [3:0]         afe_mon_volt [CHANNELS];
+
+  logic [1023:0]      fa_data;
+  logic               fa_valid;
+  logic               fa_link_up;
+  logic               fa_retrain = 1'b0;
+
+  logic [31:0]        mgmt_req_data;
+  logic               mgmt_req_valid;
+  logic               mgmt_req_last;
+  logic               mgmt_req_ready;
+  logic [31:0]        mgmt_rsp_data;
+  logic               mgmt_rsp_valid;
+  logic               mgmt_rsp_last;
+  logic               mgmt_rsp_ready;
+
+  logic [35:0]        scan_out;
+
+  d2drx dut (
+    .rx_wclk0       (rx_wclk[0]),
+    .rx_wrst0_n     (rx_wrst_n[0]),
+    .afe0_data      (afe_data[0]),
+    .afe0_edge      (afe_edge[0]),
+    .afe0_mon       (afe_mon[0]),
+    .afe0_pi_code   (afe_pi_code[0]),
+    .afe0_mon_phase (afe_mon_phase[0]),
+    .afe0_mon_volt  (afe_mon_volt[0]),
+    .rx_wclk1       (rx_wclk[1]),
+    .rx_wrst1_n     (rx_wrst_n[1]),
+    .afe1_data      (afe_data[1]),
+    .afe1_edge      (afe_edge[1]),
+    .afe1_mon       (afe_mon[1]),
+    .afe1_pi_code   (afe_pi_code[1]),
+    .afe1_mon_phase (afe_mon_phase[1]),
+    .afe1_mon_volt  (afe_mon_volt[1]),
+    .rx_wclk2       (rx_wclk[2]),
+    .rx_wrst2_n     (rx_wrst_n[2]),
+    .afe2_data      (afe_data[2]),
+    .afe2_edge      (afe_edge[2]),
+    .afe2_mon       (afe_mon[2]),
+    .afe2_pi_code   (afe_pi_code[2]),
+    .afe2_mon_phase (afe_mon_phase[2]),
+    .afe2_mon_volt  (afe_mon_volt[2]),
+    .rx_wclk3       (rx_wclk[3]),
+    .rx_wrst3_n     (rx_wrst_n[3]),
+    .afe3_data      (afe_data[3]),
+    .afe3_edge      (afe_edge[3]),
+    .afe3_mon       (afe_mon[3]),
+    .afe3_pi_code   (afe_pi_code[3]),
+    .afe3_mon_phase (afe_mon_phase[3]),
+    .afe3_mon_volt  (afe_mon_volt[3]),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .fa_data        (fa_data),
+    .fa_valid       (fa_valid),
+    .fa_link_up     (fa_link_up),
+    .fa_retrain     (fa_retrain),
+    .mgmt_req_data  (mgmt_req_data),
+    .mgmt_req_valid (mgmt_req_valid),
+    .mgmt_req_last  (mgmt_req_last),
+    .mgmt_req_ready (mgmt_req_ready),
+    .mgmt_rsp_data  (mgmt_rsp_data),
+    .mgmt_rsp_valid (mgmt_rsp_valid),
+    .mgmt_rsp_last  (mgmt_rsp_last),
+    .mgmt_rsp_ready (mgmt_rsp_ready),
+    .scan_clk       (1'b0),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (36'h0),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Link partner and front end
+  // ==========================================================================
+  logic [17:0]  partner_retire [CHANNELS];
+  logic         eot_armed      = 1'b0;
+  longint       eot_index      = 0;
+  int unsigned  flit_base      = 0;
+  int unsigned  next_flit_base = 32'h0000_1000;
+
+  initial
+    for (int c = 0; c < CHANNELS; c++)
+      partner_retire[c] = '0;
+
+  for (genvar n = 0; n < CHANNELS; n++) begin : link
+    link_model #(.CHANNEL(n)) u_model (
+      .wclk           (rx_wclk[n]),
+      .partner_retire (partner_retire[n]),
+      .eot_armed      (eot_armed),
+      .eot_index      (eot_index),
+      .flit_base      (flit_base),
+      .afe_data       (afe_data[n]),
+      .afe_edge       (afe_edge[n]),
+      .afe_mon        (afe_mon[n]),
+      .afe_pi_code    (afe_pi_code[n]),
+      .afe_mon_phase  (afe_mon_phase[n]),
+      .afe_mon_volt   (afe_mon_volt[n])
+    );
+  end
+
+  task automatic set_wire(input int channel, input int wire_number, input int delay, input int skew,
+                          input int width, input int height, input int wire_fault);
+    case (channel)
+      0:       link[0].u_model.set_wire(wire_number, delay, skew, width, height, wire_fault);
+      1:       link[1].u_model.set_wire(wire_number, delay, skew, width, height, wire_fault);
+      2:       link[2].u_model.set_wire(wire_number, delay, skew, width, height, wire_fault);
+      default: link[3].u_model.set_wire(wire_number, delay, skew, width, height, wire_fault);
+    endcase
+  endtask
+
+  function automatic longint newest_word();
+    longint newest;
+    newest = link[0].u_model.word_count;
+    if (link[1].u_model.word_count > newest)
+      newest = link[1].u_model.word_count;
+    if (link[2].u_model.word_count > newest)
+      newest = link[2].u_model.word_count;
+    if (link[3].u_model.word_count > newest)
+      newest = link[3].u_model.word_count;
+    return newest;
+  endfunction
+
+  // EOT a few words ahead of every lane, then a fresh block of flit numbers
+  function automatic void schedule_eot();
+    eot_index      = newest_word() + 4;
+    flit_base      = next_flit_base;
+    next_flit_base = next_flit_base + 32'h0100_0000;
+    eot_armed      = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Management host
+  // ==========================================================================
+  mgmt_host host (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .req_data   (mgmt_req_data),
+    .req_valid  (mgmt_req_valid),
+    .req_last   (mgmt_req_last),
+    .req_ready  (mgmt_req_ready),
+    .rsp_data   (mgmt_rsp_data),
+    .rsp_valid  (mgmt_rsp_valid),
+    .rsp_last   (mgmt_rsp_last),
+    .rsp_ready  (mgmt_rsp_ready)
+  );
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+  longint       core_cycles   = 0;
+  longint       valid_beats   = 0;
+  longint       link_ups      = 0;
+  int unsigned  expected_flit = 0;
+  bit           expect_first  = 1'b0;
+  bit           allow_valid   = 1'b1;
+  bit           first_seen    = 1'b0;
+  int           valid_run     = 0;
+  int           gaps          = 0;
+  logic         link_up_last  = 1'b0;
+  longint       reset_release = 0;
+  int           reset_edges   = 0;
+
+  always @(posedge core_clk) begin
+    logic [1023:0] beat;
+
+    core_cycles++;
+    if (!core_rst_n) begin
+      reset_release = core_cycles;
+      reset_edges++;
+    end
+
+    // R7 valid only with link up
+    if (reset_edges >= 2 && fa_valid && !fa_link_up)
+      report_error("fa_valid high with fa_link_up low");
+
+    // R8 no request taken in reset
+    if (!core_rst_n && mgmt_req_valid && mgmt_req_ready)
+      report_error("mgmt_req_ready and mgmt_req_valid both high in core reset");
+
+    // known control outputs after reset
+    if (core_rst_n && core_cycles > reset_release + 4
+        && $isunknown({fa_valid, fa_link_up, mgmt_req_ready, mgmt_rsp_valid, mgmt_rsp_last}))
+      report_error("unknown value on a control output");
+
+    if (reset_edges >= 2 && fa_link_up && !link_up_last) begin
+      link_ups++;
+      expect_first = 1'b1;
+      first_seen   = 1'b0;
+      valid_run    = 0;
+      gaps         = 0;
+    end
+    link_up_last = fa_link_up;
+
+    // flits in order
+    if (reset_edges >= 2 && fa_valid) begin
+      if (!allow_valid)
+        report_error("fa_valid high in a run where the link must stay down");
+      if (expect_first) begin
+        expected_flit = flit_base;
+        expect_first  = 1'b0;
+      end
+      beat = flit_beat(expected_flit);
+      if (fa_data !== beat) begin
+        for (int c = 0; c < CHANNELS; c++)
+          for (int l = 0; l < LANES; l++)
+            if (fa_data[256*c + 16*l +: 16] !== beat[256*c + 16*l +: 16])
+              report_error($sformatf("flit %0d channel %0d lane %0d: %04h, expected %04h",
+                                     expected_flit - flit_base, c, l,
+                                     fa_data[256*c + 16*l +: 16], beat[256*c + 16*l +: 16]));
+      end
+      expected_flit++;
+      valid_beats++;
+    end
+
+    // cadence of 8 valid cycles in 9
+    if (reset_edges >= 2 && fa_link_up) begin
+      if (fa_valid) begin
+        first_seen = 1'b1;
+        valid_run++;
+        if (valid_run > 8)
+          report_error("fa_valid high on more than 8 cycles in a row");
+      end else if (first_seen) begin
+        if (gaps > 0 && valid_run != 8)
+          report_error($sformatf("cadence: %0d valid cycles between gaps", valid_run));
+        gaps++;
+        valid_run = 0;
+      end
+    end
+  end
+
+  task automatic wait_beats(input int beats, input int limit_cycles = 40000);
+    longint target;
+    longint deadline;
+    if (!link_ok)
+      return;
+    target   = valid_beats + beats;
+    deadline = core_cycles + limit_cycles;
+    while (valid_beats < target && core_cycles < deadline)
+      @(posedge core_clk);
+    if (valid_beats < target)
+      report_error($sformatf("%0d of %0d flits delivered", beats - (target - valid_beats), beats));
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // a random point within the next core period
+  task automatic random_phase();
+    @(posedge core_clk);
+    #(random_range(1000, 880000) * 1fs);
+  endtask
+
+  // ==========================================================================
+  // Link setup and training
+  // ==========================================================================
+  logic [17:0] map_seen [CHANNELS];
+  int          map_rounds;
+  logic [31:0] status_seen     = '0;
+  bit          link_ok         = 1'b1;
+  logic [3:0]  error_bits_seen = '0;
+  logic [3:0]  exhausted_seen  = '0;
+
+  // every wire delayed up to max_delay bits, with fine skew and an open eye
+  task automatic default_wires(input int max_delay = DEFAULT_DELAY);
+    void'($value$plusargs("delay=%d", max_delay));
+    for (int c = 0; c < CHANNELS; c++)
+      for (int w = 0; w < WIRES; w++)
+        set_wire(c, w, random_range(0, max_delay), random_range(-24, 24), 16, 4, FAULT_NONE);
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    rx_wrst_n  = 4'h0;
+    wait_cycles(6);
+    random_phase();
+    rx_wrst_n = 4'hF;
+    wait_cycles(4);
+    random_phase();
+    core_rst_n = 1'b1;
+    wait_cycles(2);
+  endtask
+
+  task automatic configure(input bit skip_scan, input int loop_settle);
+    int target;
+    if ($value$plusargs("target=%d", target))
+      host.write1(REG_TARGET, 32'(target));
+    host.write1(REG_CONFIG, {24'h0, 4'hF, 3'b000, skip_scan});
+    host.write1(REG_SCAN_TIMING, {8'h00, 16'(SCAN_DWELL), 8'(SCAN_SETTLE)});
+    host.write1(REG_LOOP, {8'h00, 16'(loop_settle), 4'd8, 4'd4});
+  endtask
+
+  task automatic start_training();
+    eot_armed = 1'b0;
+    host.write1(REG_CTRL, CTRL_TRAIN);
+  endtask
+
+  // Follows STATUS to LINK_UP, FAILED or the limit, answers MAP_WAIT with the
+  // masks and sends EOT once DESKEWED is seen. Returns the last state, or -1.
+  // LINK_UP counts only after this call sent EOT, because STATUS can still
+  // show the old link for a few cycles after a reset or fa_retrain.
+  task automatic train(input bit follow_map, input int eot_delay_cycles, input int limit_cycles,
+                       output int final_state);
+    longint      deadline;
+    bit          eot_sent;
+    logic [31:0] status;
+    logic [3:0]  response;
+    logic [31:0] masks [$];
+    logic [31:0] last_status;
+    int          state;
+
+    deadline    = core_cycles + limit_cycles;
+    last_status = '1;
+    eot_sent    = 1'b0;
+    final_state = -1;
+    eot_armed   = 1'b0;
+    map_rounds  = 0;
+
+    while (core_cycles < deadline) begin
+      host.read1(REG_STATUS, status);
+      state = int'(status[3:0]);
+      error_bits_seen |= status[15:12];
+      exhausted_seen  |= status[11:8];
+      if (verbose && status != last_status)
+        $display("%0d: STATUS %08h", core_cycles, status);
+      last_status = status;
+      status_seen = status;
+
+      if (state == ST_MAP_WAIT) begin
+        host.read(REG_RETIRE, 4, response, masks);
+        if (response != RSP_DONE || masks.size() != 4) begin
+          report_error($sformatf("RETIRE read in MAP_WAIT answered with STATUS %0d", response));
+        end else begin
+          for (int c = 0; c < CHANNELS; c++) begin
+            map_seen[c] = masks[c][17:0];
+            if (follow_map)
+              partner_retire[c] = masks[c][17:0];
+          end
+        end
+        map_rounds++;
+        host.write1(REG_CTRL, CTRL_MAP_ACK);
+      end else if (eot_sent && state < ST_EOT_WAIT) begin
+        eot_armed = 1'b0;
+        eot_sent  = 1'b0;
+      end else if (state == ST_EOT_WAIT && status[5] && !eot_sent) begin
+        wait_cycles(eot_delay_cycles);
+        schedule_eot();
+        eot_sent = 1'b1;
+      end else if ((state == ST_LINK_UP && eot_sent) || state == ST_FAILED) begin
+        final_state = state;
+        if (verbose) begin
+          host.read(REG_LOCK, 4, response, masks);
+          foreach (masks[c])
+            $display("LOCK[%0d] %08h", c, masks[c]);
+        end
+        return;
+      end
+
+      wait_cycles(POLL_CYCLES);
+    end
+  endtask
+
+  task automatic expect_link_up(input string step, input int limit_cycles = 60000);
+    int state;
+    train(1'b1, 0, limit_cycles, state);
+    link_ok = (state == ST_LINK_UP);
+    if (!link_ok)
+      report_error($sformatf("%s: training ended with STATUS %08h, expected LINK_UP", step,
+                             status_seen));
+  endtask
+
+  task automatic bring_up(input bit skip_scan, input int loop_settle);
+    power_on();
+    configure(skip_scan, loop_settle);
+    start_training();
+    expect_link_up("bring-up", skip_scan ? 60000 : 400000);
+  endtask
+
+  // both flit outputs low after the first core edge that follows a reset
+  task automatic expect_drop(input string step);
+    @(posedge core_clk);
+    @(posedge core_clk);
+    if (fa_valid || fa_link_up)
+      report_error($sformatf("%s: fa_valid %b fa_link_up %b after the first core edge",
+                             step, fa_valid, fa_link_up));
+  endtask
+
+  // ==========================================================================
+  // Eye results
+  // ==========================================================================
+  function automatic int eye_center(input logic [31:0] eye); return int'(eye[4:0]);   endfunction
+  function automatic int eye_width (input logic [31:0] eye); return int'(eye[10:5]);  endfunction
+  function automatic int eye_row   (input logic [31:0] eye); return int'(eye[14:11]); endfunction
+
+  task automatic read_eyes(input int channel, output logic [31:0] eyes [$]);
+    logic [3:0] status;
+    host.read(REG_EYE + 16'(32 * channel), WIRES, status, eyes);
+    if (status != RSP_DONE || eyes.size() != WIRES)
+      report_error($sformatf("EYE read of channel %0d answered with STATUS %0d", channel, status));
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+  task automatic run_workload();
+    longint beats_start;
+    longint beats_end;
+    real    time_start;
+    real    time_end;
+    real    gbps;
+
+    default_wires();
+    bring_up(1'b1, FAST_SETTLE);
+    wait_beats(64);
+
+    // measured window
+    @(posedge core_clk);
+    time_start  = $realtime;
+    beats_start = valid_beats;
+    wait_cycles(WINDOW_CYCLES);
+    time_end  = $realtime;
+    beats_end = valid_beats;
+
+    gbps = real'(beats_end - beats_start) * 1024.0 / (time_end - time_start);
+    $display("FIGURE stream_gbps %.3f", gbps);
+    $display("FIGURE stream_start_ns %.3f", time_start);
+    $display("FIGURE stream_end_ns %.3f", time_end);
+    if (beats_end - beats_start != WINDOW_CYCLES / 9 * 8)
+      report_error($sformatf("%0d valid beats in %0d cycles", beats_end - beats_start,
+                             WINDOW_CYCLES));
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+  task automatic run_resets();
+    logic [31:0] values [$];
+    logic [3:0]  status;
+    logic [31:0] data [$];
+    logic [31:0] value;
+
+    default_wires();
+    bring_up(1'b1, FAST_SETTLE);
+    wait_beats(500);
+
+    // each word-clock reset alone
+    for (int n = 0; n < CHANNELS; n++) begin
+      wait_cycles(random_range(50, 400));
+      #(random_range(1000, 880000) * 1fs);
+      rx_wrst_n[n] = 1'b0;
+      expect_drop($sformatf("rx_wrst%0d_n", n));
+      wait_cycles(random_range(5, 40));
+      #(random_range(1000, 990000) * 1fs);
+      rx_wrst_n[n] = 1'b1;
+      expect_link_up($sformatf("after rx_wrst%0d_n", n));
+      wait_beats(500);
+    end
+
+    // core reset inside a write packet
+    values = '{32'h0000_3008, 32'h0000_0009, 32'h0000_0002};
+    host.post_write(REG_SCAN_TIMING, values);
+    while (mgmt_req_valid !== 1'b1 || mgmt_req_ready !== 1'b1)
+      @(posedge core_clk);
+    #(random_range(1000, 880000) * 1fs);
+    core_rst_n = 1'b0;
+    expect_drop("core_rst_n");
+    host.forget();
+    eot_armed = 1'b0;
+
+    // requests wait through reset and go in the first cycle after it
+    host.post_write(REG_CONFIG, '{32'h0000_00F1});
+    host.post_read(REG_ID, 1);
+    host.post_read(REG_SCAN_TIMING, 4);
+    wait_cycles(random_range(6, 20));
+    #(random_range(1000, 880000) * 1fs);
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    if (mgmt_req_valid !== 1'b1)
+      report_error("no request presented in the first cycle after core reset");
+    host.wait_idle();
+    host.take(status, data);
+    if (status != RSP_DONE)
+      report_error($sformatf("CONFIG write after core reset: STATUS %0d", status));
+    host.take(status, data);
+    if (status != RSP_DONE || data.size() != 1 || data[0] != BLOCK_ID)
+      report_error("ID read after core reset");
+    host.take(status, data);
+    if (status != RSP_DONE || data.size() != 4
+        || data[0] != 32'h0000_4018 || data[1] != 32'h8 || data[2] != 32'h1
+        || data[3] != 32'h0004_0084)
+      report_error("SCAN_TIMING to LOOP after core reset not at reset values");
+
+    // retrain from the core reset
+    host.write1(REG_LOOP, {8'h00, 16'(FAST_SETTLE), 4'd8, 4'd4});
+    start_training();
+    expect_link_up("after core_rst_n");
+    wait_beats(500);
+    host.read1(REG_CONFIG, value);
+    if (value != 32'h0000_00F1)
+      report_error($sformatf("CONFIG %08h after the write at reset release", value));
+  endtask
+
+  // ==========================================================================
+  // Run: stuck and dead wires
+  // ==========================================================================
+  task automatic run_stuck();
+    logic [31:0] eyes [$];
+    logic [17:0] expected [CHANNELS];
+    int          width;
+
+    for (int c = 0; c < CHANNELS; c++)
+      for (int w = 0; w < WIRES; w++)
+        set_wire(c, w, random_range(0, DEFAULT_DELAY), random_range(-16, 16), 12 + 2 * ((c * 7 + w) % 5),
+                 4, FAULT_NONE);
+    set_wire(1, 5, 3, 0, 16, 4, FAULT_LOW);
+    set_wire(1, 16, 7, 0, 16, 4, FAULT_HIGH);
+    set_wire(2, 11, 5, 0, 16, 4, FAULT_NOISE);
+    expected = '{18'h0, 18'h1_0020, 18'h0_0800, 18'h0};
+
+    bring_up(1'b0, SCAN_LOOP);
+    for (int c = 0; c < CHANNELS; c++)
+      if (map_seen[c] !== expected[c])
+        report_error($sformatf("RETIRE[%0d] %05h in MAP_WAIT, expected %05h", c, map_seen[c],
+                               expected[c]));
+    wait_beats(2000);
+
+    // eye results
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_eyes(c, eyes);
+      for (int w = 0; w < WIRES && w < eyes.size(); w++) begin
+        width = 12 + 2 * ((c * 7 + w) % 5);
+        if (!eyes[w][31])
+          report_error($sformatf("EYE[%0d][%0d] %08h not VALID", c, w, eyes[w]));
+        if (c == 1 && (w == 5 || w == 16)) begin
+          if (eye_width(eyes[w]) != 32 || !eyes[w][15] || !eyes[w][16])
+            report_error($sformatf("EYE[%0d][%0d] %08h of a stuck wire", c, w, eyes[w]));
+        end else if (c == 2 && w == 11) begin
+          if (eye_width(eyes[w]) >= 8)
+            report_error($sformatf("EYE[%0d][%0d] %08h of a dead wire", c, w, eyes[w]));
+        end else if (eye_width(eyes[w]) < width - 2 || eye_width(eyes[w]) > width + 2
+                     || eye_center(eyes[w]) < 13 || eye_center(eyes[w]) > 17
+                     || eye_row(eyes[w]) < 5 || eye_row(eyes[w]) > 11
+                     || eyes[w][15] || eyes[w][16]) begin
+          report_error($sformatf("EYE[%0d][%0d] %08h for an eye %0d phases wide", c, w,
+                                 eyes[w], width));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: closed eyes
+  // ==========================================================================
+  task automatic run_closed();
+    logic [31:0] eyes [$];
+    logic [31:0] status;
+    int          state;
+
+    allow_valid = 1'b0;
+    default_wires();
+    set_wire(3, 2, 4, 0, 0, 4, FAULT_NONE);
+    set_wire(3, 7, 9, 0, 0, 4, FAULT_NONE);
+    set_wire(3, 12, 1, 0, 0, 4, FAULT_NONE);
+
+    power_on();
+    configure(1'b0, SCAN_LOOP);
+    start_training();
+    train(1'b1, 0, 400000, state);
+    if (state != ST_FAILED)
+      report_error($sformatf("training ended in state %0d, expected FAILED", state));
+
+    wait_cycles(200);
+    host.read1(REG_STATUS, status);
+    if (status[3:0] != 4'(ST_FAILED) || status[11:8] != 4'b1000 || status[4])
+      report_error($sformatf("STATUS %08h, expected FAILED with EXHAUSTED of channel 3", status));
+    if (fa_link_up)
+      report_error("fa_link_up high after FAILED");
+
+    read_eyes(3, eyes);
+    foreach (eyes[w])
+      if ((w == 2 || w == 7 || w == 12) && (eye_width(eyes[w]) >= 8 || !eyes[w][31]))
+        report_error($sformatf("EYE[3][%0d] %08h of a closed eye", w, eyes[w]));
+  endtask
+
+  // ==========================================================================
+  // Run: skew at the deskew range
+  // ==========================================================================
+  task automatic run_skew();
+    int          slip;
+    int          state;
+    logic [31:0] status;
+
+    default_wires();
+    set_wire(0, 3, 0, 0, 16, 4, FAULT_NONE);
+    set_wire(0, 11, 16 * DESKEW_EDGE_WORDS, 0, 16, 4, FAULT_NONE);
+
+    bring_up(1'b1, FAST_SETTLE);
+    wait_beats(300);
+
+    // word-clock phases swept at the edge
+    for (int round = 0; round < 2; round++) begin
+      start_training();
+      slip = random_range(100_000, 900_000);
+      for (int n = 0; n < CHANNELS; n++)
+        clocks.slip(n, longint'(slip));
+      expect_link_up($sformatf("skew of %0d words, phase round %0d", DESKEW_EDGE_WORDS, round));
+      wait_beats(300);
+      host.read1(REG_STATUS, status);
+      if (status[15:12] != 4'h0)
+        report_error($sformatf("ERROR bits %h at the edge of the deskew range", status[15:12]));
+    end
+
+    // one word beyond
+    start_training();
+    set_wire(0, 11, 16 * (DESKEW_EDGE_WORDS + 1), 0, 16, 4, FAULT_NONE);
+    error_bits_seen = '0;
+    train(1'b1, 0, 30000, state);
+    if (state == ST_LINK_UP)
+      wait_cycles(3000);
+    host.read1(REG_STATUS, status);
+    error_bits_seen |= status[15:12];
+    if (!error_bits_seen[0])
+      report_error("no overflow seen with one word of skew beyond the range");
+    if (fa_link_up)
+      report_error("link up with one word of skew beyond the range");
+  endtask
+
+  // ==========================================================================
+  // Run: bit offsets and word skew
+  // ==========================================================================
+  task automatic run_offsets();
+    // offsets 0 to 7 first, then 8 to 15, each set within 7 bits
+    for (int c = 0; c < CHANNELS; c++)
+      for (int w = 0; w < WIRES; w++)
+        set_wire(c, w, (w + c) % 8, random_range(-24, 24), 16, 4, FAULT_NONE);
+    bring_up(1'b1, FAST_SETTLE);
+    wait_beats(1000);
+
+    start_training();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int w = 0; w < WIRES; w++)
+        set_wire(c, w, 8 + (w + 3 * c) % 8, random_range(-24, 24), 16, 4, FAULT_NONE);
+    expect_link_up("offsets 8 to 15");
+    wait_beats(1000);
+  endtask
+
+  // ==========================================================================
+  // Run: retrain in mid-traffic
+  // ==========================================================================
+  task automatic run_retrain();
+    int drop;
+
+    default_wires();
+    bring_up(1'b1, FAST_SETTLE);
+
+    for (int round = 0; round < 2; round++) begin
+      wait_beats(random_range(300, 1500));
+
+      // one cycle, then a few cycles held high
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+      fa_retrain = 1'b1;
+      @(posedge core_clk);
+      if (round == 1)
+        wait_cycles(random_range(1, 8));
+      #(DRIVE_DELAY);
+      fa_retrain = 1'b0;
+      @(posedge core_clk);
+      if (fa_link_up || fa_valid) begin
+        drop = 1;
+        while ((fa_link_up || fa_valid) && drop < 100) begin
+          @(posedge core_clk);
+          drop++;
+        end
+        report_error($sformatf("fa_link_up %0d cycles after fa_retrain, expected 1", drop + 1));
+      end
+      eot_armed = 1'b0;
+
+      expect_link_up($sformatf("retrain %0d", round));
+      wait_beats(1000);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: management
+  // ==========================================================================
+  task automatic expect_response(input string step, input logic [3:0] status,
+                                 input logic [31:0] values [$]);
+    logic [3:0]  got;
+    logic [31:0] data [$];
+    host.take(got, data);
+    if (got != status)
+      report_error($sformatf("%s: STATUS %0d, expected %0d", step, got, status));
+    else if (data.size() != values.size())
+      report_error($sformatf("%s: %0d data words, expected %0d", step, data.size(), values.size()));
+    else
+      foreach (values[i])
+        if (data[i] !== values[i])
+          report_error($sformatf("%s: word %0d %08h, expected %08h", step, i, data[i], values[i]));
+  endtask
+
+  task automatic run_mgmt();
+    logic [31:0] values [$];
+    logic [31:0] empty [$];
+    logic [31:0] packet [$];
+    logic [31:0] value;
+    logic [31:0] shadow [8];
+    logic [15:0] address;
+    logic [3:0]  status;
+    logic [31:0] data [$];
+
+    default_wires();
+    power_on();
+    host.ready_percent = 60;
+
+    // reset values, one burst
+    host.post_read(REG_ID, 1);
+    host.post_read(REG_CONFIG, 1);
+    host.post_read(REG_SCAN_TIMING, 4);
+    host.post_read(REG_RETIRE, 8);
+    host.wait_idle();
+    expect_response("ID", RSP_DONE, '{BLOCK_ID});
+    expect_response("CONFIG reset", RSP_DONE, '{32'h0000_00F0});
+    expect_response("SCAN_TIMING to LOOP reset", RSP_DONE,
+                    '{32'h0000_4018, 32'h8, 32'h1, 32'h0004_0084});
+    expect_response("RETIRE and LOCK reset", RSP_DONE, '{8{32'h0}});
+
+    // requests refused while the training after reset runs
+    host.read1(REG_STATUS, value);
+    if (value[3:0] == 4'(ST_IDLE) || value[3:0] >= 4'(ST_LINK_UP))
+      report_error($sformatf("STATUS %08h: no training after reset", value));
+    host.write1(REG_CTRL, CTRL_SCAN, RSP_BUSY);
+    host.write1(REG_RETIRE + 1, 32'h0000_0004, RSP_BUSY);
+    host.write1(REG_CTRL, CTRL_MAP_ACK, RSP_DONE);
+    host.read1(REG_RETIRE + 1, value);
+    if (value != 0)
+      report_error($sformatf("RETIRE[1] %08h after a refused write", value));
+
+    // back-to-back writes and reads of the plain registers
+    shadow[REG_CONFIG[2:0]]      = 32'h0000_00F0;
+    shadow[REG_SCAN_TIMING[2:0]] = 32'h0000_4018;
+    shadow[REG_MARGIN[2:0]]      = 32'h0000_0008;
+    shadow[REG_TARGET[2:0]]      = 32'h0000_0001;
+    for (int i = 0; i < 40; i++) begin
+      address = 16'(random_range(2, 6));
+      if (address == REG_STATUS)
+        address = REG_MARGIN;
+      value = random32();
+      case (address)
+        REG_CONFIG:      value &= 32'h0000_00F1;
+        REG_SCAN_TIMING: value &= 32'h00FF_FFFF;
+        REG_MARGIN:      value &= 32'h0000_003F;
+        default:         value &= 32'h0000_000F;
+      endcase
+      if (random32() % 2 == 0) begin
+        host.post_write(address, '{value});
+        shadow[address[2:0]] = value;
+      end else begin
+        host.post_read(address, 1);
+      end
+      packet.push_back({16'h0, address});
+    end
+    host.wait_idle();
+    foreach (packet[i]) begin
+      host.take(status, data);
+      if (status != RSP_DONE)
+        report_error($sformatf("burst request %0d answered with STATUS %0d", i, status));
+    end
+    host.read(REG_SCAN_TIMING, 3, status, data);
+    if (data.size() != 3 || data[0] != shadow[REG_SCAN_TIMING[2:0]] || data[1] != shadow[REG_MARGIN[2:0]]
+        || data[2] != shadow[REG_TARGET[2:0]])
+      report_error("registers after the burst do not hold the last values written");
+
+    // multi-word write then read back
+    host.write(REG_SCAN_TIMING, '{32'h0000_2A11, 32'h0000_0011, 32'h0000_0003}, status);
+    if (status != RSP_DONE)
+      report_error($sformatf("three-word write answered with STATUS %0d", status));
+    host.post_read(REG_SCAN_TIMING, 3);
+    host.wait_idle();
+    expect_response("three-word read", RSP_DONE, '{32'h0000_2A11, 32'h0000_0011, 32'h0000_0003});
+
+    // bad OP, length and address, back to back
+    host.post_raw('{{4'h0, 4'h3, 8'h00, REG_ID}}, 0);
+    host.post_raw('{{4'h3, 4'h4, 8'h00, REG_ID}}, 0);
+    host.post_raw('{{4'hF, 4'h5, 8'h00, REG_MARGIN}}, 0);
+    host.post_raw('{{OP_READ, 4'h6, 8'h00, REG_ID}, 32'h0}, 0);
+    host.post_raw('{{OP_WRITE, 4'h7, 8'h00, REG_MARGIN}, 32'h1, 32'h2}, 0);
+    host.post_raw('{{OP_WRITE, 4'h8, 8'h01, REG_MARGIN}, 32'h3}, 0);
+    host.post_read(16'h0008, 1);
+    host.post_read(16'h0018, 1);
+    host.post_read(REG_EYE + 16'd18, 1);
+    host.post_read(REG_TARGET, 3);
+    host.post_write(16'h0009, '{32'h0});
+    host.post_read(REG_MARGIN, 2);
+    host.wait_idle();
+    expect_response("OP 0", RSP_BAD_OP, empty);
+    expect_response("OP 3", RSP_BAD_OP, empty);
+    expect_response("OP 15", RSP_BAD_OP, empty);
+    expect_response("read with a data word", RSP_BAD_LENGTH, empty);
+    expect_response("write too long", RSP_BAD_LENGTH, empty);
+    expect_response("write too short", RSP_BAD_LENGTH, empty);
+    expect_response("read of 0x0008", RSP_BAD_ADDR, empty);
+    expect_response("read of 0x0018", RSP_BAD_ADDR, empty);
+    expect_response("read of EYE wire 18", RSP_BAD_ADDR, empty);
+    expect_response("read across 0x0008", RSP_BAD_ADDR, empty);
+    host.take(status, data);
+    expect_response("MARGIN and TARGET unchanged", RSP_DONE, '{32'h0000_0011, 32'h0000_0003});
+
+    // train to LINK_UP
+    host.ready_percent = 80;
+    host.write1(REG_TARGET, 32'h1);
+    configure(1'b1, FAST_SETTLE);
+    start_training();
+    expect_link_up("mgmt");
+    wait_beats(200);
+
+    // RETIRE, LOCK and EYE
+    host.write1(REG_RETIRE + 2, 32'h0000_0124, RSP_BAD_VALUE);
+    host.write1(REG_RETIRE + 2, 32'h0002_0001, RSP_DONE);
+    host.post_read(REG_RETIRE, 4);
+    host.post_read(REG_LOCK, 4);
+    host.post_read(REG_EYE + 16'd32, WIRES);
+    host.wait_idle();
+    expect_response("RETIRE", RSP_DONE, '{32'h0, 32'h0, 32'h0002_0001, 32'h0});
+    expect_response("LOCK", RSP_DONE, '{4{32'h0000_FFFF}});
+    host.take(status, data);
+    if (status != RSP_DONE || data.size() != WIRES)
+      report_error("EYE read of channel 1");
+    foreach (data[i])
+      if (data[i][31])
+        report_error($sformatf("EYE[1][%0d] %08h VALID with no scan since reset", i, data[i]));
+    host.write1(REG_RETIRE + 2, 32'h0, RSP_DONE);
+
+    // a management scan, a second one refused, then stopped by TRAIN
+    host.write1(REG_CTRL, CTRL_SCAN, RSP_DONE);
+    host.read1(REG_STATUS, value);
+    if (!value[6])
+      report_error($sformatf("STATUS %08h: scan not running after SCAN", value));
+    host.write1(REG_CTRL, CTRL_SCAN, RSP_BUSY);
+    wait_beats(100);
+    start_training();
+    wait_cycles(400);
+    host.read1(REG_STATUS, value);
+    if (value[6])
+      report_error($sformatf("STATUS %08h: scan still running after TRAIN", value));
+    expect_link_up("after the stopped scan");
+    wait_beats(200);
+  endtask
+
+  // ==========================================================================
+  // Run: loop vectors
+  // ==========================================================================
+  // Line n holds the data and edge words launched at rising edge n and, in
+  // [7:0], the code on afe_pi_code after edge n, which the AFE applies at n + 1.
+  logic [63:0] loop_vectors [4096];
+
+  task automatic run_loop();
+    logic [31:0] status;
+    int          changed;
+
+    $readmemh("tb/vectors/loop_vectors.hex", loop_vectors);
+    default_wires(8);
+    link[0].u_model.loop_wire   = 3;
+    link[0].u_model.loop_length = 0;
+    link[0].u_model.loop_active = 1'b1;
+
+    // zero votes hold the integrator at its reset value until the loop runs
+    power_on();
+    do begin
+      host.read1(REG_STATUS, status);
+    end while (status[3:0] != 4'(ST_SETTLE) && core_cycles < 2000);
+    wait_cycles(200);
+
+    @(negedge rx_wclk[0]);
+    for (int n = 0; n < 4096; n++) begin
+      link[0].u_model.loop_data[n] = loop_vectors[n][63:48];
+      link[0].u_model.loop_edge[n] = loop_vectors[n][47:32];
+    end
+    link[0].u_model.loop_index  = 0;
+    link[0].u_model.loop_length = 4096;
+    wait (link[0].u_model.loop_index >= 4096);
+
+    changed = 0;
+    for (int n = 0; n < 4095; n++) begin
+      if (link[0].u_model.loop_code[n + 1] != loop_vectors[n][6:0])
+        report_error($sformatf("loop line %0d: code %0d, expected %0d", n,
+                               link[0].u_model.loop_code[n + 1], loop_vectors[n][6:0]));
+      if (n < 4 && loop_vectors[n][7:0] != 8'd64)
+        report_error("loop vectors do not start at code 64");
+    end
+    for (int n = 4; n < 4096 && changed == 0; n++)
+      if (loop_vectors[n][7:0] != 8'd64)
+        changed = n;
+    $display("first code change on line %0d, from the words of line %0d", changed, changed - 4);
+  endtask
+
+  // ==========================================================================
+  // Run: partner ignores the repair map
+  // ==========================================================================
+  task automatic run_partner_map();
+    int          state;
+    logic [31:0] status;
+
+    allow_valid = 1'b0;
+    default_wires();
+    set_wire(1, 4, 0, 0, 16, 4, FAULT_LOW);
+
+    power_on();
+    configure(1'b1, FAST_SETTLE);
+    start_training();
+    train(1'b0, 0, 60000, state);
+    if (state == ST_LINK_UP)
+      report_error("LINK_UP with a partner that ignores the repair map");
+    if (map_rounds == 0)
+      report_error("no MAP_WAIT after a stuck wire");
+    host.read1(REG_STATUS, status);
+    if (state == ST_FAILED && status[11:8] != 4'b0010)
+      report_error($sformatf("STATUS %08h: EXHAUSTED not set for channel 1 alone", status));
+    if (fa_link_up)
+      report_error("fa_link_up high with a partner that ignores the repair map");
+  endtask
+
+  // ==========================================================================
+  // Run: training words after DESKEWED
+  // ==========================================================================
+  task automatic run_eot();
+    int state;
+
+    default_wires();
+    power_on();
+    configure(1'b1, FAST_SETTLE);
+    start_training();
+    train(1'b1, 3 * FRAME_WORDS, 60000, state);
+    if (state != ST_LINK_UP)
+      report_error($sformatf("training ended in state %0d, expected LINK_UP", state));
+    wait_beats(2000);
+  endtask
+
+  // ==========================================================================
+  // Partner patterns against the model's first words
+  // ==========================================================================
+  logic [15:0] first_words [2 * PATTERNS];
+
+  task automatic check_patterns();
+    #1ns;
+    $readmemh("tb/vectors/prbs_first_words.hex", first_words);
+    for (int n = 0; n < PATTERNS; n++)
+      for (int j = 0; j < 2; j++)
+        if (link[0].u_model.frame[n][j] !== first_words[2 * n + j])
+          report_error($sformatf("pattern %0d word %0d: %04h, the model gives %04h", n, j,
+                                 link[0].u_model.frame[n][j], first_words[2 * n + j]));
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  string       test_name;
+  int unsigned seed;
+  bit          verbose;
+
+  initial begin
+    longint phases [CHANNELS];
+    int     base_phase;
+    int     spread;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    seed_random(seed);
+    if (!$value$plusargs("spread=%d", spread))
+      spread = PHASE_SPREAD;
+    base_phase = random_range(0, 999_000 - spread);
+    for (int n = 0; n < CHANNELS; n++)
+      phases[n] = longint'(base_phase + random_range(0, spread));
+    clocks.start(phases);
+    $display("test %s seed %0d core period %.6f ns", test_name, seed, clocks.period_ns);
+
+    check_patterns();
+
+    case (test_name)
+      "workload":    run_workload();
+      "resets":      run_resets();
+      "stuck":       run_stuck();
+      "closed":      run_closed();
+      "skew":        run_skew();
+      "offsets":     run_offsets();
+      "retrain":     run_retrain();
+      "mgmt":        run_mgmt();
+      "loop":        run_loop();
+      "partner_map": run_partner_map();
+      "eot":         run_eot();
+      default:       report_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", core_cycles);
+    $display("flits %0d link-ups %0d", valid_beats, link_ups);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #1ns;
+    if (test_name == "stuck" || test_name == "closed")
+      #(SCAN_WATCHDOG_NS * 1ns);
+    else
+      #(WATCHDOG_NS * 1ns);
+    $display("BENCH FAIL watchdog at %0d core cycles", core_cycles);
+    $finish;
+  end
+
+endmodule
