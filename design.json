@@ -113,11 +113,14 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/d2drx_model.py",
+  "model": "model/d2drx_model/__init__.py",
   "macros": [
     {
       "name": "fakeregfile_128x64",
       "model": "models/fakeregfile_128x64.sv"
+    },
+    {
+      "name": "d2drx_chan"
     }
   ],
   "platform": "asap7",

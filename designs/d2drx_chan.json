@@ -84,7 +84,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/d2drx_model.py",
+  "model": "model/d2drx_model/__init__.py",
   "macros": [
     {
       "name": "fakeregfile_128x64",

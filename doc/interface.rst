@@ -110,7 +110,7 @@ ports below on its east edge. Every ``ch_`` port is synchronous to
    ``ch_rd_en``              in   1      read strobe, high on 8 core cycles in 9
    ``ch_rd_go``              in   1      data lanes are read on each ``ch_rd_en``
    ``ch_data``               out  256    lane l at [16l+15:16l], registered
-   ``ch_mon_count``          out  5      monitor disagreement count, registered
+   ``ch_mon_count``          out  6      count-lane word, registered: [4:0] count, [5] tag
    ``ch_mon_valid``          out  1      ``ch_mon_count`` holds a count-lane word
    ``ch_ready``              out  1      every data lane started and at target fill
    ``ch_error``              out  1      a data lane overflowed or underflowed
@@ -162,7 +162,7 @@ shown on ``core_rst_n``; ``rx_wrst_n`` alone leaves them unchanged.
    =====  ==========  ===  ==============================================================
    0      CTRL        RW   [0] LOOP_EN (0), [1] COUNT_EN (0), [2] ALIGN_EN (0), [3] DESKEW (0)
    1      RETIRE      RW   [17:0] retired-wire mask (0)
-   2      MON         RW   [4:0] phase (16), [8:5] voltage (8), [13:9] wire (0)
+   2      MON         RW   [4:0] phase (16), [8:5] voltage (8), [13:9] wire (0), [14] tag (0)
    3      GAIN        RW   [3:0] Kp (4), [7:4] Ki (8)
    4      TARGET      RW   [3:0] target fill in words (1)
    5      LOCK        RO   [15:0] lane l aligned
@@ -170,12 +170,13 @@ shown on ``core_rst_n``; ``rx_wrst_n`` alone leaves them unchanged.
    7      STATUS      RO   [0] ready, [1] count lane started, [2] overflow, [3] underflow
    =====  ==========  ===  ==============================================================
 
-Writing CTRL with a 0-to-1 change of ALIGN_EN restarts every aligner and the
-lock time-out. Writing a 0-to-1 change of DESKEW arms every data lane to start
-writing at its next frame marker and clears the overflow and underflow flags.
-Writing COUNT_EN from 0 to 1 starts the count lane. Clearing a bit stops the
-function. A write of a value that the register already holds changes nothing.
-Addresses 8 to 15 read as 0 and ignore writes.
+The word-clock side takes phase, voltage, wire and tag of MON together in one
+cycle. Writing CTRL with a 0-to-1 change of ALIGN_EN restarts every aligner
+and the lock time-out. Writing a 0-to-1 change of DESKEW arms every data lane
+to start writing at its next frame marker and clears the overflow and
+underflow flags. Writing COUNT_EN from 0 to 1 starts the count lane.
+Clearing a bit stops the function. A write of a value that the register
+already holds changes nothing. Addresses 8 to 15 read as 0 and ignore writes.
 
 3.3 AFE pin order
 -----------------
@@ -291,7 +292,14 @@ ALIGN_EN rose sets its TIMEOUT bit. Once its lane has started writing
 
 For the wire selected in MON (before repair, so the spares can be scanned),
 the monitor count is the number of bits in which the data word and the
-monitor word differ, from 0 to 16. It is written to the count lane.
+monitor word differ, from 0 to 16. It is written to the count lane together
+with a tag bit.
+
+The tag is the MON tag under which the count's monitor samples were taken.
+The AFE applies new offsets to the words it launches from the next rising
+edge on, and the wire select and tag follow the same schedule. A count
+therefore carries the new tag exactly when it comes from a word launched at
+the new offsets and the new wire.
 
 5. Elastic buffers
 ==================
@@ -433,7 +441,7 @@ and stops at the first word that is rejected, whose STATUS is returned.
    0x0003           STATUS        RO   [3:0] state, [4] link up, [5] DESKEWED, [6] scan running,
                                        [11:8] EXHAUSTED per channel, [15:12] ERROR per channel,
                                        [17:16] alignment rounds
-   0x0004           SCAN_TIMING   RW   [7:0] SETTLE core cycles (24), [23:8] DWELL valid beats (64)
+   0x0004           SCAN_TIMING   RW   [7:0] SETTLE core cycles (24), [23:8] DWELL tagged words (64)
    0x0005           MARGIN        RW   [5:0] eye-width floor in phases (8)
    0x0006           TARGET        RW   [3:0] target fill (1)
    0x0007           LOOP          RW   [3:0] Kp (4), [7:4] Ki (8), [23:8] LOOP_SETTLE (1024)
@@ -442,9 +450,10 @@ and stops at the first word that is rejected, whose STATUS is returned.
    0x0100+32c+w     EYE[c][w]     RO   eye result of wire w of channel c (section 8)
    ===============  ============  ===  ===========================================================
 
-A DWELL of 0 counts as 1. LOOP, TARGET and CONFIG take effect at the next
-training. ERROR[c] is set by a data-lane overflow or underflow in channel c and
-cleared by the next training. LOCK[c] holds the values read at the end of the
+A DWELL of 0 counts as 1. SCAN_TIMING is taken at the start of each wire of
+a scan. LOOP, TARGET and CONFIG take effect at the next training. ERROR[c] is
+set by a data-lane overflow or underflow in channel c and cleared by the next
+training. LOCK[c] holds the values read at the end of the
 last ALIGN.
 
 7.3 Requests that meet
@@ -462,7 +471,8 @@ The outcome is defined wherever two requests can meet on one resource.
   in LINK_UP takes effect at the next training.
 * A SCAN while a scan is running, or during training, is answered with STATUS
   4 and changes nothing. A training start during a management scan stops the
-  scan after its current point; the results of the wires not finished keep
+  scan once its MON write in progress, if any, is acknowledged. The points
+  in flight are dropped, and the results of the wires not finished keep
   their previous values.
 * A read of EYE[c][w] in the cycle in which its result is written returns the
   whole old or the whole new result; which one is not defined.
@@ -473,11 +483,24 @@ The outcome is defined wherever two requests can meet on one resource.
 The eye scan steps the monitor of each channel over 32 phases by 16 voltages
 for each of its 18 wires in turn. The four channels are scanned in parallel.
 For each point, in the order voltage 0 to 15 and within it phase 0 to 31, the
-channel's MON register is written, SETTLE core cycles pass, and the monitor
-counts of the next DWELL count-lane words are added into one 32-bit bin that
-saturates at 2^32-1. The bins of phases 2k and 2k+1 of voltage v form one
-64-bit word (phase 2k in bits [31:0]) at word 16v + k, held in the channel's
-two histogram memories (voltages 0 to 7 in the first, 8 to 15 in the second).
+channel's MON register is written with the point's offsets and a tag that
+alternates from one point to the next. The monitor counts of the first DWELL
+count-lane words that carry the point's tag and arrive at least SETTLE core
+cycles after the MON write is acknowledged are added into one 32-bit bin that
+saturates at 2^32-1. Words with the other tag are ignored. The bins of phases
+2k and 2k+1 of voltage v form one 64-bit word (phase 2k in bits [31:0]) at
+word 16v + k, held in the channel's two histogram memories (voltages 0 to 7
+in the first, 8 to 15 in the second).
+
+Because the tag marks the first count taken at the new offsets, SETTLE is not
+needed for correctness and is kept as an extra wait for a front end that
+settles slowly. A front end that applies the offsets as section 4.1 states
+needs a SETTLE of 0. The next point's MON write is issued once the current point's
+write is acknowledged and the point is within four cycles of its settle time
+and within four words of its DWELL, so the write and count-lane latencies of
+one point overlap the counting of the point before. At most two points are
+in flight, one per tag value, so point n + 2 is never written before point n
+has its DWELL words.
 
 After the 512 points of a wire, the words are read back in order. Along each
 voltage row, a run is a set of consecutive phases whose bins are 0. The

@@ -198,8 +198,10 @@ Data lanes pass C, then ``lane_repair`` (registered at E1, selects static
 outside training), then ``prbs_align`` (barrel shift over two words, two
 stages), then the elastic buffer write. ``mon_count`` selects one wire before
 repair, so the spares can be scanned, and counts the bits in which its data
-and monitor words differ. The count enters a 17th buffer lane with its own
-pointers.
+and monitor words differ. The MON tag runs through the three ``mon_count``
+stages beside the wire select, so a count carries the new tag from the first
+word launched at the new offsets. Count and tag enter a 17th buffer lane,
+6 bits wide, with its own pointers.
 
 5. Elastic buffers and cadence
 ==============================
@@ -265,7 +267,7 @@ training. The states and their bounds are given in the next table.
    State       Action                                                       Bound
    ==========  ===========================================================  =================================
    SETTLE      loops enabled, count lanes started                           LOOP_SETTLE cycles (0.91 us)
-   SCAN        eye scan of all 72 wires, channels in parallel               about 0.86 ms, or skipped
+   SCAN        eye scan of all 72 wires, channels in parallel               about 0.82 ms, or skipped
    RETIRE      failed wires of each channel become its mask                 a few cycles
    MAP_WAIT    masks written to the partitions, wait for MAP_ACK            none, paced by management
    ALIGN       aligners search, lock or time out                            ``LOCK_WORDS`` (4.16 us)
@@ -283,11 +285,17 @@ full range (Multi-Lane LVDS ADC Interface: Per-Lane Deskew with IDELAY,
 "The training pattern decides whether the scan works"). The count lanes start in SETTLE, so the scan runs
 before any data lane is aligned.
 
-The scan time follows from the default timing. One point takes a MON write of
-about 8 core cycles through the register handshake, SETTLE = 24 cycles and
-DWELL = 64 valid beats (72 cycles), about 104 cycles in all. A wire takes
-512 x 104 + 256 read cycles, about 53,500 cycles, and 18 wires take about
-963,000 cycles, or 0.86 ms.
+The scan time follows from the default timing. A point's counting starts
+SETTLE = 24 cycles after its MON write is acknowledged, and its DWELL = 64
+tagged words take 72 cycles at the read cadence. The next point's write
+leaves four words early and is acknowledged about 9 cycles later, so points
+follow each other every 24 + 67.5 + 9, about 100 cycles. A wire takes
+512 x 100 + about 265 read and result cycles, about 51,500 cycles, and 18
+wires take about 926,000 cycles, or 0.82 ms. With SETTLE = 0 the point drops
+to about 82 cycles and the scan to 0.68 ms. At the bench timing (SETTLE = 4,
+DWELL = 1) the next write leaves as soon as the current one is acknowledged,
+and a point takes about 9 cycles, against 18 when every point waited for its
+own write and SETTLE.
 
 ``LOCK_WORDS`` = 4,160 follows from the frame. An aligner enabled just after a
 frame start waits up to 2,048 words for the next seed, then checks 2,048 words
@@ -394,9 +402,20 @@ phase.
 
 Each channel slice of ``eyescan`` steps its monitor over 32 phases by 16
 voltages for each of its 18 wires, with the four slices in parallel. For each
-point it writes MON, waits SETTLE core cycles and adds the monitor counts of
-DWELL count-lane words into one 32-bit saturating bin. Bins of phases 2k and
-2k+1 of voltage v form one 64-bit word at address 16v + k, written whole.
+point it writes MON with a tag that alternates from point to point, and adds
+the monitor counts of the first DWELL count-lane words with that tag into one
+32-bit saturating bin. Words that arrive within SETTLE core cycles of the
+write acknowledge are skipped. Bins of phases 2k and 2k+1 of voltage v form
+one 64-bit word at address 16v + k, written whole.
+
+Two points are in flight at most. The next point's write leaves when the
+current point is acknowledged and within four cycles of its settle time and
+four words of its DWELL (``ISSUE_LEAD``). A write needs at least 3.8 ns from
+``mon_req`` to the word-clock copy, and a count at least 6.5 ns from its AFE
+launch to the slice input register, so at least five more counted words of
+the current point arrive before its tag stops. SCAN_TIMING is taken at the
+start of each wire, because a DWELL raised while the next write is out could
+ask for more words than the point will get.
 
 After the 512 points of a wire, the slice reads one word per cycle, row by row.
 The zero test of both bins and the run counter update lie in the SRAM read

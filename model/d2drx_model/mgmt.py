@@ -58,7 +58,7 @@ RETIRE_MASK = (1 << WIRES) - 1
 CHANNEL_REGISTERS = {
     "CTRL":    (0, 0x000,  0x0000F),
     "RETIRE":  (1, 0x000,  0x3FFFF),
-    "MON":     (2, 0x110,  0x03FFF),
+    "MON":     (2, 0x110,  0x07FFF),
     "GAIN":    (3, 0x084,  0x000FF),
     "TARGET":  (4, 0x001,  0x0000F),
     "LOCK":    (5, 0x000,  None),
