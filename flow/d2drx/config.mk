@@ -1,0 +1,117 @@
+# ============================================================================
+# config.mk : ORFS settings of the d2drx top level
+# ============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = d2drx
+export DESIGN_NICKNAME = d2drx
+
+TOP_FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+COMMON_DIR   := $(TOP_FLOW_DIR)../common
+
+# The partition's own module is left out so that its Liberty view stands in
+# as a black box.
+export VERILOG_FILES = $(filter-out %/d2drx_chan.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+export SDC_FILE      = constraints/d2drx.func.sdc
+export MODE_SDC_FILE = constraints/d2drx.func.sdc
+
+# ============================================================================
+# Partition abstract and SRAMs
+# ============================================================================
+
+# rules.mk passes the partition's abstract from its own build.
+ifeq ($(strip $(CHAN_LEF)$(CHAN_SLOW_LIB)$(CHAN_FAST_LIB)),)
+  $(error CHAN_LEF, CHAN_SLOW_LIB and CHAN_FAST_LIB are not set; run make chan-abstract first)
+endif
+
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(CHAN_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(CHAN_SLOW_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# The SRAMs have a typical view only, which serves both corners.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(CHAN_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(CHAN_FAST_LIB)
+
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_SCRIPT            = $(COMMON_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 889
+export CLOCK_GATE_MIN_FLOPS    = 4
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline follows the partition abstract: the buffer strip, one partition
+# and the top region across, and twice that high (2:1, long side on the west
+# die edge). floorplan.py checks that the column fits and stops otherwise.
+export TOP_STRIP_UM  = 4.32
+export TOP_REGION_UM = 34.68
+
+CHAN_WIDTH_UM := $(shell awk '/^ *SIZE / {print $$2; exit}' $(CHAN_LEF))
+BLOCK_WIDTH   := $(shell python3 -c 'print(round($(TOP_STRIP_UM) + $(CHAN_WIDTH_UM) + $(TOP_REGION_UM), 3))')
+BLOCK_HEIGHT  := $(shell python3 -c 'print(round(2 * $(BLOCK_WIDTH), 3))')
+
+export DIE_AREA  = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
+export CORE_AREA = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
+
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)macro_place.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+
+export PDN_TCL = $(TOP_FLOW_DIR)pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# The top's own registers are all on core_clk and fill chains 32 to 35.
+export SCAN_MAP_FILE     = $(COMMON_DIR)/scan_flops.v
+export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/scan_insert.tcl
+export SCAN_ENABLE_PORT  = scan_en
+export SCAN_EXCLUDE      = *sync_bit*.stage1
+export SCAN_GROUPS       = core_clk rise 4
+export SCAN_IN_PORT      = scan_in
+export SCAN_OUT_PORT     = scan_out
+export SCAN_FIRST_CHAIN  = 32
+export SCAN_MAX_FLOPS    = 1200
+export SCAN_COLUMN_UM    = 4
+export SCAN_BUFFER_CELL  = BUFx4_ASAP7_75t_L
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export BUFFER_PORTS_ARGS      = -buffer_cell BUFx4_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)post_global_place.tcl
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Repair buffers on the reset nets from the west strip land over a partition,
+# where the nearest free row is further than the default 500 sites.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {2000 200}

@@ -1,0 +1,67 @@
+# ============================================================================
+# post_global_place.tcl : scan stitch and the port-buffer fence
+# ============================================================================
+
+set block [ord::get_db_block]
+
+source [file join [file dirname $::env(POST_GLOBAL_PLACE_TCL)] .. common scan_stitch.tcl]
+
+# ============================================================================
+# Buffers of the mode ports
+# ============================================================================
+
+# Inputs under case analysis are skipped by buffer_ports. Their buffers are
+# added in odb, because the stitch above has already edited the netlist
+# behind the resizer's back.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set inset [ord::microns_to_dbu 1.0]
+foreach name {test_mode scan_en} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_port_buffer]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+
+    set box [$bterm getBBox]
+    set x [expr {min([$box xMin], [[$block getCoreArea] xMax] - $inset)}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# ============================================================================
+# Fences
+# ============================================================================
+
+# Puts the port buffers of the ports whose names match the pattern into the
+# group of a fence region, so that detailed placement keeps them there. The
+# group is made here, because the global placer diverges on a fence whose
+# group is still empty.
+proc fence_port_buffers {block pattern region_name group_name} {
+    set group [$block findGroup $group_name]
+    if {$group eq "NULL"} {
+        set group [odb::dbGroup_create [$block findRegion $region_name] $group_name]
+    }
+    set fenced 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp $pattern [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            if {[$inst getGroup] ne "NULL"} continue
+            $group addInst $inst
+            incr fenced
+        }
+    }
+    utl::info FLW 901 "Port buffers fenced in $group_name: $fenced."
+}
+
+fence_port_buffers $block {^(afe|rx_wclk|rx_wrst)\d} port_strip port_buffers
