@@ -6,18 +6,25 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-cores=${CI_CORES:-6}
+cores=${CI_CORES:-8}
 work=build/flow/d2drx_chan
 results=$work/results/asap7/d2drx_chan/base
-placed=$results/3_3_place_gp.odb
-checks=$work/ci
+
+# CI_PLACED and CI_SDC_DIR point the checks at other inputs and skip the
+# flow, the early sign-off and the floorplan check.
+placed=${CI_PLACED:-$results/3_3_place_gp.odb}
+sdc_dir=${CI_SDC_DIR:-constraints}
+checks=${CI_CHECKS:-$work/ci}
 mkdir -p "$checks"
 
 # ============================================================================
 # Flow
 # ============================================================================
 
-make chan-gpl CHAN_CORES="$cores"
+# Stage reports are not read here, so their metrics are skipped
+if [ -z "${CI_PLACED:-}" ]; then
+    make chan-gpl CHAN_CORES="$cores" SKIP_REPORT_METRICS=1
+fi
 
 # ============================================================================
 # Constraints, macros and supplies on the placed database
@@ -77,12 +84,28 @@ section() {
     sed -n "/^CI $2\$/,/^CI $3\$/p" "$1" | sed '1d;$d'
 }
 
+# The early sign-off takes about two minutes, so it runs beside the mode
+# checks and the floorplan check, and its log is shown at the end. It keeps
+# three threads fewer, one for each of those sessions.
+early=
+if [ -z "${CI_PLACED:-}" ]; then
+    signoff run signoff/d2drx_chan.toml --early "$placed" --out build/signoff_early_chan -j $((cores > 4 ? cores - 3 : 1)) \
+        > "$checks/early.log" 2>&1 &
+    early=$!
+fi
+
+# Both modes are read at once, one thread each
+sessions=()
+for mode in func shift; do
+    PLACED=$placed MODE=$mode MODE_SDC=$sdc_dir/d2drx_chan.$mode.sdc \
+        openroad -no_splash -threads 1 -exit "$checks/constraints.tcl" > "$checks/constraints_$mode.log" 2>&1 &
+    sessions+=($!)
+done
+wait "${sessions[@]}" || true
+
 status=0
 for mode in func shift; do
     log=$checks/constraints_$mode.log
-    PLACED=$placed MODE=$mode MODE_SDC=constraints/d2drx_chan.$mode.sdc \
-        openroad -no_splash -exit "$checks/constraints.tcl" > "$log" 2>&1 || true
-
     if ! grep -q "^CI done" "$log"; then
         echo "ci_flow: $mode constraint check did not finish, see $log"
         status=1
@@ -123,13 +146,16 @@ for kind in unconstrained unclocked; do
 done
 
 # ============================================================================
-# Early sign-off and floorplan check
+# Floorplan check and early sign-off
 # ============================================================================
 
-signoff run signoff/d2drx_chan.toml --early "$placed" --out build/signoff_early_chan -j "$cores" || status=1
+if [ -n "$early" ]; then
+    openroad -python -no_splash -exit scripts/check_floorplan.py \
+        --config flow/d2drx_chan/config.mk --floorplan "$results/2_1_floorplan.odb" --odb "$placed" || status=1
 
-openroad -python -no_splash -exit scripts/check_floorplan.py \
-    --config flow/d2drx_chan/config.mk --floorplan "$results/2_1_floorplan.odb" --odb "$placed" || status=1
+    wait "$early" || status=1
+    cat "$checks/early.log"
+fi
 
 if [ $status -ne 0 ]; then
     echo "ci_flow: FAIL"

@@ -43,11 +43,19 @@ export CLOCK_GATE_MIN_FLOPS    = 4
 # Floorplan
 # ============================================================================
 
-# The core height holds the west pins on half of the M4 and M6 tracks; the
-# width follows from the scan-inserted area. floorplan.py writes the result.
-export CHAN_UTILIZATION = 57
-export CHAN_HEIGHT_UM   = 62
-export CHAN_MARGIN_UM   = 1.08
+# floorplan.py sizes the core from the scan-inserted area and picks the
+# height at which the block is BLOCK_ASPECT times taller than wide: four
+# partitions, three channels and two margins high, the port-buffer strip,
+# one partition and the top region wide.
+export CHAN_UTILIZATION     = 57
+export CHAN_MARGIN_UM       = 1.08
+export BLOCK_ASPECT         = 2
+export BLOCK_PARTITIONS     = 4
+export BLOCK_CHANNEL_UM     = 10
+export BLOCK_CHANNEL_MAX_UM = 12
+export BLOCK_MARGIN_UM      = 2
+export BLOCK_STRIP_UM       = 4
+export BLOCK_TOP_REGION_UM  = 40
 -include $(WORK_HOME)/floorplan/floorplan.mk
 export FOOTPRINT_TCL    = $(WORK_HOME)/floorplan/pins.tcl
 

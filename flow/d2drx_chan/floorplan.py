@@ -95,6 +95,37 @@ def snap(value, step):
     return math.ceil(value / step - 1e-9) * step
 
 
+def snap_down(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
+def outline(settings, core_area, margin_x, margin_y):
+    """Core height that makes the block BLOCK_ASPECT times taller than wide."""
+    # P (h + 2 my) + (P - 1) c + 2 m = a (s + w + 2 mx + t) with w h = core area.
+    # Rounding the height down widens the channels a little rather than
+    # narrowing them below BLOCK_CHANNEL_UM.
+    aspect = float(settings["BLOCK_ASPECT"])
+    count = int(settings["BLOCK_PARTITIONS"])
+    channel = float(settings["BLOCK_CHANNEL_UM"])
+    margin = float(settings["BLOCK_MARGIN_UM"])
+    across = float(settings["BLOCK_STRIP_UM"]) + float(settings["BLOCK_TOP_REGION_UM"]) + 2 * margin_x
+    slope = aspect / count
+    offset = (aspect * across - (count - 1) * channel - 2 * margin) / count - 2 * margin_y
+    width = (-offset + math.sqrt(offset ** 2 + 4 * slope * core_area)) / (2 * slope)
+    return snap_down(offset + slope * width, ROW_UM)
+
+
+def block_size(settings, die):
+    """Block outline around a column of partitions of the given die size."""
+    aspect = float(settings["BLOCK_ASPECT"])
+    count = int(settings["BLOCK_PARTITIONS"])
+    margin = float(settings["BLOCK_MARGIN_UM"])
+    width = float(settings["BLOCK_STRIP_UM"]) + die[0] + float(settings["BLOCK_TOP_REGION_UM"])
+    height = aspect * width
+    channel = (height - count * die[1] - 2 * margin) / (count - 1)
+    return {"width": round(width, 3), "height": round(height, 3), "channel": round(channel, 3)}
+
+
 def strap_bands(core_low, core_high, strap):
     """y ranges of the M6 supply straps, widened by one spacing."""
     width, spacing, pitch, offset = strap
@@ -219,12 +250,13 @@ def main():
 
     # Core from the scan-inserted area at the target utilization
     core_area = cell_area / (utilization / 100.0)
-    height = snap(float(settings["CHAN_HEIGHT_UM"]), ROW_UM)
-    width = snap(core_area / height, SITE_UM)
     margin_x = snap(float(settings["CHAN_MARGIN_UM"]), SITE_UM)
     margin_y = snap(float(settings["CHAN_MARGIN_UM"]), ROW_UM)
+    height = outline(settings, core_area, margin_x, margin_y)
+    width = snap(core_area / height, SITE_UM)
     die = (round(width + 2 * margin_x, 3), round(height + 2 * margin_y, 3))
     core = (margin_x, margin_y, round(margin_x + width, 3), round(margin_y + height, 3))
+    block = block_size(settings, die)
 
     # Pins on M4 and M6, clear of the M6 straps
     strap = [float(value) for value in settings["PDN_M6_STRAP"].split()]
@@ -237,6 +269,10 @@ def main():
     west_names = {name for name, *_ in ports.values() if name.startswith("afe_") or name.startswith("rx_")}
     lower, clock, upper = east_pins(ports, west_names)
     east = place_edge(lower, clock, upper, slots, middle)
+
+    if not 0 < block["channel"] <= float(settings["BLOCK_CHANNEL_MAX_UM"]):
+        sys.exit(f"floorplan: channel of {block['channel']} um between partitions, "
+                 f"limit {settings['BLOCK_CHANNEL_MAX_UM']} um")
 
     share = len(west) / track_count(core[1], core[3])
     if share > WEST_TRACK_SHARE:
@@ -275,6 +311,8 @@ def main():
     print(f"floorplan: scan-inserted area {area:.1f} um2, flops {flops}, scan flops {scan_flops}")
     print(f"floorplan: core {width:.3f} x {height:.3f} um at {100 * cell_area / (width * height):.1f}%, "
           f"die {die[0]} x {die[1]} um")
+    print(f"floorplan: block {block['width']} x {block['height']} um, "
+          f"channels {block['channel']} um, top region {settings['BLOCK_TOP_REGION_UM']} um")
     print(f"floorplan: {len(west)} west pins on {share:.0%} of the M4 and M6 tracks, {len(east)} east pins")
 
 

@@ -7,7 +7,7 @@ CHAN_RESULTS := $(CHAN_WORK)/results/asap7/d2drx_chan/base
 CHAN_REPORTS := $(CHAN_WORK)/reports/asap7/d2drx_chan/base
 CHAN_PLAN    := $(CHAN_WORK)/floorplan
 CHAN_CONFIG  := flow/d2drx_chan/config.mk
-CHAN_CORES   ?= 6
+CHAN_CORES   ?= 8
 
 # The platform overwrites DONT_USE_CELLS, so the flop without a scan twin is
 # barred here on the command line.
@@ -17,8 +17,8 @@ CHAN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CHAN_CONFIG) WORK_HOME=$(CHAN_WORK) \
 	NUM_CORES=$(CHAN_CORES) DONT_USE_CELLS='$(CHAN_DONT_USE)'
 
-.PHONY: chan-synth chan-floorplan chan-gpl chan-place chan-abstract
-.PHONY: chan-check chan-check-case chan-early chan-ci chan-clean
+.PHONY: chan-synth chan-floorplan chan-gpl chan-place chan-abstract chan-image
+.PHONY: chan-check chan-check-case chan-ci-case chan-early chan-ci chan-clean
 
 # ============================================================================
 # Synthesis
@@ -51,13 +51,28 @@ chan-place: chan-floorplan
 # Abstract for the top
 # ============================================================================
 
-# One session a corner, and ideal drive at the inputs, so that the slow
-# corner's clock-to-output and the port driver stay out of the fast view.
+# One session a corner, so that the slow corner's clock-to-output stays out
+# of the fast view. The views read a copy of the placed SDC without the
+# driving cell on the clock ports, which write_timing_model would otherwise
+# add to every arc.
+CHAN_CLOCK_PORTS := rx_wclk core_clk scan_clk
+CHAN_VIEWS       := $(CHAN_RESULTS)/3_views
+
 chan-abstract: chan-place
-	$(CHAN_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow \
+	cp $(CHAN_RESULTS)/3_place.odb $(CHAN_VIEWS).odb
+	grep -v -E 'set_driving_cell .*\[get_ports \{($(subst $(eval) ,|,$(CHAN_CLOCK_PORTS)))\}\]' \
+		$(CHAN_RESULTS)/3_place.sdc > $(CHAN_VIEWS).sdc
+	$(CHAN_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=slow \
 		LAYER_PARASITICS_FILE=flow/common/view_rc.tcl
-	$(CHAN_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast \
+	$(CHAN_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=fast \
 		LAYER_PARASITICS_FILE=flow/common/view_rc.tcl
+
+# ============================================================================
+# Placement picture
+# ============================================================================
+chan-image: chan-place
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CHAN_RESULTS)/3_place.odb IMAGE_FILE=build/flow/d2drx_chan_place.png \
+		openroad -no_splash -exit flow/d2drx_chan/image.tcl
 
 # ============================================================================
 # Checks
@@ -71,6 +86,11 @@ chan-check:
 # on each of them.
 chan-check-case:
 	bash tests/cases/check_floorplan/run.sh
+
+# Each CI flow check must fail once on a broken copy of the SDC or the
+# placed database.
+chan-ci-case:
+	bash tests/cases/ci_checks/run.sh
 
 chan-early:
 	signoff run signoff/d2drx_chan.toml --early $(CHAN_RESULTS)/3_3_place_gp.odb \
