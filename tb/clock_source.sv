@@ -36,9 +36,9 @@ module clock_source
     running  = 1'b1;
   endtask
 
-  // stretch one low phase of a word clock
+  // delay a word clock against core_clk
   task automatic slip(input int channel, input longint delay_fs);
-    slip_fs[channel] = delay_fs;
+    slip_fs[channel] += delay_fs;
   endtask
 
   initial begin
@@ -53,15 +53,19 @@ module clock_source
 
   for (genvar n = 0; n < CHANNELS; n++) begin : word_clock
     initial begin
+      longint stretch_fs;
       rx_wclk[n] = 1'b0;
       wait (running);
       #(phase_fs[n]);
+      // A slip is taken before the low phase starts, so one asked for during
+      // a low phase is not lost. Each low phase grows by 250 ps at most.
       forever begin
         rx_wclk[n] = 1'b1;
         #(frame_fs / 16);
         rx_wclk[n] = 1'b0;
-        #(frame_fs / 16 + slip_fs[n]);
-        slip_fs[n] = 0;
+        stretch_fs  = (slip_fs[n] > frame_fs / 32) ? frame_fs / 32 : slip_fs[n];
+        slip_fs[n] -= stretch_fs;
+        #(frame_fs / 16 + stretch_fs);
       end
     end
   end

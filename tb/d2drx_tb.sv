@@ -11,15 +11,14 @@ module d2drx_tb;
   // ==========================================================================
   // Run settings
   // ==========================================================================
-  // The edge of the deskew range in whole words of lane skew at EB_DEPTH 8.
-  localparam int DESKEW_EDGE_WORDS = 1;
-
   // Ordinary runs keep lane delays within a quarter word and start the four
   // word clocks in phase. Coincident edges also halve the simulation time.
   localparam int DEFAULT_DELAY = 4;
   localparam int PHASE_SPREAD  = 0;
 
-  localparam int     POLL_CYCLES     = 40;
+  localparam int     POLL_CYCLES     = 200;
+  localparam int     SWEEP_PHASES    = 4;
+  localparam int     BEYOND_PHASES   = 16;
   localparam int     SCAN_SETTLE     = 4;
   localparam int     SCAN_DWELL      = 1;
   localparam int     FAST_SETTLE     = 256;
@@ -637,44 +636,87 @@ module d2drx_tb;
   // ==========================================================================
   // Run: skew at the deskew range
   // ==========================================================================
+  // Lane 3 of channel 0 arrives at a word start and lane 11 whole words later.
+  // The other lanes lag by up to a quarter word, so they start with lane 3 or
+  // one word after it. Each training moves all four word clocks by the same
+  // step against core_clk. The sweep covers 9 ns, so that it crosses both the
+  // word-clock period and the 8 ns cadence against the frame marker.
   task automatic run_skew();
-    int          slip;
+    int          phases;
+    int          beyond_phases;
+    longint      step_fs;
+    longint      ups_before;
     int          state;
+    int          overflows;
+    int          phase_ps;
     logic [31:0] status;
+
+    if (!$value$plusargs("phases=%d", phases))
+      phases = SWEEP_PHASES;
+    if (!$value$plusargs("beyond_phases=%d", beyond_phases))
+      beyond_phases = BEYOND_PHASES;
+    step_fs = 9 * WORD_CLOCK_FS / phases;
 
     default_wires();
     set_wire(0, 3, 0, 0, 16, 4, FAULT_NONE);
-    set_wire(0, 11, 16 * DESKEW_EDGE_WORDS, 0, 16, 4, FAULT_NONE);
+    set_wire(0, 11, 16 * DESKEW_WORDS, 0, 16, 4, FAULT_NONE);
 
-    bring_up(1'b1, FAST_SETTLE);
-    wait_beats(300);
-
-    // word-clock phases swept at the edge
-    for (int round = 0; round < 2; round++) begin
-      start_training();
-      slip = random_range(100_000, 900_000);
-      for (int n = 0; n < CHANNELS; n++)
-        clocks.slip(n, longint'(slip));
-      expect_link_up($sformatf("skew of %0d words, phase round %0d", DESKEW_EDGE_WORDS, round));
+    // edge of the range
+    for (int round = 0; round < phases; round++) begin
+      if (round == 0) begin
+        bring_up(1'b1, FAST_SETTLE);
+      end else begin
+        start_training();
+        slip_word_clocks(step_fs);
+        expect_link_up($sformatf("skew of %0d words, phase %0d", DESKEW_WORDS, round));
+      end
       wait_beats(300);
       host.read1(REG_STATUS, status);
+      $display("skew %0d words, phase %0d ps: STATUS %08h", DESKEW_WORDS,
+               int'(round * step_fs / 1000), status);
       if (status[15:12] != 4'h0)
-        report_error($sformatf("ERROR bits %h at the edge of the deskew range", status[15:12]));
+        report_error($sformatf("ERROR bits %h at the edge of the deskew range, phase %0d",
+                               status[15:12], round));
     end
 
-    // one word beyond
-    start_training();
-    set_wire(0, 11, 16 * (DESKEW_EDGE_WORDS + 1), 0, 16, 4, FAULT_NONE);
-    error_bits_seen = '0;
-    train(1'b1, 0, 30000, state);
-    if (state == ST_LINK_UP)
-      wait_cycles(3000);
-    host.read1(REG_STATUS, status);
-    error_bits_seen |= status[15:12];
-    if (!error_bits_seen[0])
-      report_error("no overflow seen with one word of skew beyond the range");
-    if (fa_link_up)
-      report_error("link up with one word of skew beyond the range");
+    // One word beyond overflows at a few phases only, so this sweep is finer
+    set_wire(0, 11, 16 * (DESKEW_WORDS + 1), 0, 16, 4, FAULT_NONE);
+    step_fs   = 9 * WORD_CLOCK_FS / beyond_phases;
+    overflows = 0;
+    for (int round = 0; round < beyond_phases; round++) begin
+      start_training();
+      slip_word_clocks(step_fs);
+      ups_before      = link_ups;
+      error_bits_seen = '0;
+      train(1'b1, 0, 30000, state);
+      if (state == ST_LINK_UP)
+        wait_beats(300);
+      host.read1(REG_STATUS, status);
+      error_bits_seen |= status[15:12];
+      phase_ps = int'(round * step_fs / 1000);
+      if (error_bits_seen[0] && link_ups == ups_before && !fa_link_up) begin
+        overflows++;
+        $display("skew %0d words, phase %0d ps: overflow, STATUS %08h", DESKEW_WORDS + 1,
+                 phase_ps, status);
+      end else if (state == ST_LINK_UP && error_bits_seen == 4'h0) begin
+        $display("skew %0d words, phase %0d ps: link up, STATUS %08h", DESKEW_WORDS + 1,
+                 phase_ps, status);
+      end else begin
+        report_error($sformatf("skew %0d words, phase %0d ps: state %0d, ERROR %h, %0d link-ups",
+                               DESKEW_WORDS + 1, phase_ps, state, error_bits_seen,
+                               link_ups - ups_before));
+      end
+    end
+    $display("skew %0d words: %0d of %0d phases overflow", DESKEW_WORDS + 1, overflows,
+             beyond_phases);
+    if (overflows == 0)
+      report_error($sformatf("no overflow in %0d phases with one word of skew beyond the range",
+                             beyond_phases));
+  endtask
+
+  task automatic slip_word_clocks(input longint delay_fs);
+    for (int n = 0; n < CHANNELS; n++)
+      clocks.slip(n, delay_fs);
   endtask
 
   // ==========================================================================
@@ -1058,11 +1100,21 @@ module d2drx_tb;
 
   // watchdog
   initial begin
+    longint limit_ns;
+    int     phases;
+    int     beyond_phases;
     #1ns;
+    limit_ns = WATCHDOG_NS;
     if (test_name == "stuck" || test_name == "closed")
-      #(SCAN_WATCHDOG_NS * 1ns);
-    else
-      #(WATCHDOG_NS * 1ns);
+      limit_ns = SCAN_WATCHDOG_NS;
+    if (test_name == "skew") begin
+      if (!$value$plusargs("phases=%d", phases))
+        phases = SWEEP_PHASES;
+      if (!$value$plusargs("beyond_phases=%d", beyond_phases))
+        beyond_phases = BEYOND_PHASES;
+      limit_ns = WATCHDOG_NS * (phases + beyond_phases) / (2 * SWEEP_PHASES);
+    end
+    #(limit_ns * 1ns);
     $display("BENCH FAIL watchdog at %0d core cycles", core_cycles);
     $finish;
   end

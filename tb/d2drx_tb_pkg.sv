@@ -18,6 +18,12 @@ package d2drx_tb_pkg;
   localparam int PHASES      = 32;
   localparam int VOLTAGES    = 16;
 
+  // The bench keeps its own depth and derives the deskew edge from it, so
+  // that a change of the design's depth shows up as a failing skew run.
+  localparam int EB_DEPTH      = 11;
+  localparam int DESKEW_WORDS  = EB_DEPTH - 9;
+  localparam int WORD_CLOCK_FS = 1_000_000;
+
   localparam logic [15:0] EOT_WORD = 16'hFFFF;
 
   // inputs change this long after the core edge that samples them

@@ -76,23 +76,29 @@ module link_model
   // ==========================================================================
   // Partner words
   // ==========================================================================
-  int pattern_of_wire [WIRES];
-  int lane_of_wire    [WIRES];
+  int          pattern_of_wire [WIRES];
+  int          lane_of_wire    [WIRES];
+  logic [17:0] retire_applied  = '0;
+  bit          patterns_ready  = 1'b0;
 
-  always_comb begin
+  function automatic void update_patterns();
     wire_patterns(partner_retire, pattern_of_wire);
     for (int w = 0; w < WIRES; w++)
       lane_of_wire[w] = (pattern_of_wire[w] < LANES) ? pattern_of_wire[w] : -1;
-  end
+    retire_applied = partner_retire;
+    patterns_ready = 1'b1;
+  endfunction
 
   function automatic logic [15:0] partner_word(input int wire_number, input longint word);
     if (word < 0)
       return 16'h0000;
-    if (eot_armed && word == eot_index)
-      return EOT_WORD;
-    if (eot_armed && word > eot_index && lane_of_wire[wire_number] >= 0)
-      return flit_word(flit_base + int'(word - eot_index - 1), CHANNEL, lane_of_wire[wire_number]);
-    return frame[pattern_of_wire[wire_number]][int'(word % FRAME_WORDS)];
+    if (eot_armed && word >= eot_index) begin
+      if (word == eot_index)
+        return EOT_WORD;
+      if (lane_of_wire[wire_number] >= 0)
+        return flit_word(flit_base + int'(word - eot_index - 1), CHANNEL, lane_of_wire[wire_number]);
+    end
+    return frame[pattern_of_wire[wire_number]][11'(word)];
   endfunction
 
   // ==========================================================================
@@ -125,16 +131,13 @@ module link_model
     afe_mon  = '0;
   end
 
-  function automatic int floor128(input int value);
-    return (value >= 0) ? value / 128 : -((127 - value) / 128);
-  endfunction
-
+  // Lane delays and sampler offsets use shifts, because a division per wire
+  // and edge costs more than the rest of the model.
   always @(posedge wclk) begin
     logic [287:0] data_bus;
     logic [287:0] edge_bus;
     logic [287:0] mon_bus;
     logic [15:0]  sent;
-    logic [31:0]  sent_pair;
     logic [15:0]  received_next;
     logic [47:0]  window;
     logic [15:0]  data;
@@ -142,53 +145,46 @@ module link_model
     logic [15:0]  mon;
     int           code;
     int           offset;
-    int           phase;
-    int           volt;
-    int           monitor_offset;
+    int           monitor_shift;
+    bit           volt_in_eye;
     bit           in_eye;
 
-    phase = int'(afe_mon_phase);
-    volt  = int'(afe_mon_volt);
+    if (!patterns_ready || partner_retire != retire_applied)
+      update_patterns();
+
+    monitor_shift = 4 * (int'(afe_mon_phase) - 16) - 64;
 
     for (int w = 0; w < WIRES; w++) begin
 
       // received serial stream, one word ahead
-      sent          = partner_word(w, word_count + 1 - longint'(bit_delay[w] / 16));
-      sent_pair     = {sent, sent_last[w]};
-      received_next = sent_pair[16 - (bit_delay[w] % 16) +: 16];
+      sent          = partner_word(w, word_count + 1 - longint'(bit_delay[w] >> 4));
+      received_next = 16'({sent, sent_last[w]} >> (16 - (bit_delay[w] & 15)));
       sent_last[w]  = sent;
       window        = {received_next, received_now[w], received_last[w]};
 
       // data and edge samplers
       code      = int'(afe_pi_code[7*w +: 7]);
       offset    = code - fine_skew[w];
-      data      = window[16 + floor128(offset) +: 16];
-      edge_word = window[16 + floor128(offset - 64) +: 16];
+      data      = 16'(window >> (16 + (offset >>> 7)));
+      edge_word = 16'(window >> (16 + ((offset - 64) >>> 7)));
 
       // monitor against a rectangular eye around the bit center
-      monitor_offset = offset - 64 + 4 * (phase - 16);
-      in_eye = (monitor_offset >= -2 * eye_width[w]) && (monitor_offset < 2 * eye_width[w])
-               && (volt - 8 < eye_height[w]) && (8 - volt < eye_height[w]);
-      mon = in_eye ? data : ~data;
+      volt_in_eye = (int'(afe_mon_volt) - 8 < eye_height[w]) && (8 - int'(afe_mon_volt) < eye_height[w]);
+      in_eye      = volt_in_eye && (offset + monitor_shift >= -2 * eye_width[w])
+                    && (offset + monitor_shift < 2 * eye_width[w]);
+      mon         = in_eye ? data : ~data;
 
-      case (fault[w])
-        FAULT_LOW: begin
-          data      = 16'h0000;
-          edge_word = 16'h0000;
-          mon       = 16'h0000;
-        end
-        FAULT_HIGH: begin
-          data      = 16'hFFFF;
-          edge_word = 16'hFFFF;
-          mon       = 16'hFFFF;
-        end
-        FAULT_NOISE: begin
-          data      = 16'(random32());
-          edge_word = 16'(random32());
-          mon       = 16'(random32());
-        end
-        default: ;
-      endcase
+      if (fault[w] != FAULT_NONE) begin
+        case (fault[w])
+          FAULT_LOW:  {data, edge_word, mon} = '0;
+          FAULT_HIGH: {data, edge_word, mon} = '1;
+          default: begin
+            data      = 16'(random32());
+            edge_word = 16'(random32());
+            mon       = 16'(random32());
+          end
+        endcase
+      end
 
       if (loop_active && w == loop_wire) begin
         if (loop_index < loop_length) begin

@@ -50,13 +50,19 @@ module mgmt_host
   // ==========================================================================
   // Request sender
   // ==========================================================================
+  // The sender sleeps while nothing is queued, because a drive in every idle
+  // cycle adds a time step to each core cycle and slows every run.
+  int queued_packets = 0;
+
   initial begin
     int epoch;
     int size;
     forever begin
+      wait (queued_packets > 0);
       @(posedge core_clk);
       while (post_sizes.size() > 0) begin
-        size  = post_sizes.pop_front();
+        size = post_sizes.pop_front();
+        queued_packets--;
         epoch = reset_epoch;
         for (int i = 0; i < size; i++) begin
           #(DRIVE_DELAY);
@@ -143,6 +149,7 @@ module mgmt_host
     foreach (words[i])
       post_words.push_back(words[i]);
     post_sizes.push_back(words.size());
+    queued_packets++;
     expect_header.push_back(words[0]);
     expect_size.push_back(read_length);
   endfunction
@@ -196,6 +203,7 @@ module mgmt_host
   function automatic void forget();
     post_words.delete();
     post_sizes.delete();
+    queued_packets = 0;
     expect_header.delete();
     expect_size.delete();
     done_status.delete();
