@@ -5,20 +5,30 @@
 SHELL   := /bin/bash
 THREADS ?= 4
 
-.PHONY: all test lint bench model
+.PHONY: all test lint bench model vectors
 
 all: test
 
 # ============================================================================
 # Tests
 # ============================================================================
-test: lint model bench
+
+# The whole suite, as CI runs it
+test:
+	THREADS=$(THREADS) bash scripts/test.sh
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 lint:
-	verilator --lint-only -Wno-fatal -Wno-MULTITOP $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') models/fakeregfile_128x64.sv --top-module d2drx
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY \
+		-Wno-UNUSEDSIGNAL --top-module d2drx $(RTL_FILES) models/fakeregfile_128x64.sv \
+		tests/models/kit_cells.sv
 
 model:
-	python3 -m pytest -q tests/model
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+vectors:
+	python3 model/gen_vectors.py
 
 bench:
 	bash scripts/run_bench.sh

@@ -89,11 +89,11 @@ def loop_stimulus(seed=2024):
     return words
 
 
-def loop_lines(kp=loop.DEFAULT_KP, ki=loop.DEFAULT_KI):
+def loop_lines(kp=loop.DEFAULT_KP, ki=loop.DEFAULT_KI, name="loop_vectors.hex"):
     words = loop_stimulus()
     steps = loop.loop_trace(words, kp, ki)
     codes = loop.loop_codes(words, kp, ki)
-    lines = header("loop_vectors.hex", "one wire's loop stimulus and codes", [
+    lines = header(name, "one wire's loop stimulus and codes", [
         f"Kp = {kp}, Ki = {ki}, LOOP_EN set from cycle 0, {len(words)} lines.",
         "Line n is word-clock cycle n, 64 bits:",
         "  [63:48] data word launched by the AFE at rising edge n",
@@ -204,6 +204,7 @@ def gray_lines(depth):
 def all_vectors():
     files = {
         "loop_vectors.hex": loop_lines(),
+        "loop_vectors_full_gain.hex": loop_lines(15, 15, "loop_vectors_full_gain.hex"),
         "prbs_first_words.hex": prbs_first_lines(),
         "prbs_patterns.hex": prbs_pattern_lines(),
         "eye_cases.hex": eye_lines(),
