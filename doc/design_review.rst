@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   design_review.rst : review findings on the D2DRX plan
+   design_review.rst : D2DRX review and implementation findings
    ===========================================================================
 
 ###################
@@ -47,21 +47,22 @@ D2DRX Specification. The findings are listed in the next table.
    R8   ``core_rst_n`` falls 0.2 ns after edge k. The       high      Ready is the register ANDed with the reset pin.       bench runs ``resets`` and ``mgmt``
         registered ready stays high to edge k+1, where a              (3.2)
         word is taken and lost.
-   R9   At depth 6 with lanes two words apart, word 7       high      The range is derived from the depth, both pointer     bench run ``skew`` at the edge of the
-        overwrites word 1 before it is read. A one-cycle              crossings, the read-start pipeline and the cadence    range and one word beyond, rx_wclk
-        ``sync2`` slip fails one word.                                spread. Depths below 10 can overflow with no skew,    phase swept
-                                                                      so ``EB_DEPTH`` is 10 to 12. (6.5)
+   R9   At depth 6 with lanes two words apart, word 7       high      The range is derived from the depth, both pointer     bench run ``skew``: 2 words of skew in
+        overwrites word 1 before it is read. A one-cycle              crossings, the read-start pipeline and the cadence    channel 0 over 4 phases, 3 words over
+        ``sync2`` slip fails one word.                                spread, less one word found by the bench (F2).        16 phases. Synchronizer slips are not
+                                                                      ``EB_DEPTH`` is 11. (2.1, 6.5)                        randomized.
    R10  An SRAM clock advance of 60 ps at SS is about 35    high      SRAM clock pins advanced about 80 ps at SS (46 ps at  top clock tree, schedule table,
         ps at FF, against 55 ps of derated hold, so most              FF), within 110 ps. (10.3)                            hold-area script, flat timing at FF
         of 640 SRAM inputs get a delay cell.
-   R11  The named registers (about 4,900) take 1,780 um2,   medium    Partition first cut 105 x 62 um, block 144 x 288 um.  first scan-inserted synthesis, CI
-        so 95 x 62 um is 63% full before hold cells.                  ``EB_DEPTH`` is set against a forecast of placed      floorplan check
-        Raising ``EB_DEPTH`` until the synthesized count              cells. (2.1, 9.1)
-        reaches 117,000 overshoots placed cells.
+   R11  The named registers (about 4,900) take 1,780 um2,   medium    The outline is derived from the synthesized area at   partition synthesis and floorplan at
+        so 95 x 62 um is 63% full before hold cells.                  57% so that the block is 2:1. ``EB_DEPTH`` is set     depths 10 and 11, placement at depth 10,
+        Raising ``EB_DEPTH`` until the synthesized count              by the deskew range, because every depth forecasts    CI floorplan check
+        reaches 117,000 overshoots placed cells.                      far more than 117,000 cells. (2.1, 9.1)
    ===  ==================================================  ========  ====================================================  ========================================
 
 The pin counts, port budgets and insertion targets of the plan recompute as
-stated. The 1,001 west-edge pins use 44% of the M4 and M6 tracks on 62 um.
+stated. The 1,001 west-edge pins use 44% of the M4 and M6 tracks on 62 um,
+and 32% on the derived partition core height of 85.05 um.
 
 2. Second review
 ================
@@ -86,4 +87,30 @@ plan as written and is fixed in the D2DRX Interface Reference (sections 4.3,
         begin. ``fa_valid`` is the cadence ANDed with link            ``EOT_WORD`` on all lanes in one word, and link up
         up, and the partner has no event at which to                  and ``fa_valid`` start with the word after it. (6.4)
         switch.
+   ===  ==================================================  ========  ====================================================  ========================================
+
+3. Findings from the implementation
+===================================
+
+Synthesis and the testbench found two faults in figures that the plan and the
+specification had derived. They are listed in the next table. Sections named
+in the fix column are those of the D2DRX Specification.
+
+.. table:: Findings from the implementation
+
+   ===  ==================================================  ========  ====================================================  ========================================
+   No.  Failing case                                        Severity  Fix                                                   Covered by
+   ===  ==================================================  ========  ====================================================  ========================================
+   F1   The partition synthesizes to 49,696 cells at        high      Open. The cells come from QN-only scan flops with     synthesis of the partition at depths 10
+        depth 11 against the plan's 25,000, and the top's             inverters, run-time gain products and two saturated   and 11 and of the top (run records
+        own logic to 20,766 against 11,400. Four                      18-bit sums per loop, an 11-to-1 read mux and         2026-12-20-chan-place and
+        partitions and the top forecast about 225,000                 Gray-to-index conversions per buffer, and 16 window   2026-12-20-top-place)
+        placed cells against 117,000, and the partition               compares, a two-stage barrel shift and an unrolled
+        lies 304 cells below its sign-off limit of                    16-step generator per aligner. ``EB_DEPTH`` is set
+        50,000.                                                       by the deskew range. (2.1)
+   F2   The deskew budget gives two words within a          high      The range is taken one word below the budget: D - 9   bench run ``skew`` with 16 phases at
+        channel at depth 10. With lane 11 of channel 0                words within a channel, D - 9.4 ns between channel    depths 10 and 11
+        two words behind lane 3, the 16-phase sweep                   starts. ``EB_DEPTH`` is 11, where two words train at
+        overflows at 1 phase (1125 ps) and ERROR is set               all 16 phases and three words overflow at one. (6.5)
+        for all four channels.
    ===  ==================================================  ========  ====================================================  ========================================

@@ -13,14 +13,17 @@ D2DRX Integration Notes
 D2DRX is a hard block with its long side on the die edge (west). The four
 channel partitions stand in a column along the west side, channel 0 at the
 south, and the shared logic and the eight histogram SRAMs lie east of them.
-The first-cut outline is 144 x 288 um. At the expected elastic buffer depth of
-10 it grows to about 150 x 300 um (D2DRX Specification, section 9.1). The
-final outline is fixed at RTL freeze, and figures from layout follow from the
-routed database.
+At the elastic buffer depth of 11 the outline is 192.284 x 384.568 um. It is
+derived from the partition's synthesized area (D2DRX Specification, section
+9.1), so it follows the RTL until RTL freeze, and figures from layout follow
+from the routed database.
 
-The pins are placed by side as given in the next table. Channel N's band is
-the height of partition N, at a pitch of one partition and one 12 um channel
-from the south end.
+Channel N's band is the height of partition N (87.21 um). The bands start
+2 um above the south edge and repeat every 97.786 um, one partition and one
+10.576 um channel, each rounded down to the 0.192 um grid of the M4 and M6
+tracks. The top floorplan at depth 11 therefore places the partitions at
+x = 3.996 um and y = 1.920, 99.648, 197.568 and 295.296 um. The pins are
+placed by side as given in the next table.
 
 .. table:: Pin sides
 
@@ -37,7 +40,8 @@ from the south end.
 
 Signal pins are on M4 and M6. The block routes up to M7 and leaves a third of
 the M7 tracks free, in a regular pattern, for the neighbouring link's
-bump-field routes. M8 and M9 carry the block's power mesh.
+bump-field routes (1,000 of 3,004 tracks in the top floorplan at depth 11).
+M8 and M9 carry the block's power mesh.
 
 2. Clocks
 =========
@@ -74,18 +78,19 @@ its clock running. The recommended sequence is as follows:
 3. Release ``core_rst_n`` last, so that training runs once.
 
 A word-clock reset may be asserted alone at any time. It takes the link down
-within one core cycle, leaves the other channels' state intact, and restarts
-training when it is released. ``core_rst_n`` alone resets the whole block.
-``mgmt_req_ready`` is low while ``core_rst_n`` is asserted and for a few
-cycles after it ends.
+within one core cycle, keeps it down while asserted, leaves the other
+channels' state intact, and restarts training when it is released.
+``core_rst_n`` alone resets the whole block. ``fa_valid``, ``fa_link_up`` and
+``mgmt_req_ready`` fall as soon as ``core_rst_n`` is asserted, without a
+clock edge, and ``mgmt_req_ready`` stays low for a few cycles after it ends.
 
 4. Front-end hookup
 ===================
 
 Each channel's front end is one instance of ``d2drx_afe``. It is placed west
-of the block with its east edge facing channel N's band and its 62 um height
-aligned to the band. Its ports carry the partition's names, and they connect
-to the block's ports as given in the next table.
+of the block with its east edge facing channel N's band. Its ports carry the
+partition's names, and they connect to the block's ports as given in the
+next table.
 
 .. table:: AFE connections for channel N
 
@@ -104,8 +109,10 @@ to the block's ports as given in the next table.
 Direction is seen from the AFE. ``rx_wrstN_n`` comes from the chip's reset
 logic, not from the AFE. The pin order along the AFE's east edge, wire by wire
 from south to north, is given in the D2DRX Interface Reference, section 3.3.
-The block's west pins follow the same order, so each wire's nets run straight
-across.
+The block's west ports of channel N follow the same order, with ``rx_wclkN``
+at the middle of the band, but they are spread over the 87.21 um band on M4
+and M6. The AFE's pins span 61.2 um on M4 at the track pitch, so the chip
+routes fan each channel's nets out between the AFE and the block.
 
 The block's front-end budgets are held at its own pins. Sample words must be
 valid 350 ps after ``rx_wclkN`` at the block pin, and codes are required
@@ -128,13 +135,13 @@ The front-end views are listed in the next table.
    ``views/d2drx_afe_ff.lib``  FF, 0.77 V, 0 C
    ==========================  ======================================================================
 
-The size is a placeholder that keeps the height of the partition's west edge.
-Each Liberty file has the same arcs at every corner. The sample words have a
-350 ps ``rising_edge`` arc from ``rx_wclk``, and the inputs a 350 ps setup and
-a 0 ps hold check against it. Input pins are 1 fF. ``rx_wclk`` is declared
-inout in the Liberty files, because OpenSTA drops timing groups whose related
-pin is an output. The chip's constraints create each word clock on the AFE's
-``rx_wclk`` pin.
+The size is a placeholder. Its 62 um height is that of the first-cut
+partition, not of the present band. Each Liberty file has the same arcs at
+every corner. The sample words have a 350 ps ``rising_edge`` arc from
+``rx_wclk``, and the inputs a 350 ps setup and a 0 ps hold check against it.
+Input pins are 1 fF. ``rx_wclk`` is declared inout in the Liberty files,
+because OpenSTA drops timing groups whose related pin is an output. The chip's
+constraints create each word clock on the AFE's ``rx_wclk`` pin.
 
 5. Link training
 ================
@@ -159,27 +166,28 @@ management host must take the following steps:
    same word, and flits from the next word on. ``fa_link_up`` rises with or
    before the first ``fa_valid``.
 
-If the state reaches FAILED (9), STATUS gives EXHAUSTED and ERROR per
-channel, and LOCK[c] and the EYE results show which wires failed. A write of
-TRAIN starts again. After a retrain the partner keeps the last confirmed map
-until a new one is confirmed. The host learns of a retrain that the block
-starts itself (``fa_retrain``, an error, a reset) from STATUS, and must bring
-the partner back to step 1.
+If the state reaches FAILED (9), STATUS gives EXHAUSTED and ERROR per channel,
+and LOCK[c] and the EYE results show which wires failed. All channels share
+one read start, so lane skew beyond the deskew range in one channel can set
+ERROR for all four. A write of TRAIN starts again. Masks that the host writes
+to RETIRE[c] are used only by a training with SKIP_SCAN set, because a
+training scan replaces them. After a retrain the partner keeps the last
+confirmed map until a new one is confirmed. The host learns of a retrain that
+the block starts itself (``fa_retrain``, an error, a reset) from STATUS, and
+must bring the partner back to step 1.
 
 6. Power
 ========
 
 The block has one supply, VDD, and one ground, VSS. The top's M8 and M9 mesh
-covers the whole outline and is the block's supply connection. The
-block's static drop is analysed from feed points on M9, taken as a 36 um
-square bump array with each rail on every other site in both directions.
-VDD is at (18 + 72i, 18 + 72j) um and VSS at (54 + 72i, 54 + 72j) um from the
-block's south-west corner (D2DRX Specification, section 11). The chip's bump
-map replaces this assumption. Within the block the drop is held to 3% of the
-supply per rail, 2.0% in the top mesh and 1.0% inside each partition. The
-drop in the package and above M9 is outside that figure. The power figure
-comes from the workload run on the final netlist, with each SRAM taken at
-2 mW.
+covers the whole outline and is the block's supply connection. The block's
+static drop is analysed from feed points on M9, taken as a 36 um square bump
+array with the rails on alternate sites (D2DRX Specification, section 11). The
+chip's bump map replaces this assumption. Within the block the drop is held to
+3% of the supply per rail, 2.0% in the top mesh and 1.0% inside each
+partition. The drop in the package and above M9 is outside that figure. The
+power figure comes from the workload run on the final netlist, with each SRAM
+taken at 2 mW.
 
 7. Scan
 =======
@@ -191,17 +199,19 @@ are given in the next table.
 
 .. table:: Scan chains
 
-   ===================  =================  ==========================================
-   Bits                 Chains             Content
-   ===================  =================  ==========================================
-   ``scan_in[8c+k]``    partition c, 0..7  capture, word-clock and read-side registers
-   ``scan_in[32+k]``    top, 0..3          top registers
-   ===================  =================  ==========================================
+   ===================  ======================  ==============================================
+   Bits                 Chain                   Content
+   ===================  ======================  ==============================================
+   ``scan_in[8c]``      partition c, 0          capture registers, falling edge of ``rx_wclkc``
+   ``scan_in[8c+k]``    partition c, 1 to 6     other ``rx_wclkc`` registers, rising edge
+   ``scan_in[8c+7]``    partition c, 7          the partition's ``core_clk`` registers
+   ``scan_in[32+k]``    top, 0 to 3             top registers, ``core_clk``
+   ===================  ======================  ==============================================
 
 ``scan_out`` is numbered as ``scan_in``. Each chain holds registers of one
-clock domain only, at most 1,200 flops. Reset synchronizers and the first
-stage of each synchronizer are not in any chain. In functional mode
-``test_mode`` and ``scan_en`` must be 0.
+clock domain and one edge only, at most 1,200 flops (D2DRX Specification,
+section 12). Reset synchronizers and the first stage of each synchronizer are
+not in any chain. In functional mode ``test_mode`` and ``scan_en`` must be 0.
 
 8. Hand-off views
 =================

@@ -28,7 +28,7 @@ The following constants are used throughout.
 =================  ==========  =====================================================
 Constant           Value       Meaning
 =================  ==========  =====================================================
-``EB_DEPTH``       10 to 12    elastic buffer entries per lane (set in ``d2drx_pkg``)
+``EB_DEPTH``       11          elastic buffer entries per lane (set in ``d2drx_pkg``)
 ``FRAME_WORDS``    2048        training frame length in words
 ``LOCK_WORDS``     4160        aligner time-out: two frames and 64 words
 ``EOT_WORD``       16'hFFFF    end-of-training word
@@ -136,10 +136,16 @@ high. The words read appear on ``ch_data`` and ``ch_mon_count`` in the next
 cycle, with ``ch_mon_valid`` high if the count lane was read. ``ch_data`` and
 ``ch_mon_count`` hold their values in cycles without a read.
 
+A read of a lane whose fill is 0 is an underflow. Nothing is read, the read
+pointer holds and the lane's output word keeps its value.
+
 ``ch_ready`` is high when every data lane has started writing since the last
 ``DESKEW`` request and the least-filled data lane, by the synchronized write
-pointer, holds at least ``TARGET`` words. ``ch_error`` is high from the first
-overflow or underflow of any data lane until the next ``DESKEW`` request.
+pointer, holds at least ``TARGET`` words and at least one word. A ``TARGET``
+of 0 therefore acts as 1. ``ch_error`` is high from the first overflow or
+underflow of any data lane until the next ``DESKEW`` request. The count lane
+does not drive ``ch_error``, but its overflow and underflow are included in
+the STATUS flags.
 
 3.2 Register bus
 ----------------
@@ -148,12 +154,21 @@ The top starts a request by raising ``ch_reg_req`` with ``ch_reg_we``,
 ``ch_reg_addr`` and ``ch_reg_wdata`` held stable. The partition raises
 ``ch_reg_ack`` for exactly one cycle when the request is done, with the read
 data on ``ch_reg_rdata`` in that cycle. The top lowers ``ch_reg_req`` in the
-cycle after the acknowledge and keeps it low for at least one cycle. A write
-to a register that the word-clock domain uses is acknowledged only after the
-word-clock domain has taken the new value.
+cycle after the acknowledge and keeps it low for at least one cycle. A read,
+and a write to TARGET or to a read-only or unmapped address, is acknowledged
+in the cycle after it is taken. The acknowledge of a write returns
+``ch_reg_rdata`` = 0.
+
+CTRL, RETIRE, MON and GAIN have copies in the word-clock domain. Each write
+to one of these registers copies all four into that domain and is
+acknowledged only after the word-clock domain has taken them, so a write
+that repeats a value also refreshes the other copies. While the word-clock domain is in reset the
+write waits, and it is acknowledged after ``rx_wrst_n`` is released.
 
 The partition registers are listed in the next table. All reset to the values
-shown on ``core_rst_n``; ``rx_wrst_n`` alone leaves them unchanged.
+shown on ``core_rst_n``. ``rx_wrst_n`` alone leaves the registers unchanged
+but clears the word-clock copy of CTRL, which the next write to CTRL, RETIRE,
+MON or GAIN restores.
 
 .. table:: Partition registers
 
@@ -175,8 +190,15 @@ cycle. Writing CTRL with a 0-to-1 change of ALIGN_EN restarts every aligner
 and the lock time-out. Writing a 0-to-1 change of DESKEW arms every data lane
 to start writing at its next frame marker and clears the overflow and
 underflow flags. Writing COUNT_EN from 0 to 1 starts the count lane.
-Clearing a bit stops the function. A write of a value that the register
-already holds changes nothing. Addresses 8 to 15 read as 0 and ignore writes.
+Clearing a bit stops the function. Apart from the refresh of the copies, a
+write of a value that the register already holds changes nothing. Writes to
+LOCK, TIMEOUT and STATUS are acknowledged and ignored. Addresses 8 to 15 read
+as 0 and ignore writes.
+
+The partition accepts any RETIRE value. A mask with more than two bits set
+saturates each lane's shift at two, so a lane whose wire would lie further up
+takes wire l + 2. The top never writes such a mask (section 7.3). A MON wire
+number above 17 selects no wire, and its count is 0.
 
 3.3 AFE pin order
 -----------------
@@ -216,9 +238,10 @@ each side of ``rx_wclk``. The pin order is given in the next table.
    wire 17  afe_data[272:287], afe_edge[272:287], afe_mon[272:287], afe_pi_code[119:125]  1221 to 1275  58.608  61.224
    =======  ============================================================================  ============  ======  ======
 
-The partition's west-edge pins follow the same order from south to north, so
-that each wire's connections run straight across the port-buffer strip. Their
-exact positions are set by the partition's pin placement.
+The partition's west-edge pins, and the block's west ports beside them,
+follow the same order from south to north, with ``rx_wrst_n`` just north of
+``rx_wclk``. They are spread evenly over the partition's core height on the
+M4 and M6 tracks, so they do not keep the AFE's pitch.
 
 4. Front-end data path
 ======================
@@ -261,8 +284,9 @@ block relies on; the block itself only drives the codes and offsets.
 
 RETIRE marks up to two wires as retired. Lane ``l`` is carried by the
 ``l``-th wire, counting from wire 0, that is not retired. With no wire
-retired, lanes 0 to 15 use wires 0 to 15. A RETIRE value with more than two
-bits set is never applied (section 7.4).
+retired, lanes 0 to 15 use wires 0 to 15. The top never applies a mask with
+more than two bits set (sections 6.1 and 7.3), and the partition's handling
+of one is given in section 3.2.
 
 4.3 Training pattern and word alignment
 ---------------------------------------
@@ -284,8 +308,10 @@ Each aligner searches its lane for the first word of its own pattern at any
 of the 16 bit offsets. It is aligned when, from that word, it has received a
 whole frame of its pattern followed by the first word of the next frame, all
 at the same offset. An aligner that is not aligned ``LOCK_WORDS`` words after
-ALIGN_EN rose sets its TIMEOUT bit. Once its lane has started writing
-(section 6.2), an aligner keeps its offset and stops checking the pattern.
+ALIGN_EN rose sets its TIMEOUT bit. A lane starts writing only at a frame
+marker of an aligned aligner (section 6.2). Once it has started, its aligner
+keeps its offset and its LOCK bit and stops checking the pattern until
+DESKEW is cleared, whatever ALIGN_EN does.
 
 4.4 Monitor count
 -----------------
@@ -315,8 +341,10 @@ A lane's write pointer is reset by ``core_rst_n`` only. A word-clock reset
 stops the writes and leaves the pointer where it is. While a lane is not armed
 for a start, its read pointer follows the synchronized write pointer, so the
 lane holds no words. An overflow is a write into an entry that the read
-pointer, as synchronized into the word-clock domain, has not passed. An
-underflow is a read of a lane whose synchronized fill is 0.
+pointer, as synchronized into the word-clock domain, has not passed. The
+write still takes place. An underflow is a read of a lane whose synchronized
+fill is 0 (section 3.1). The lane skew that the buffers absorb at this depth
+is derived in the D2DRX Specification, section 6.5.
 
 6. Link training
 ================
@@ -328,38 +356,62 @@ Training is run by the top. It starts after ``core_rst_n`` is released, after
 any ``rx_wrstN_n`` is released, on the TRAIN bit of CTRL, on ``fa_retrain``,
 and after a data-lane error while the link is up. A start while training is
 running restarts it from step 1. ``fa_link_up`` and ``fa_valid`` are low from
-the first cycle of training.
+the first cycle of training. The states are listed in the next table.
 
-=====  ==========  ==================================================================
-State  Name        Action
-=====  ==========  ==================================================================
-0      IDLE        no training since reset
-1      SETTLE      CTRL cleared, then LOOP_EN and COUNT_EN set; wait LOOP_SETTLE cycles
-2      SCAN        eye scan of all 72 wires (skipped when SKIP_SCAN is set)
-3      RETIRE      each channel's failed wires become its RETIRE mask
-4      MAP_WAIT    RETIRE written to the partitions; wait for MAP_ACK
-5      ALIGN       ALIGN_EN set; wait until every lane is aligned or has timed out
-6      DESKEW      DESKEW set; wait until every channel's ``ch_ready`` is high
-7      EOT_WAIT    data lanes read; wait for ``EOT_WORD`` on all 64 lanes in one beat
-8      LINK_UP     flits delivered
-9      FAILED      a channel has more failed wires than spares, or alignment failed
-=====  ==========  ==================================================================
+.. table:: Training states
+
+   =====  ==========  ==================================================================
+   State  Name        Action
+   =====  ==========  ==================================================================
+   0      IDLE        no training since reset
+   1      SETTLE      GAIN and TARGET written, CTRL cleared, LOOP_EN and COUNT_EN set,
+                      then a wait of LOOP_SETTLE cycles
+   2      SCAN        eye scan of all 72 wires (skipped when SKIP_SCAN is set)
+   3      RETIRE      each channel's failed wires become its RETIRE mask
+   4      MAP_WAIT    RETIRE written to the partitions, then a wait for MAP_ACK
+   5      ALIGN       ALIGN_EN cleared and set, then a wait until every lane is
+                      aligned or has timed out
+   6      DESKEW      DESKEW set, then a wait until every channel's ``ch_ready`` is high
+   7      EOT_WAIT    data lanes read until a beat holds ``EOT_WORD`` on all 64 lanes
+   8      LINK_UP     flits delivered
+   9      FAILED      a channel has more failed wires than spares, alignment failed, or
+                      a data lane overflowed or underflowed
+   =====  ==========  ==================================================================
+
+LOOP, TARGET and SKIP_SCAN are taken when training starts. A later write to
+them takes effect at the next training.
 
 In RETIRE a wire has failed when its eye width is below MARGIN or its run
-covers all 32 phases. A channel with more than two failed wires sets its
-EXHAUSTED bit, and training ends in FAILED. In ALIGN, each timed-out lane's
-wire is added to its channel's mask and training returns to MAP_WAIT. After
-the third ALIGN that ends with a timed-out lane, or when a mask would exceed
-two wires, training ends in FAILED with EXHAUSTED set for each channel
-concerned. A data-lane overflow or underflow in DESKEW or EOT_WAIT ends
-training in FAILED with ERROR set for that channel.
+covers all 32 phases. Each channel's mask becomes its set of failed wires,
+which replaces the old mask, including wires that management retired. A
+channel with more than two failed wires keeps its old mask and sets its
+EXHAUSTED bit, and training ends in FAILED. With SKIP_SCAN set, the masks
+are kept as they are.
+
+In ALIGN the top reads LOCK and TIMEOUT of every channel until, in each
+channel, every one of the 16 lanes has its LOCK or its TIMEOUT bit set. With
+no lane timed out, training goes on to DESKEW. Otherwise each timed-out
+lane's wire is added to its channel's mask and training returns to MAP_WAIT.
+After the third ALIGN that ends with a timed-out lane, or when a mask would
+exceed two wires, training ends in FAILED with EXHAUSTED set for each channel
+concerned, and the masks are left unchanged.
+
+A data-lane overflow or underflow ends training in FAILED with ERROR set for
+its channel when it occurs in EOT_WAIT, or in DESKEW after every channel has
+acknowledged the DESKEW write. Flags raised before that write are stale, and
+the write clears them. In LINK_UP the same error drops the link at once and
+restarts training, and ERROR keeps the bits of the channels concerned through
+that training. All 64 lanes share one read start, so a late lane in one
+channel adds latency to the early lanes of every channel. Skew beyond the
+deskew range in one channel can therefore set ERROR for all four.
 
 6.2 Deskew and link up
 ----------------------
 
-In DESKEW each data lane starts writing at its next frame marker, so the first
-word written is word 0 of a frame. The count lane starts writing when COUNT_EN
-rises and is read once its synchronized fill reaches TARGET. When every
+In DESKEW each data lane starts writing at the next frame marker of its
+aligned aligner, so the first word written is word 0 of a frame. The count
+lane starts writing when COUNT_EN rises and is read once its synchronized
+fill reaches TARGET. When every
 channel's ``ch_ready`` is high, ``ch_rd_go`` rises for all four partitions in
 the same cycle, so all 64 lanes are read together from frame word 0, and
 STATUS.DESKEWED is set.
@@ -371,20 +423,26 @@ all 64 lanes is the first flit; ``fa_link_up`` rises with or before its
 ``fa_valid``. From then on ``fa_valid`` is high on exactly 8 core cycles in 9,
 and never while ``fa_link_up`` is low.
 
+``fa_retrain`` drops ``fa_link_up`` and ``fa_valid`` at the core edge that
+samples it high, and training starts one cycle later. A data-lane error while
+the link is up drops them at the edge that samples ``ch_error``.
+
 6.3 Resets
 ----------
 
-``core_rst_n`` returns every register of the block to its reset value, drops
-``fa_link_up`` and ``fa_valid`` at once, and holds ``mgmt_req_ready`` low
-while asserted (``mgmt_req_ready`` is gated by the reset pin itself, so no
-request word is accepted at the edge at which the reset arrives). After
+``core_rst_n`` returns every register of the block to its reset value.
+``fa_valid``, ``fa_link_up`` and ``mgmt_req_ready`` are gated by the reset
+pin itself, so they fall when it is asserted, without a clock edge, and no
+request word is accepted at the edge at which the reset arrives. After
 release, training starts.
 
 ``rx_wrstN_n`` restarts channel N's loops, aligners and capture, and stops its
-buffer writes; its write pointers and registers keep their values. It also
-clears ``fa_valid`` and ``fa_link_up`` at the first core edge after it is
-asserted, before any word written after the reset can be read. The other
-channels keep their state. After release, training starts.
+buffer writes. Its write pointers and core-side registers keep their values,
+and the word-clock copy of CTRL is cleared (section 3.2). It also clears
+``fa_valid`` and ``fa_link_up`` at the first core edge after it is asserted,
+before any word written after the reset can be read, and holds them low
+while it is asserted. The other channels keep their state. After release,
+training starts.
 
 7. Management
 =============
@@ -395,7 +453,8 @@ channels keep their state. After release, training starts.
 A request packet is a header word followed, for a write, by LENGTH data words.
 ``mgmt_req_last`` marks the last word. A response packet is a header word
 followed, for a successful read, by LENGTH data words, with ``mgmt_rsp_last``
-on the last word. Requests are served in order, one at a time.
+on the last word. Requests are served in order, one at a time. The two
+header words are laid out as given in the next tables.
 
 .. table:: Request header
 
@@ -421,14 +480,29 @@ on the last word. Requests are served in order, one at a time.
                        5 bad value
    =======  =========  ===================================================
 
-A read of an unmapped address, or a packet whose ``mgmt_req_last`` does not
-fall on the expected word, is rejected with no register written. A write
-packet that is too long is consumed up to its last word. A rejected write
-changes nothing; a write packet with several words is applied word by word,
-and stops at the first word that is rejected, whose STATUS is returned.
+The decoder checks a request in this order: OP, then length, then each data
+word against its address and value. A read request is the header alone, and a
+read header without ``mgmt_req_last`` is a bad length. A write packet is a bad
+length when ``mgmt_req_last`` does not fall on its LENGTH-th data word. A
+packet with a bad OP or a bad length is consumed up to its last word, and
+nothing is written.
+
+A write packet is held until its last word has arrived and is then applied
+one word a cycle, at consecutive addresses. The words before the first
+rejected word are applied, the rest are not, and the STATUS of the rejected
+word is returned. A write to a read-only or unmapped address is answered
+with STATUS 3. CTRL is write-only and reads as 0.
+
+A read returns LENGTH words from consecutive addresses. The mapped addresses
+form separate regions: 0x0000 to 0x0007, 0x0010 to 0x0017, and the 18 EYE
+words of each channel. A read whose first and last addresses are not in one
+region is rejected whole with STATUS 3. A rejected request is answered by a
+response header alone.
 
 7.2 Register map
 ----------------
+
+The management registers are listed in the next table.
 
 .. table:: Management registers
 
@@ -450,11 +524,17 @@ and stops at the first word that is rejected, whose STATUS is returned.
    0x0100+32c+w     EYE[c][w]     RO   eye result of wire w of channel c (section 8)
    ===============  ============  ===  ===========================================================
 
-A DWELL of 0 counts as 1. SCAN_TIMING is taken at the start of each wire of
-a scan. LOOP, TARGET and CONFIG take effect at the next training. ERROR[c] is
-set by a data-lane overflow or underflow in channel c and cleared by the next
-training. LOCK[c] holds the values read at the end of the
-last ALIGN.
+A DWELL of 0 counts as 1. LOOP, TARGET and SKIP_SCAN are taken when
+training starts (section 6.1). SCAN_TIMING is taken at the start of each wire
+of a scan, MARGIN when each wire's result is formed, and SCAN_CHANNELS when a
+management SCAN is requested. SCAN_CHANNELS selects the channels of a
+management scan only, and a training scan covers all four.
+
+ERROR[c] is set by a data-lane overflow or underflow in channel c and cleared
+when training starts, except at a start that the error itself causes in
+LINK_UP (section 6.1). DESKEWED stays set until training starts again, so an
+error in EOT_WAIT leaves FAILED with DESKEWED set. LOCK[c] holds the values
+read at the end of the last ALIGN.
 
 7.3 Requests that meet
 ----------------------
@@ -464,11 +544,14 @@ The outcome is defined wherever two requests can meet on one resource.
 * A TRAIN, ``fa_retrain`` or error restart during training restarts it from
   step 1. Requests in the same cycle count once.
 * A MAP_ACK outside MAP_WAIT is ignored and answered with STATUS 0.
-* A write to RETIRE[c] is applied only in IDLE, LINK_UP and FAILED with at most
-  two bits set; during training it is answered with STATUS 4 and in any state
-  with more than two bits set with STATUS 5, and the mask is unchanged. In
-  RETIRE and ALIGN only the training sequence writes the masks. A mask written
-  in LINK_UP takes effect at the next training.
+* A write to CTRL with both SCAN and TRAIN set is answered with STATUS 4, and
+  none of its bits takes effect.
+* A write to RETIRE[c] with more than two bits set is answered with STATUS 5
+  in any state. Otherwise it is applied in IDLE, LINK_UP and FAILED, and
+  during training it is answered with STATUS 4. A rejected write leaves the
+  mask unchanged. Only the training sequence writes the masks during
+  training. A mask written outside training is used by the next training
+  only if SKIP_SCAN is set, because a training scan replaces the masks.
 * A SCAN while a scan is running, or during training, is answered with STATUS
   4 and changes nothing. A training start during a management scan stops the
   scan once its MON write in progress, if any, is acknowledged. The points
@@ -484,28 +567,30 @@ The eye scan steps the monitor of each channel over 32 phases by 16 voltages
 for each of its 18 wires in turn. The four channels are scanned in parallel.
 For each point, in the order voltage 0 to 15 and within it phase 0 to 31, the
 channel's MON register is written with the point's offsets and a tag that
-alternates from one point to the next. The monitor counts of the first DWELL
-count-lane words that carry the point's tag and arrive at least SETTLE core
-cycles after the MON write is acknowledged are added into one 32-bit bin that
-saturates at 2^32-1. Words with the other tag are ignored. The bins of phases
-2k and 2k+1 of voltage v form one 64-bit word (phase 2k in bits [31:0]) at
-word 16v + k, held in the channel's two histogram memories (voltages 0 to 7
-in the first, 8 to 15 in the second).
+alternates from one point to the next. Each point adds into one 32-bit bin,
+which saturates at 2^32-1, the monitor counts of the first DWELL count-lane
+words that carry its tag and arrive after the point has settled. A point has
+settled SETTLE core cycles after its MON write is acknowledged, or earlier
+if the next point's MON write is issued first. Words with the other tag are
+ignored. The bins of phases 2k and 2k+1 of voltage v form one 64-bit word
+(phase 2k in bits [31:0]) at word 16v + k, held in the channel's two
+histogram memories (voltages 0 to 7 in the first, 8 to 15 in the second).
 
-Because the tag marks the first count taken at the new offsets, SETTLE is not
-needed for correctness and is kept as an extra wait for a front end that
-settles slowly. A front end that applies the offsets as section 4.1 states
-needs a SETTLE of 0. The next point's MON write is issued once the current point's
-write is acknowledged and the point is within four cycles of its settle time
-and within four words of its DWELL, so the write and count-lane latencies of
-one point overlap the counting of the point before. At most two points are
-in flight, one per tag value, so point n + 2 is never written before point n
-has its DWELL words.
+The next point's MON write is issued when the current point's write has been
+acknowledged, at most four cycles remain of its settle time, and the current
+point has counted at least DWELL - 4 words. The write and count-lane latencies
+of one point thus overlap the counting of the point before. At most two points
+are in flight, one per tag value, so point n + 2 is never written before point
+n has its DWELL words. The tag marks the first count taken at the new offsets
+(section 4.4), so SETTLE is not needed for correctness. It is kept as an extra
+wait for a front end that settles slowly, and a SETTLE of 0 is correct for a
+front end that applies the offsets as section 4.4 states.
 
 After the 512 points of a wire, the words are read back in order. Along each
 voltage row, a run is a set of consecutive phases whose bins are 0. The
-result is the longest run over all rows; of equal runs the first found (lowest
-voltage, then lowest phase) is kept.
+result is the longest run over all rows. Of equal runs, the first found
+(lowest voltage, then lowest phase) is kept. The result word is given in the
+next table.
 
 .. table:: EYE result word
 

@@ -33,56 +33,83 @@ are defined in the D2DRX Interface Reference.
 
 The design has two levels. The channel partition ``d2drx_chan`` is hardened
 once and placed four times (``u_chan0`` to ``u_chan3``). The top level
-``d2drx`` holds the units shared by the channels. The units and their planning
-estimates, at ``EB_DEPTH`` = 8, are listed below.
+``d2drx`` holds the units shared by the channels. The units are listed in the
+next table with the planning estimate and the synthesized count of each
+instance, including its synchronizers and clock gates. The partition counts
+are from its synthesis at ``EB_DEPTH`` = 11 (run record
+2026-12-20-chan-place), and the top counts from the synthesis of its own
+logic around the partition abstract of that run (run record
+2026-12-20-top-place).
 
-.. table:: Units
+.. table:: Units, cells per instance
 
-   ============  ==============  =========  ===============================================  ============
-   Level         Module          Instances  Function                                         Est. cells
-   ============  ==============  =========  ===============================================  ============
-   d2drx_chan    chan_capture            1  AFE sample registers, falling edge, 864 bits            1,900
-   d2drx_chan    wire_loop              18  phase detector, PI filter, 7-bit code                   8,100
-   d2drx_chan    lane_repair             1  18-to-16 shift mux, registered                            700
-   d2drx_chan    prbs_align             16  word-boundary search, barrel shift, lock                5,600
-   d2drx_chan    mon_count               1  disagreement count of the selected wire                   300
-   d2drx_chan    elastic_buf            17  16 data lanes and 1 count lane                          5,000
-   d2drx_chan    chan_regs               1  registers, status, clock-crossing handshakes            1,500
-   d2drx         d2drx_chan              4  hardened partition                                 4 x 25,000
-   d2drx         eyescan                 1  grid stepping, bins, run analysis, 4 slices             4,800
-   d2drx         hist_ram                8  wrapper of ``fakeregfile_128x64``                      macros
-   d2drx         repair_ctrl             1  training sequence, wire retirement                      1,500
-   d2drx         mgmt_decoder            1  management packets and register access                  2,500
-   d2drx         stream_out              1  read cadence, 1,024-bit output register                 2,600
-   d2drx         port buffers       ~4,000  buffers between west ports and partition pins           4,000
-   ============  ==============  =========  ===============================================  ============
+   ============  ============  =====  ============================================  ======  ===========
+   Level         Module        Inst.  Function                                      Plan    Synthesized
+   ============  ============  =====  ============================================  ======  ===========
+   d2drx_chan    chan_capture      1  AFE sample registers, falling edge, 864 bits   1,900        1,729
+   d2drx_chan    wire_loop        18  phase detector, PI filter, 7-bit code            450          875
+   d2drx_chan    lane_repair       1  18-to-16 shift mux, registered                   700        1,209
+   d2drx_chan    prbs_align       16  word-boundary search, barrel shift, lock         350  580 to 682
+   d2drx_chan    mon_count         1  disagreement count of the selected wire          300          595
+   d2drx_chan    elastic_buf      16  data lane, 16 bits, ``EB_DEPTH`` entries         294        1,168
+   d2drx_chan    elastic_buf       1  count lane, 6 bits, ``EB_DEPTH`` entries         294          856
+   d2drx_chan    chan_regs         1  registers, status, clock-crossing handshakes   1,500          908
+   d2drx         d2drx_chan        4  hardened partition                            25,000       49,696
+   d2drx         eyescan           1  grid stepping, bins, run analysis, 4 slices    4,800       11,123
+   d2drx         hist_ram          8  wrapper of ``fakeregfile_128x64``              macro        macro
+   d2drx         repair_ctrl       1  training sequence, wire retirement             1,500        4,302
+   d2drx         mgmt_decoder      1  management packets and register access         2,500        2,052
+   d2drx         reg_arbiter       4  partition register bus, training first          none          187
+   d2drx         stream_out        1  read cadence, 1,024-bit output register        2,600        2,526
+   ============  ============  =====  ============================================  ======  ===========
 
 Kit cells are instantiated only in four wrappers: ``sync2`` (two-flop
 synchronizer), ``reset_sync``, ``clk_gate`` (ICG) and ``clk_mux`` (functional
-or scan clock).
+or scan clock). The first top placement, around a provisional partition
+abstract, added 4,000 buffers on the west ports and 1,139 on the others,
+against the plan's 4,000.
 
-2.1 Size forecast and EB_DEPTH
-------------------------------
+2.1 Size and EB_DEPTH
+---------------------
 
-The unit estimates sum to 23,100 cells per partition and 15,400 at the top,
-107,800 in all. The requirements estimate about 117,000 placed cells. A
-synthesized count is 5 to 10% below the placed count, because port buffers,
-clock-tree buffers and hold cells are added later. The placed-cell forecast
-is therefore
+The plan set ``EB_DEPTH`` by a forecast of placed cells, to come nearest the
+117,000 cells of the requirements:
 
    N\ :sub:`placed`\ (D) = 4 N\ :sub:`chan`\ (D) + N\ :sub:`top` + N\ :sub:`port` + N\ :sub:`tree` + N\ :sub:`hold`
 
-where N\ :sub:`chan` and N\ :sub:`top` are the scan-inserted synthesized
-counts at depth D and N\ :sub:`port` is the number of port buffers. Until the
-first partition clock tree exists, N\ :sub:`tree` + N\ :sub:`hold` is taken as
-5% of the synthesized count, and then replaced by the figures of that run.
+Synthesis leaves this rule nothing to choose. The partition is 47,059 cells
+at depth 10 and 49,696 at depth 11 on the same RTL, and 42,704 at depth 8 on
+an earlier RTL. The top's own logic is 20,766 cells, and the port buffers add
+about 5,100. Before clock-tree and hold cells the forecast is therefore about
+197,000 cells at depth 8, 214,000 at depth 10 and 225,000 at depth 11, far
+above 117,000 at every accepted depth. The count rule alone would pick
+depth 8, which has no deskew range. ``EB_DEPTH`` is therefore set by the
+deskew function instead. It is 11, the smallest depth whose range covers the
+plan's two words of lane skew within a channel at every swept phase
+(section 6.5).
 
-``EB_DEPTH`` is the depth from 10 to 12 whose forecast is nearest 117,000.
-Depths below 10 are excluded by the deskew range (section 6.5). The count is
-set from the first synthesis, which runs at depths 10 and 12, with depth 11
-interpolated. As an estimate from the unit table, each entry adds about 2,200
-cells over the four partitions (17 lanes x 16 bits of storage and its read
-mux), so depth 10 is expected to come nearest.
+The partition is synthesized with ORFS at the WC corner with LVT, RVT and
+SLVT cells, clock gates and scan flops mapped in synthesis, and
+``SYNTH_ARGS`` = ``-noabc``. At depth 10, three settings with ABC gave more
+cells than this one (47,940, 48,159 and 53,138 against 47,001), so the
+setting with the fewest cells was kept (run record 2026-12-20-chan-place).
+
+The repeated units are 1.7 to 4.0 times their plan estimates, which is
+finding F1 of the D2DRX Design Review. The cells come from these constructs:
+
+* Every flop is a scan flop with a QN output only, so most carry an
+  inverter (6,333 in the partition at depth 10).
+* Each wire loop forms Kp x vote and Ki x vote at run time from the GAIN
+  register and keeps two saturated 18-bit sums, one for the integrator and
+  one for the code.
+* Each buffer reads through an ``EB_DEPTH``-to-1 mux and converts two folded
+  Gray pointers to indices for its fill and overflow checks.
+* Each aligner compares its two-word window against the first pattern word
+  at all 16 offsets, shifts in two stages and unrolls 16 steps of the
+  pattern generator for its frame check.
+
+The sign-off limit of the partition is 50,000 cells, twice the plan's
+estimate, and the synthesized count at depth 11 lies 304 cells below it.
 
 3. Clocks, resets and modes
 ===========================
@@ -128,7 +155,7 @@ The effect of each reset asserted alone is given in the next table.
                    ready register ANDed with the reset pin, so no request word is accepted at the edge
                    at which the reset arrives. After release, training starts.
    rx_wrstN_n      Channel N's capture, loops and aligners restart and its buffer writes stop. Its
-                   write pointers, storage and partition registers keep their values, so the core
+                   write pointers, storage and core-side registers keep their values, so the core
                    side never sees a pointer jump. The same pin asserts a core-domain ``reset_sync``
                    in stream_out, which clears ``fa_valid`` and ``fa_link_up`` at the first core edge,
                    before any word written after the reset can be read. The other channels keep
@@ -273,17 +300,17 @@ training. The states and their bounds are given in the next table.
    ALIGN       aligners search, lock or time out                            ``LOCK_WORDS`` (4.16 us)
    DESKEW      lanes start at their next marker, wait for ``ch_ready``      one frame and the fill, 2.1 us
    EOT_WAIT    data lanes read, wait for ``EOT_WORD`` on all 64 lanes       none, paced by the partner
-   LINK_UP     flits delivered                                              
-   FAILED      more failed wires than spares, or alignment failed
+   LINK_UP     flits delivered
+   FAILED      too many failed wires, failed alignment, or a lane error
    ==========  ===========================================================  =================================
 
 A wire fails in RETIRE when its eye width is below MARGIN or its zero-error
 run covers all 32 phases. A stuck wire never disagrees with its monitor, so
 all 512 of its bins are zero and its run covers all 32 phases. Such a wire
 therefore fails, as the reference documents advise for windows close to the
-full range (Multi-Lane LVDS ADC Interface: Per-Lane Deskew with IDELAY,
-"The training pattern decides whether the scan works"). The count lanes start in SETTLE, so the scan runs
-before any data lane is aligned.
+full range (Multi-Lane LVDS ADC Interface: Per-Lane Deskew with IDELAY, "The
+training pattern decides whether the scan works"). The count lanes start in
+SETTLE, so the scan runs before any data lane is aligned.
 
 The scan time follows from the default timing. A point's counting starts
 SETTLE = 24 cycles after its MON write is acknowledged, and its DWELL = 64
@@ -365,37 +392,90 @@ The terms are listed in the next table.
    Total                                                            8.40
    =========================================================  ==========
 
-Lanes can therefore start up to D - 8.4 ns apart. Lanes of one channel start
-whole words apart and share the word-clock edges at which the read pointer
-returns. Taken over every rx_wclk phase and cadence phase, their largest safe
-spread is D - 8 words. The latest lane keeps a margin of one core cycle
-(0.89 ns) against underflow at TARGET = 1, so the default TARGET needs no
-change. A lane's start is its arrival rounded up to its own word-clock edge,
-which adds up to 1 ns between lanes of different channels. The range at each
-depth is given in the next table.
+By this budget, lanes could start up to D - 8.4 ns apart. Lanes of one
+channel start whole words apart and share the word-clock edges at which the
+read pointer returns, and taken over every rx_wclk phase and cadence phase
+their spread could reach D - 8 words. The testbench found this one word
+optimistic. Its skew run delays lane 11 of channel 0 by whole words behind
+lane 3 and, at each training, moves all four word clocks by the same step
+against ``core_clk``. The sweep covers 9 ns, so it crosses both the
+word-clock period and the 8 ns cadence against the frame marker. The
+results of its 16-phase sweeps are given in the next table.
+
+.. table:: Skew sweep of the testbench, 16 phases over 9 ns
+
+   ========  =========  =============================================
+   EB_DEPTH  Lane skew  Result
+   ========  =========  =============================================
+   10        2 words    overflow at 1 of 16 phases (1125 ps)
+   10        3 words    overflow at 12 of 16 phases
+   11        2 words    link up at all 16 phases, every flit correct
+   11        3 words    overflow at 1 of 16 phases (7312 ps)
+   ========  =========  =============================================
+
+Every column of the range is therefore taken one word (1 ns) below the
+budget. Lanes of different channels can start up to D - 9.4 ns apart, and
+lanes of one channel up to D - 9 words apart. A lane's start is its arrival
+rounded up to its own word-clock edge, which adds up to 1 ns between lanes of
+different channels, so the arrival skew of any two lanes can be up to
+D - 10.4 ns. The latest lane keeps a margin of one core cycle (0.89 ns)
+against underflow at TARGET = 1, so the default TARGET needs no change. The
+range at each depth is given in the next table.
 
 .. table:: Deskew range
 
    ========  ======================  =====================  ====================
    EB_DEPTH  Start spread, channels  Arrival skew, any two  Spread in a channel
    ========  ======================  =====================  ====================
-   8         none                    none                   0 words
-   9         0.6 ns                  none                   1 word
-   10        1.6 ns                  0.6 ns (9 UI)          2 words
-   11        2.6 ns                  1.6 ns (25 UI)         3 words
-   12        3.6 ns                  2.6 ns (41 UI)         4 words
+   8         none                    none                   none
+   9         none                    none                   0 words
+   10        0.6 ns                  none                   1 word
+   11        1.6 ns                  0.6 ns (9 UI)          2 words
+   12        2.6 ns                  1.6 ns (25 UI)         3 words
    ========  ======================  =====================  ====================
 
-Depths 8 and 9 can overflow at some clock phases with no lane skew at all, so
-``EB_DEPTH`` is 10 to 12. The plan's figure of about two words at depth 8 left
-out the read pointer's return crossing, which the overflow check waits for.
-Phase wander after deskew is taken from the same range, so a link with arrival
-skew s keeps (D - 9.4 - s) ns for wander. One word beyond the range within a
-channel overflows at some rx_wclk phases only. A link at that edge trains on
-one attempt and fails on the next, the intermittent signature described in
-the reference guide on D-PHY lane alignment errors behind a SerDes ("What a
-D-PHY lane alignment error actually tells you"), so the testbench sweeps the
-phase.
+Depths below 10 leave no range between channels. Depth 11 is the smallest
+that holds the plan's two words within a channel and any arrival skew
+between channels (section 2.1). Phase wander
+after deskew is taken from the same range, so a link with arrival skew s
+keeps (D - 10.4 - s) ns for wander.
+
+The testbench keeps the four word clocks in phase, so the two columns across
+channels are derived, not simulated. Its synchronizers never resolve late,
+because Verilator flops have no metastability, so the one-cycle slips in the
+budget are not exercised.
+
+The reference model gives an independent bound (``python3
+model/gen_vectors.py --deskew``). It sweeps two lanes over every position
+against ``core_clk`` and the cadence in steps of 1/9 word, with TARGET = 1
+and a read start pipeline of two core cycles, and finds the largest skew that
+never raises the overflow flag. Its results in words are given in the next
+table for two models of the synchronizer slips.
+
+.. table:: Deskew range of the reference model (words)
+
+   ========  =======================  ====================================
+   EB_DEPTH  Every crossing may slip  Slips only within 1/9 ns of an edge
+   ========  =======================  ====================================
+   8         none                     0.44
+   10        0.78                     2.44
+   11        1.78                     3.44
+   12        2.78                     4.44
+   ========  =======================  ====================================
+
+The testbench results within a channel lie between the two columns. A word
+is actually overwritten before it is read only about three words beyond the
+flag's range, because the flag waits for the read pointer's return crossing.
+
+Skew beyond the range is not confined to its channel. All 64 lanes share one
+read start, so the early lanes of every channel wait for the late lane. With
+skew in channel 0 alone, the failing phase of 2 words at depth 10 and that of
+3 words at depth 11 both end with STATUS 0001f029 (FAILED, DESKEWED set,
+ERROR set for all four channels). One word beyond the range overflows at
+some rx_wclk phases only. A link at that edge trains on one attempt and fails
+on the next, the intermittent signature described in the reference guide on
+D-PHY lane alignment errors behind a SerDes ("What a D-PHY lane alignment
+error actually tells you"), so the testbench sweeps the phase.
 
 7. Eye scan and analysis
 ========================
@@ -404,18 +484,21 @@ Each channel slice of ``eyescan`` steps its monitor over 32 phases by 16
 voltages for each of its 18 wires, with the four slices in parallel. For each
 point it writes MON with a tag that alternates from point to point, and adds
 the monitor counts of the first DWELL count-lane words with that tag into one
-32-bit saturating bin. Words that arrive within SETTLE core cycles of the
-write acknowledge are skipped. Bins of phases 2k and 2k+1 of voltage v form
-one 64-bit word at address 16v + k, written whole.
+32-bit saturating bin. Words that arrive before the point has settled are
+skipped, by the rule of the D2DRX Interface Reference, section 8. Bins of
+phases 2k and 2k+1 of voltage v form one 64-bit word at address 16v + k,
+written whole.
 
 Two points are in flight at most. The next point's write leaves when the
 current point is acknowledged and within four cycles of its settle time and
 four words of its DWELL (``ISSUE_LEAD``). A write needs at least 3.8 ns from
 ``mon_req`` to the word-clock copy, and a count at least 6.5 ns from its AFE
 launch to the slice input register, so at least five more counted words of
-the current point arrive before its tag stops. SCAN_TIMING is taken at the
-start of each wire, because a DWELL raised while the next write is out could
-ask for more words than the point will get.
+the current point arrive before its tag stops. Once that write has left,
+the current point counts its tagged words without waiting out the rest of
+SETTLE, which the tag makes safe. SCAN_TIMING is taken at the start of each
+wire, because a DWELL raised while the next write is out could ask for more
+words than the point will get.
 
 After the 512 points of a wire, the slice reads one word per cycle, row by row.
 The zero test of both bins and the run counter update lie in the SRAM read
@@ -458,41 +541,47 @@ own from the LEF. Timing that rests on the typical-only view is an estimate.
 -----------
 
 The outline is a 2:1 rectangle with its long side on the die edge (west). A
-strip about 4 um wide along the west edge holds the top's port buffers. The
-four partitions stand in a column beside it, channel 0 at the south, with
-plain channels of 12 um between them. The top region lies east of the column.
+4 um strip along the west edge holds the top's port buffers. The four
+partitions stand in a column beside it, channel 0 at the south, separated by
+plain channels of at least 10 um and at most 12 um. The top region, 40 um
+wide, lies east of the column.
 
-The partition core is sized from its cell area at 57% utilization. The cell
-area is forecast as
+The partition core is sized from the scan-inserted synthesized cell area A
+at 57% utilization, and its height h is chosen so that the block is exactly
+2:1. Each partition edge lies 1.08 um outside its core, and the block has
+2 um margins at the south and north ends. The block is then
+4 (h + 2.16) + 3 x 10 + 2 x 2 um high and 4 + (w + 2.16) + 40 um wide, and
+the 2:1 condition gives
 
-   A = N\ :sub:`flop` x 0.3645 um\ :sup:`2` + N\ :sub:`other` x 0.095 um\ :sup:`2` + A\ :sub:`hold`
+   h = 0.5 w + 12.42, with w h = A / 0.57
 
-where 0.3645 um\ :sup:`2` is the area of ``SDFHx1``. The height is set by the
-west-edge pins and the width by the area. The first cut is worked out below.
+``flow/d2drx_chan/floorplan.py`` solves these, rounds the height down to whole
+rows, so that rounding widens the channels rather than narrowing them, and
+rounds the width up to whole sites. The derivation at ``EB_DEPTH`` = 11 is
+worked out below.
 
-* The west edge has 3 x 288 + 126 + 5 + 4 + 2 = 1,001 pins.
-* A 62 um edge has 62 / 0.048 = 1,291 tracks on M4 and 62 / 0.064 = 968 on
-  M6, 2,259 in all. The pins use 44%, within the limit of half.
-* At depth 8 the 4,900 named registers take 1,786 um\ :sup:`2` and the
-  other 18,200 cells 1,729 um\ :sup:`2`, 3,515 um\ :sup:`2` in all.
-* A core of 105 x 62 = 6,510 um\ :sup:`2` holds 3,711 um\ :sup:`2` at 57%.
-  This leaves 196 um\ :sup:`2` for hold cells, 5.6% of the cell area.
-* The block is 4 x 62 + 3 x 12 + 2 x 2 = 288 um high and 288 / 2 = 144 um
-  wide, which is 4 + 105 + 35, leaving a top region about 35 um wide.
+* A = 7,083.7 um\ :sup:`2` (8,382 flops), so w h = 12,427.5 um\ :sup:`2`.
+* w = 145.72 um and h = 85.28 um. The height becomes 315 rows (85.050 um) and
+  the width 2,706 sites (146.124 um), at 57.0%.
+* The partition is 148.284 x 87.210 um.
+* The block is 192.284 x 384.568 um, and the channels are
+  (384.568 - 4 x 87.210 - 4) / 3 = 10.576 um.
+* The west edge has 3 x 288 + 126 + 5 + 4 + 2 = 1,001 pins, on
+  85.05 / 0.048 + 85.05 / 0.064 = 3,099 tracks of M4 and M6, 32%, within the
+  limit of half.
 
-At depth 10 the buffers gain 544 storage flops and their muxes, about
-250 um\ :sup:`2`, which no longer fits 105 x 62 um at 57%. With half of the
-hold budget (4%) the core then needs about 6,890 um\ :sup:`2`, or 111 x 62 um,
-and the block grows to about 150 x 300 um. These are estimates. The outline
-is fixed from the first scan-inserted synthesis at RTL freeze, by the same
-formula.
+The first cut of 105 x 62 um (block 144 x 288 um) rested on the plan's unit
+estimates, which forecast 3,515 um\ :sup:`2` of cells at depth 8. The
+synthesized area is about twice that, so the first cut is replaced by this
+derivation. At depth 10 the same derivation gave a core of 142.398 x 83.430 um
+and a block of 188.558 x 377.116 um with 10.252 um channels.
 
 9.2 Placement
 -------------
 
 Each channel's band at the top holds, from west to east, its eye-scan slice,
 its two SRAMs stacked with their pins facing west, and the output registers of
-its 256 bits against the east edge. Two SRAMs take 67.2 um of the 72 um band.
+its 256 bits against the east edge. Two SRAMs take 67.2 um of the 87.21 um band.
 ``mgmt_decoder``, ``repair_ctrl`` and the cadence counter sit at the middle of
 the east edge, next to ``core_clk`` and the management ports.
 
@@ -594,39 +683,41 @@ sideways from the feed points.
 
 The feed points are assumed bumps on M9. Die-to-die micro-bumps on an advanced
 package are placed at 25 to 55 um. The analysis assumes a 36 um square bump
-array, because 36 um divides the outline into 4 x 8 sites and gives every
-channel band the same pattern. Half of the sites are taken as supplies. VDD
-is at (18 + 72i, 18 + 72j) um and VSS at (54 + 72i, 54 + 72j) um from the
-block's south-west corner, eight of each. Most of the block lies within
-51 um of a feed point of each rail (half the diagonal of a 72 um cell), and
-the farthest corner 76 um. The chip's bump map
-replaces this assumption when it is known. Each SRAM is taken at 2 mW. The
-rest of the power comes from the workload run on the final netlist.
+array from the block's south-west corner, with the two rails on alternate
+sites in both directions and half of the sites taken as supplies. VDD is at
+(18 + 72i, 18 + 72j) um and VSS at (54 + 72i, 54 + 72j) um. The
+192.284 x 384.568 um outline holds 18 VDD and 10 VSS sites. Every point lies
+within 51 um of a VDD site (half the diagonal of a 72 um cell), but the VSS
+sites leave the south-east corner 85 um away. The chip's bump map replaces
+this assumption when it is known. Each SRAM is taken at 2 mW. The rest of
+the power comes from the workload run on the final netlist.
 
 12. Test
 ========
 
-Scan uses SDFH flops swapped in after synthesis and stitched by location, in
-chains of one clock domain each, at most 1,200 flops long. The falling-edge
-capture registers have chains of their own. Reset synchronizers and the first
-stage of every synchronizer are kept out of the chains. Clock gates take
-``scan_en`` on their test enable. Scan ports are declared in the RTL at both
-levels. The chains are allotted as given in the next table.
+Scan uses SDFH flops mapped in synthesis and stitched by location after
+global placement, in chains of one clock domain and edge each, at most 1,200
+flops long. Reset synchronizers and the first stage of every synchronizer
+are kept out of the chains. Clock gates take ``scan_en`` on their test
+enable. Scan ports are declared in the RTL at both levels, and shift mode
+runs at 100 MHz. The chains are allotted as given in the next table, with
+the lengths of the partition placement at depth 11 (run record
+2026-12-20-chan-place) and of the first top placement, which preceded the
+count-lane tag (run record 2026-12-20-top-place).
 
 .. table:: Scan chains
 
-   =====================  ======  ==================================================
-   Level                  Chains  Use
-   =====================  ======  ==================================================
-   d2drx_chan (each)      8       capture registers, word-clock registers, read side
-   d2drx                  4       top registers
-   d2drx (ports)          36      ``scan_in[8c+k]`` for partition c, ``[32+k]`` for the top
-   =====================  ======  ==================================================
+   ==========  ========  ============================  ==========================
+   Level       Chain     Registers                     Flops
+   ==========  ========  ============================  ==========================
+   d2drx_chan  0         ``rx_wclk`` falling edge, C                          864
+   d2drx_chan  1 to 6    ``rx_wclk`` rising edge                       1,063 each
+   d2drx_chan  7         ``core_clk``                                         879
+   d2drx       32 to 35  ``core_clk``                                  1,019 each
+   ==========  ========  ============================  ==========================
 
-A partition holds about 5,450 flops at depth 10, so its 8 chains carry the
-864 capture registers, the word-clock registers and the read side with room
-to spare. The exact split follows from the scan-inserted netlist. Shift
-mode runs at 100 MHz.
+Chain k of partition c uses ``scan_in[8c+k]`` and ``scan_out[8c+k]``, and the
+top's chains use bits 32 to 35 directly.
 
 13. Sign-off configuration
 ==========================
@@ -672,6 +763,33 @@ The first cut takes 150 ps of word-clock insertion at the AFE inputs (about
 90 ps at FF), 250 ps at the P registers, 240 ps for the derated SRAM read and
 an 80 ps advance.
 
+14.1 First placement
+--------------------
+
+The partition was placed at depths 10 and 11 through detailed placement and
+timed with ideal clocks, the SS libraries and placement parasitics (run
+record 2026-12-20-chan-place). The results are given in the next table.
+
+.. table:: Partition placement
+
+   =============================  ==================  ==================
+   Item                           Depth 10            Depth 11
+   =============================  ==================  ==================
+   ``rx_wclk`` setup WNS, TNS     +57.8 ps, 0         +58.9 ps, 0
+   ``core_clk`` setup WNS, TNS    +46.9 ps, 0         +70.4 ps, 0
+   Hold WNS                       +17.9 ps            +12.3 ps
+   Placed cells, taps left out    46,393              48,898
+   Utilization                    56.4%               56.4%
+   LVT, RVT, SLVT share of cells  26.2, 57.2, 16.6%   26.9, 53.6, 19.5%
+   =============================  ==================  ==================
+
+At both depths the worst ``rx_wclk`` path runs from an ``afe_edge`` pin to its
+falling-edge capture register, and the worst ``core_clk`` path from a
+``chan_regs`` output register (``ch_reg_rdata`` at depth 10, ``ch_ready`` at
+depth 11) to its pin. No wire-loop stage is among the worst paths, so no loop
+stage needs a scheduled offset at this point. The clock trees, routing, hold
+at FF and shift-mode timing have not been run.
+
 15. Risks
 =========
 
@@ -680,8 +798,10 @@ The main risks are these:
 * Hold cells on scan shift paths at FF. Stitching by location along the
   tree's leaves keeps them few.
 * The SRAM read loop, which rests on a typical-only view with a 10% derate.
-* Pin density on the partition's west edge, the port-buffer strip, and a top
-  region only about 35 um wide, narrower if the partition grows at depth 10.
+* Pin density on the partition's west edge and in the port-buffer strip, and
+  a top region 40 um wide.
+* The partition's size, which is close to its sign-off limit of 50,000
+  cells at depth 11 (section 2.1).
 * Gray coding, pulse width and reconvergence, which the sign-off command does
   not judge. The testbench asserts that every pointer register changes at most
   one bit per edge.
@@ -711,13 +831,44 @@ changes more than one bit per edge.
    R6      more failed wires than spares                        bench run ``closed``
    R7      retrain in mid-traffic                               bench run ``retrain``
    R8      request on the reset edge                            bench runs ``resets`` and ``mgmt``
-   R9      deskew range                                         bench run ``skew`` at the range edge and one word past
+   R9      deskew range                                         bench run ``skew``: 2 words over 4 phases, 3 words
+                                                                over 16 phases
    R10     SRAM input hold                                      top clock tree, schedule table, flat timing at FF
-   R11     first-cut sizes                                      first scan-inserted synthesis, CI floorplan check
+   R11     first-cut sizes                                      partition synthesis and floorplan at depths 10 and
+                                                                11, CI floorplan check
    S1      partner wire map                                     bench runs ``partner_map`` and ``stuck``
    S2      end of training                                      bench run ``eot``
+   F1      partition and top size                               synthesis of both levels, open
+   F2      deskew budget one word optimistic                    bench run ``skew`` with 16 phases at depths 10 and 11
    ------  ---------------------------------------------------  -----------------------------------------------------
    Rate    1.024 Tb/s and activity for power                    bench run ``workload``
    Loop    five-cycle latency and tracking                      bench run ``loop``
    Mgmt    requests that meet, packet errors                    bench run ``mgmt``
    ======  ===================================================  =====================================================
+
+The testbench (``make bench``) was run on the RTL at depth 11. Its results are
+given in the next table. All 11 runs pass, and the workload run prints
+``FIGURE stream_gbps 1024.000``. Together the runs take 47.8 s, above the aim
+of 40 s, and this is recorded as a pending miss. The skew run with 16 phases
+at the edge of the range (``+phases=16``) also passes, in 23.3 s.
+
+.. table:: Testbench runs at depth 11
+
+   ===============  ======  =======  ===========
+   Run              Result  Seconds  Core cycles
+   ===============  ======  =======  ===========
+   ``workload``     pass       1.77       16,216
+   ``resets``       pass       3.46       42,365
+   ``stuck``        pass       8.30       97,129
+   ``closed``       pass       7.04       88,700
+   ``skew``         pass      16.55      138,997
+   ``offsets``      pass       1.80       15,253
+   ``retrain``      pass       3.07       24,515
+   ``mgmt``         pass       1.56       14,466
+   ``loop``         pass       0.61        4,830
+   ``partner_map``  pass       1.18       10,084
+   ``eot``          pass       2.17       15,537
+   ===============  ======  =======  ===========
+
+The randomized synchronizer slips that R9 asks for are not exercised by the
+testbench (section 6.5).
