@@ -5,9 +5,15 @@
 include = "signoff/d2drx.limits.toml"
 design  = "design.json"
 
+# CI synthesizes the top before the partition has views and clears the
+# chan_ entries, so that the partition is a black box with its RTL ports.
 [vars]
-results = "build/flow_top/results/asap7/d2drx/base"
-chan    = "build/flow/d2drx_chan/results/asap7/d2drx_chan/base"
+results   = "build/flow_top/results/asap7/d2drx/base"
+chan      = "build/flow/d2drx_chan/results/asap7/d2drx_chan/base"
+chan_lef  = "$chan/d2drx_chan.lef"
+chan_slow = "$chan/d2drx_chan_slow.lib"
+chan_typ  = "$chan/d2drx_chan_typ.lib"
+chan_fast = "$chan/d2drx_chan_fast.lib"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -48,9 +54,9 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "d2drx_chan"
-lef  = "$chan/d2drx_chan.lef"
+lef  = "$chan_lef"
 gds  = "$chan/6_final.gds"
-lib  = { slow = "$chan/d2drx_chan_slow.lib", typical = "$chan/d2drx_chan_typ.lib", fast = "$chan/d2drx_chan_fast.lib" }
+lib  = { slow = "$chan_slow", typical = "$chan_typ", fast = "$chan_fast" }
 
 # ============================================================================
 # Scan

@@ -6,6 +6,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# slang hands a black box's generate variables (w and l of d2drx_chan) to its
+# instances as parameters, and OpenSTA rejects a parameter on a cell, so they
+# are dropped here.
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+  setparam -unset w -unset l t:$module
+}
+
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 

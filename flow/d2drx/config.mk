@@ -9,9 +9,7 @@ export DESIGN_NICKNAME = d2drx
 TOP_FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 COMMON_DIR   := $(TOP_FLOW_DIR)../common
 
-# The partition's own module is left out so that its Liberty view stands in
-# as a black box.
-export VERILOG_FILES = $(filter-out %/d2drx_chan.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SDC_FILE      = constraints/d2drx.func.sdc
 export MODE_SDC_FILE = constraints/d2drx.func.sdc
 
@@ -19,13 +17,25 @@ export MODE_SDC_FILE = constraints/d2drx.func.sdc
 # Partition abstract and SRAMs
 # ============================================================================
 
-# rules.mk passes the partition's abstract from its own build.
-ifeq ($(strip $(CHAN_LEF)$(CHAN_SLOW_LIB)$(CHAN_FAST_LIB)),)
-  $(error CHAN_LEF, CHAN_SLOW_LIB and CHAN_FAST_LIB are not set; run make chan-abstract first)
-endif
-
+# rules.mk passes the partition's abstract from its own build, and its Liberty
+# view stands in for the partition's RTL. With CHAN_BLACKBOX = 1 the RTL's
+# ports alone make the black box, so that CI can synthesize the top before the
+# partition has an abstract.
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+ifeq ($(CHAN_BLACKBOX),1)
+  export VERILOG_FILES    = $(RTL_FILES)
+  export SYNTH_BLACKBOXES = d2drx_chan
+  CHAN_LEF      :=
+  CHAN_SLOW_LIB :=
+  CHAN_FAST_LIB :=
+else
+  ifeq ($(strip $(CHAN_LEF)$(CHAN_SLOW_LIB)$(CHAN_FAST_LIB)),)
+    $(error CHAN_LEF, CHAN_SLOW_LIB and CHAN_FAST_LIB are not set; run make chan-abstract first)
+  endif
+  export VERILOG_FILES = $(filter-out %/d2drx_chan.sv,$(RTL_FILES))
+endif
 
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(CHAN_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(CHAN_SLOW_LIB)
@@ -61,18 +71,13 @@ export CLOCK_GATE_MIN_FLOPS    = 4
 # Floorplan
 # ============================================================================
 
-# The outline follows the partition abstract: the buffer strip, one partition
-# and the top region across, and twice that high (2:1, long side on the west
-# die edge). floorplan.py checks that the column fits and stops otherwise.
-export TOP_STRIP_UM  = 4.32
-export TOP_REGION_UM = 34.68
+# The partition's floorplan.py derives the 2:1 outline, its channels, the
+# strip and the top region together with the partition, and writes them to
+# block.mk. floorplan.py here checks the abstract against them.
+-include $(CHAN_BLOCK_MK)
 
-CHAN_WIDTH_UM := $(shell awk '/^ *SIZE / {print $$2; exit}' $(CHAN_LEF))
-BLOCK_WIDTH   := $(shell python3 -c 'print(round($(TOP_STRIP_UM) + $(CHAN_WIDTH_UM) + $(TOP_REGION_UM), 3))')
-BLOCK_HEIGHT  := $(shell python3 -c 'print(round(2 * $(BLOCK_WIDTH), 3))')
-
-export DIE_AREA  = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
-export CORE_AREA = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
+export DIE_AREA  = 0 0 $(BLOCK_WIDTH_UM) $(BLOCK_HEIGHT_UM)
+export CORE_AREA = 0 0 $(BLOCK_WIDTH_UM) $(BLOCK_HEIGHT_UM)
 
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)macro_place.tcl
 export MACRO_PLACE_HALO    = 1 1
@@ -107,6 +112,7 @@ export SCAN_BUFFER_CELL  = BUFx4_ASAP7_75t_L
 # ============================================================================
 
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx4_ASAP7_75t_L
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)output_registers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)post_global_place.tcl
 export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1

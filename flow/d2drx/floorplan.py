@@ -12,21 +12,29 @@ import odb
 # Plan values (um)
 # ============================================================================
 
+# The partition's floorplan.py derives the outline, the channels, the strip
+# and the top region, and the top's config.mk exports them from block.mk.
+BLOCK_WIDTH    = float(os.environ["BLOCK_WIDTH_UM"])
+BLOCK_HEIGHT   = float(os.environ["BLOCK_HEIGHT_UM"])
+CHANNEL        = float(os.environ["BLOCK_CHANNEL_UM"])
+MAX_CHANNEL    = float(os.environ["BLOCK_CHANNEL_MAX_UM"])
+MARGIN         = float(os.environ["BLOCK_MARGIN_UM"])
+STRIP_WIDTH    = float(os.environ["BLOCK_STRIP_UM"])
+TOP_REGION     = float(os.environ["BLOCK_TOP_REGION_UM"])
+PARTITION_SIZE = [float(value) for value in os.environ["PARTITION_SIZE_UM"].split()]
+
 # Partition origins sit on the common pitch of the M4 and M6 tracks (0.192 um
-# in y), so that their west pins and the top's ports share tracks, and on
-# eight sites in x. EAST_ROOM keeps rows between the SRAMs and the east edge
-# for the output registers.
-STRIP_WIDTH    = float(os.environ["TOP_STRIP_UM"])
-TOP_REGION     = float(os.environ["TOP_REGION_UM"])
-MAX_CHANNEL    = 12.0
-CHANNEL        = 10.8
+# in y), so that their west pins and the top's ports share tracks, and on the
+# site grid in x. EAST_ROOM keeps rows between the SRAMs and the east edge for
+# the output registers.
 EAST_ROOM      = 14.0
 Y_GRID         = 0.192
-X_GRID         = 0.432
+X_GRID         = 0.054
 PIN_LENGTH     = 0.24
 EAST_PIN_GAP   = 2
 RESERVED_RUN   = 8
 RESERVED_CYCLE = 24
+TOLERANCE      = 0.01
 
 PARTITION_MASTER = "d2drx_chan"
 SRAM_MASTER      = "fakeregfile_128x64"
@@ -157,29 +165,34 @@ def place_partitions(plan):
     width = plan.um(master.getWidth())
     height = plan.um(master.getHeight())
 
-    spare = plan.die_height - 4 * height - 3 * CHANNEL
-    if spare < 2 * Y_GRID:
-        needed = 4 * height + 3 * CHANNEL + 2.0
-        sys.exit(f"floorplan.py: four partitions of {height:.2f} um and three channels of {CHANNEL} um "
-                 f"need a block at least {needed:.1f} um high")
-    if STRIP_WIDTH + width + TOP_REGION > plan.die_width + 1e-3:
-        sys.exit(f"floorplan.py: partition width {width:.2f} um leaves less than {TOP_REGION} um "
-                 f"for the top region")
+    if abs(width - PARTITION_SIZE[0]) > TOLERANCE or abs(height - PARTITION_SIZE[1]) > TOLERANCE:
+        sys.exit(f"floorplan.py: abstract is {width:.3f} x {height:.3f} um, the outline was derived "
+                 f"for {PARTITION_SIZE[0]:.3f} x {PARTITION_SIZE[1]:.3f} um")
+    if abs(plan.die_width - BLOCK_WIDTH) > TOLERANCE or abs(plan.die_height - BLOCK_HEIGHT) > TOLERANCE:
+        sys.exit(f"floorplan.py: die {plan.die_width:.3f} x {plan.die_height:.3f} um is not the "
+                 f"derived {BLOCK_WIDTH:.3f} x {BLOCK_HEIGHT:.3f} um")
 
     orientation = "R0" if plan.pins_face_west(master, "afe_") else "MY"
     x = snap(STRIP_WIDTH, X_GRID)
     origins = {}
     plan.title("Partition column, u_chan0 at the south")
     for channel in range(4):
-        y = snap_down(spare / 2 + channel * (height + CHANNEL), Y_GRID)
+        y = snap_down(MARGIN + channel * (height + CHANNEL), Y_GRID)
         origins[channel] = (x, y)
         name = partitions[channel].getName()
         plan.emit(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation} -exact")
         plan.emit(f"[[ord::get_db_block] findInst {{{name}}}] setPlacementStatus FIRM")
 
     gaps = [origins[c + 1][1] - origins[c][1] - height for c in range(3)]
-    if max(gaps) > MAX_CHANNEL:
-        sys.exit(f"floorplan.py: channel of {max(gaps):.2f} um is over {MAX_CHANNEL} um")
+    top_margin = plan.die_height - origins[3][1] - height
+    top_region = plan.die_width - x - width
+    if max(gaps) > MAX_CHANNEL or top_margin < 0:
+        sys.exit(f"floorplan.py: channels {', '.join(f'{gap:.3f}' for gap in gaps)} um and a north margin "
+                 f"of {top_margin:.3f} um do not fit the {MAX_CHANNEL} um limit")
+    if abs(top_region - TOP_REGION) > X_GRID:
+        sys.exit(f"floorplan.py: top region {top_region:.3f} um, derived {TOP_REGION} um")
+    print(f"floorplan.py: strip {x:.3f} um, top region {top_region:.3f} um, "
+          f"channels {', '.join(f'{gap:.3f}' for gap in gaps)} um, margins {origins[0][1]:.3f} and {top_margin:.3f} um")
     return partitions, origins, width, height, orientation
 
 

@@ -4,6 +4,17 @@
 
 set block [ord::get_db_block]
 
+# ============================================================================
+# Output registers, held through global placement
+# ============================================================================
+
+foreach inst [$block getInsts] {
+    if {![regexp {^u_stream_out/fa_data\\?\[\d+\\?\]} [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 source [file join [file dirname $::env(POST_GLOBAL_PLACE_TCL)] .. common scan_stitch.tcl]
 
 # ============================================================================

@@ -5,6 +5,7 @@
 TOP_WORK    := build/flow_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/d2drx/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/d2drx/base
+TOP_CORES   ?= $(THREADS)
 
 # Abstract of the hardened partition, from its own build.
 CHAN_LEF      ?= $(CHAN_RESULTS)/d2drx_chan.lef
@@ -15,16 +16,18 @@ CHAN_FAST_LIB ?= $(CHAN_RESULTS)/d2drx_chan_fast.lib
 # command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
+# The block outline comes from the partition's floorplan, beside its abstract.
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/d2drx/config.mk \
 	WORK_HOME=$(TOP_WORK) \
-	NUM_CORES=$(THREADS) \
+	NUM_CORES=$(TOP_CORES) \
 	CHAN_LEF=$(CHAN_LEF) \
 	CHAN_SLOW_LIB=$(CHAN_SLOW_LIB) \
 	CHAN_FAST_LIB=$(CHAN_FAST_LIB) \
+	CHAN_BLOCK_MK=$(CHAN_PLAN)/block.mk \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-early
+.PHONY: top-synth top-floorplan top-place top-early top-synth-ci top-early-ci
 
 # ============================================================================
 # Flow stages
@@ -48,3 +51,23 @@ top-place: top-floorplan
 
 top-early: top-place
 	signoff run signoff/d2drx.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff_early_top
+
+# ============================================================================
+# CI: top netlist without the partition abstract
+# ============================================================================
+
+# The partition is a black box made from its RTL ports, so these targets need
+# no partition build. The early sign-off then judges no path through a
+# partition pin.
+TOP_CI_WORK    := build/flow_top_ci
+TOP_CI_NETLIST := $(TOP_CI_WORK)/results/asap7/d2drx/base/1_2_yosys.v
+
+top-synth-ci:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=flow/d2drx/config.mk WORK_HOME=$(TOP_CI_WORK) \
+		NUM_CORES=$(TOP_CORES) CHAN_BLACKBOX=1 DONT_USE_CELLS="$(TOP_DONT_USE)" \
+		$(TOP_CI_NETLIST)
+
+top-early-ci: top-synth-ci
+	signoff run signoff/d2drx.toml --early $(TOP_CI_NETLIST) --out build/signoff_early_top_ci \
+		-D chan_lef= -D chan_slow= -D chan_typ= -D chan_fast=

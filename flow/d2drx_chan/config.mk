@@ -21,6 +21,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+# Only the typical view of the abstract uses this corner, for the top's
+# sign-off.
+export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES)
+
 export LAYER_PARASITICS_FILE = flow/common/wire_rc.tcl
 
 # ============================================================================

@@ -293,6 +293,20 @@ def main():
         f"export DIE_AREA  = 0 0 {die[0]} {die[1]}\n"
         f"export CORE_AREA = {core[0]} {core[1]} {core[2]} {core[3]}\n")
 
+    # The top flow reads the block outline from here
+    write_if_changed(out / "block.mk",
+        "# ============================================================================\n"
+        "# block.mk : block outline written by floorplan.py\n"
+        "# ============================================================================\n"
+        f"export BLOCK_WIDTH_UM       = {block['width']}\n"
+        f"export BLOCK_HEIGHT_UM      = {block['height']}\n"
+        f"export BLOCK_CHANNEL_UM     = {block['channel']}\n"
+        f"export BLOCK_CHANNEL_MAX_UM = {settings['BLOCK_CHANNEL_MAX_UM']}\n"
+        f"export BLOCK_MARGIN_UM      = {settings['BLOCK_MARGIN_UM']}\n"
+        f"export BLOCK_STRIP_UM       = {settings['BLOCK_STRIP_UM']}\n"
+        f"export BLOCK_TOP_REGION_UM  = {settings['BLOCK_TOP_REGION_UM']}\n"
+        f"export PARTITION_SIZE_UM    = {die[0]} {die[1]}\n")
+
     lines = [
         "# ============================================================================",
         "# pins.tcl : d2drx_chan pins written by floorplan.py",

@@ -54,7 +54,11 @@ chan-place: chan-floorplan
 # One session a corner, so that the slow corner's clock-to-output stays out
 # of the fast view. The views read a copy of the placed SDC without the
 # driving cell on the clock ports, which write_timing_model would otherwise
-# add to every arc.
+# add to every arc. The placed partition has no clock tree, yet
+# write_timing_model times its unbuffered clock nets as a tree path (757 to
+# 1120 ps on core_clk and 3.9 to 5.8 ns on rx_wclk at SS), which the top
+# would take off every check into a partition. Those arcs are dropped, so
+# that the views match the partition's own ideal-clock timing.
 CHAN_CLOCK_PORTS := rx_wclk core_clk scan_clk
 CHAN_VIEWS       := $(CHAN_RESULTS)/3_views
 
@@ -66,6 +70,9 @@ chan-abstract: chan-place
 		LAYER_PARASITICS_FILE=flow/common/view_rc.tcl
 	$(CHAN_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=fast \
 		LAYER_PARASITICS_FILE=flow/common/view_rc.tcl
+	$(CHAN_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=typ \
+		LAYER_PARASITICS_FILE=flow/common/view_rc.tcl
+	python3 flow/d2drx_chan/ideal_clock_views.py $(foreach corner,slow typ fast,$(CHAN_RESULTS)/d2drx_chan_$(corner).lib)
 
 # ============================================================================
 # Placement picture
