@@ -111,10 +111,21 @@ set_input_delay  {*}$core_outside -min 0.0          $core_scan_in
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0.0          $core_scan_out
 
+# Chain 0 of each partition holds the falling-edge capture registers, so its
+# ports are timed to the falling edge, as in the partition's own SDC.
+foreach channel $channels {
+    set fall_scan_in  [get_ports scan_in\[[expr {8 * $channel}]\]]
+    set fall_scan_out [get_ports scan_out\[[expr {8 * $channel}]\]]
+    set_input_delay  -clock rx_wclk$channel -clock_fall -max $scan_budget $fall_scan_in
+    set_input_delay  -clock rx_wclk$channel -clock_fall -min 0.0          $fall_scan_in
+    set_output_delay -clock rx_wclk$channel -clock_fall -max $scan_budget $fall_scan_out
+    set_output_delay -clock rx_wclk$channel -clock_fall -min 0.0          $fall_scan_out
+}
+
 foreach channel $channels {
     set word_scan_in  {}
     set word_scan_out {}
-    for {set chain 0} {$chain < 7} {incr chain} {
+    for {set chain 1} {$chain < 7} {incr chain} {
         lappend word_scan_in  [get_ports scan_in\[[expr {8 * $channel + $chain}]\]]
         lappend word_scan_out [get_ports scan_out\[[expr {8 * $channel + $chain}]\]]
     }

@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	CHAN_BLOCK_MK=$(CHAN_PLAN)/block.mk \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-early top-synth-ci top-early-ci
+.PHONY: top-synth top-floorplan top-place top-early top-image top-synth-ci top-early-ci
 
 # ============================================================================
 # Flow stages
@@ -71,3 +71,10 @@ top-synth-ci:
 top-early-ci: top-synth-ci
 	signoff run signoff/d2drx.toml --early $(TOP_CI_NETLIST) --out build/signoff_early_top_ci \
 		-D chan_lef= -D chan_slow= -D chan_typ= -D chan_fast=
+
+# ============================================================================
+# Placement picture
+# ============================================================================
+top-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=$(TOP_WORK)/d2drx_place.png \
+		openroad -no_splash -exit flow/d2drx/image.tcl
