@@ -52,7 +52,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -109,7 +109,8 @@
       "+test=mgmt +seed=8",
       "+test=loop",
       "+test=partner_map +seed=9",
-      "+test=eot +seed=10"
+      "+test=eot +seed=10",
+      "+test=scan_clock +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

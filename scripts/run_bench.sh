@@ -7,7 +7,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 PERIOD_NS=0.888889
-BUILD=build/bench
+BUILD=${BENCH_BUILD:-build/bench}
 LOGS=$BUILD/logs
 
 # runs as design.json lists them, else the same list here
@@ -23,6 +23,7 @@ RUNS=(
   "+test=loop"
   "+test=partner_map"
   "+test=eot"
+  "+test=scan_clock"
 )
 if [ -f design.json ]; then
   mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')

@@ -36,6 +36,13 @@ module clock_source
     running  = 1'b1;
   endtask
 
+  // capture mode: every functional clock stands high
+  task automatic hold_high();
+    core_clk = 1'b1;
+    for (int n = 0; n < CHANNELS; n++)
+      rx_wclk[n] = 1'b1;
+  endtask
+
   // delay a word clock against core_clk
   task automatic slip(input int channel, input longint delay_fs);
     slip_fs[channel] += delay_fs;

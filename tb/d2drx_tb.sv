@@ -24,6 +24,8 @@ module d2drx_tb;
   localparam int     FAST_SETTLE     = 256;
   localparam int     SCAN_LOOP       = 512;
   localparam int     WINDOW_CYCLES   = 9000;
+  localparam int     CAPTURE_SETTLE  = 64;
+  localparam int     CAPTURE_CYCLES  = 8000;
   localparam longint WATCHDOG_NS     = 120_000;
   localparam longint SCAN_WATCHDOG_NS = 500_000;
 
@@ -37,6 +39,16 @@ module d2drx_tb;
     .core_clk (core_clk),
     .rx_wclk  (rx_wclk)
   );
+
+  // scan_clk runs only in the capture-mode run
+  logic scan_clk      = 1'b0;
+  logic test_mode     = 1'b0;
+  bit   scan_clk_on   = 1'b0;
+
+  initial begin
+    wait (scan_clk_on);
+    forever #5ns scan_clk = ~scan_clk;
+  end
 
   // ==========================================================================
   // Design ports
@@ -113,8 +125,8 @@ module d2drx_tb;
     .mgmt_rsp_valid (mgmt_rsp_valid),
     .mgmt_rsp_last  (mgmt_rsp_last),
     .mgmt_rsp_ready (mgmt_rsp_ready),
-    .scan_clk       (1'b0),
-    .test_mode      (1'b0),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (36'h0),
     .scan_out       (scan_out)
@@ -159,6 +171,16 @@ module d2drx_tb;
     endcase
   endtask
 
+  task automatic set_eye(input int channel, input int wire_number, input int phase, input int width,
+                         input int row, input int rows, input int notch);
+    case (channel)
+      0:       link[0].u_model.set_eye(wire_number, phase, width, row, rows, notch);
+      1:       link[1].u_model.set_eye(wire_number, phase, width, row, rows, notch);
+      2:       link[2].u_model.set_eye(wire_number, phase, width, row, rows, notch);
+      default: link[3].u_model.set_eye(wire_number, phase, width, row, rows, notch);
+    endcase
+  endtask
+
   function automatic longint newest_word();
     longint newest;
     newest = link[0].u_model.word_count;
@@ -184,6 +206,7 @@ module d2drx_tb;
   // ==========================================================================
   mgmt_host host (
     .core_clk   (core_clk),
+    .scan_clk   (scan_clk),
     .core_rst_n (core_rst_n),
     .req_data   (mgmt_req_data),
     .req_valid  (mgmt_req_valid),
@@ -211,7 +234,7 @@ module d2drx_tb;
   longint       reset_release = 0;
   int           reset_edges   = 0;
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk or posedge scan_clk) begin
     logic [1023:0] beat;
 
     core_cycles++;
@@ -292,13 +315,14 @@ module d2drx_tb;
       report_error($sformatf("%0d of %0d flits delivered", beats - (target - valid_beats), beats));
   endtask
 
+  // core_clk cycles, or scan_clk cycles in capture mode
   task automatic wait_cycles(input int cycles);
-    repeat (cycles) @(posedge core_clk);
+    repeat (cycles) @(posedge core_clk or posedge scan_clk);
   endtask
 
   // a random point within the next core period
   task automatic random_phase();
-    @(posedge core_clk);
+    @(posedge core_clk or posedge scan_clk);
     #(random_range(1000, 880000) * 1fs);
   endtask
 
@@ -312,6 +336,10 @@ module d2drx_tb;
   logic [3:0]  error_bits_seen = '0;
   logic [3:0]  exhausted_seen  = '0;
 
+  // RETIRE and LOCK after every training of the run
+  logic [17:0] expect_retire [CHANNELS] = '{CHANNELS{18'h0}};
+  logic [31:0] expect_lock   [CHANNELS] = '{CHANNELS{32'h0000_FFFF}};
+
   // every wire delayed up to max_delay bits, with fine skew and an open eye
   task automatic default_wires(input int max_delay = DEFAULT_DELAY);
     void'($value$plusargs("delay=%d", max_delay));
@@ -324,6 +352,7 @@ module d2drx_tb;
     core_rst_n = 1'b0;
     rx_wrst_n  = 4'h0;
     wait_cycles(6);
+    check_reset_ports(4'hF, 1'b1, "power-on reset");
     random_phase();
     rx_wrst_n = 4'hF;
     wait_cycles(4);
@@ -399,15 +428,34 @@ module d2drx_tb;
         eot_sent = 1'b1;
       end else if ((state == ST_LINK_UP && eot_sent) || state == ST_FAILED) begin
         final_state = state;
-        if (verbose) begin
-          host.read(REG_LOCK, 4, response, masks);
-          foreach (masks[c])
-            $display("LOCK[%0d] %08h", c, masks[c]);
-        end
+        check_training_result(state);
         return;
       end
 
       wait_cycles(POLL_CYCLES);
+    end
+  endtask
+
+  task automatic check_training_result(input int state);
+    logic [3:0]  response;
+    logic [31:0] masks [$];
+    logic [31:0] locks [$];
+
+    host.read(REG_RETIRE, 4, response, masks);
+    host.read(REG_LOCK, 4, response, locks);
+    if (masks.size() != 4 || locks.size() != 4) begin
+      report_error("RETIRE or LOCK read after training");
+      return;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (verbose)
+        $display("RETIRE[%0d] %05h LOCK[%0d] %08h", c, masks[c], c, locks[c]);
+      if (masks[c] !== {14'h0, expect_retire[c]})
+        report_error($sformatf("RETIRE[%0d] %08h after training to state %0d, expected %05h", c,
+                               masks[c], state, expect_retire[c]));
+      if (locks[c] !== expect_lock[c])
+        report_error($sformatf("LOCK[%0d] %08h after training to state %0d, expected %08h", c,
+                               locks[c], state, expect_lock[c]));
     end
   endtask
 
@@ -437,6 +485,33 @@ module d2drx_tb;
   endtask
 
   // ==========================================================================
+  // Front-end outputs in reset
+  // ==========================================================================
+  // The checks below loop to bounds held in variables. Verilator unrolls a
+  // loop with constant bounds and inlines every call, which made the grid walk
+  // of the eye model several gigabytes of C++.
+  int channel_count = CHANNELS;
+  int wire_count    = WIRES;
+  int phase_count   = PHASES;
+  int volt_count    = VOLTAGES;
+
+  // MON is left out where a scan may have moved it before a word-clock reset,
+  // which keeps the register's value.
+  task automatic check_reset_ports(input logic [3:0] channels, input bit check_mon, input string step);
+    for (int c = 0; c < channel_count; c++) begin
+      if (!channels[c])
+        continue;
+      if (check_mon && (afe_mon_phase[c] !== 5'd16 || afe_mon_volt[c] !== 4'd8))
+        report_error($sformatf("%s: afe%0d_mon_phase %0d afe%0d_mon_volt %0d, expected 16 and 8",
+                               step, c, afe_mon_phase[c], c, afe_mon_volt[c]));
+      for (int w = 0; w < wire_count; w++)
+        if (afe_pi_code[c][7*w +: 7] !== 7'd64)
+          report_error($sformatf("%s: afe%0d_pi_code wire %0d is %0d, expected 64", step, c, w,
+                                 afe_pi_code[c][7*w +: 7]));
+    end
+  endtask
+
+  // ==========================================================================
   // Eye results
   // ==========================================================================
   function automatic int eye_center(input logic [31:0] eye); return int'(eye[4:0]);   endfunction
@@ -448,6 +523,76 @@ module d2drx_tb;
     host.read(REG_EYE + 16'(32 * channel), WIRES, status, eyes);
     if (status != RSP_DONE || eyes.size() != WIRES)
       report_error($sformatf("EYE read of channel %0d answered with STATUS %0d", channel, status));
+  endtask
+
+  function automatic bit monitor_clean(input int channel, input int wire_number, input int phase,
+                                       input int volt);
+    case (channel)
+      0:       return link[0].u_model.monitor_clean(wire_number, phase, volt);
+      1:       return link[1].u_model.monitor_clean(wire_number, phase, volt);
+      2:       return link[2].u_model.monitor_clean(wire_number, phase, volt);
+      default: return link[3].u_model.monitor_clean(wire_number, phase, volt);
+    endcase
+  endfunction
+
+  // longest zero run of the model's grid, the first found on a tie
+  function automatic logic [31:0] expected_eye(input int channel, input int wire_number);
+    int          run;
+    int          width;
+    int          first;
+    int          row;
+    logic [31:0] eye;
+
+    width = 0;
+    first = 0;
+    row   = 0;
+    for (int v = 0; v < volt_count; v++) begin
+      run = 0;
+      for (int p = 0; p < phase_count; p++) begin
+        run = monitor_clean(channel, wire_number, p, v) ? run + 1 : 0;
+        if (run > width) begin
+          width = run;
+          first = p - run + 1;
+          row   = v;
+        end
+      end
+    end
+
+    eye        = 32'h8000_0000;
+    eye[10:5]  = 6'(width);
+    if (width > 0) begin
+      eye[4:0]   = 5'((2 * first + width - 1) / 2);
+      eye[14:11] = 4'(row);
+      eye[15]    = (first == 0);
+      eye[16]    = (first + width == PHASES);
+    end
+    return eye;
+  endfunction
+
+  // failed wires by the default MARGIN of 8
+  function automatic logic [17:0] failed_wires(input int channel);
+    logic [17:0] failed;
+    int          width;
+    failed = '0;
+    for (int w = 0; w < wire_count; w++) begin
+      width     = eye_width(expected_eye(channel, w));
+      failed[w] = (width < 8 || width == PHASES);
+    end
+    return failed;
+  endfunction
+
+  task automatic check_eyes(input string step);
+    logic [31:0] eyes [$];
+    logic [31:0] expected;
+    for (int c = 0; c < channel_count; c++) begin
+      read_eyes(c, eyes);
+      for (int w = 0; w < WIRES && w < eyes.size(); w++) begin
+        expected = expected_eye(c, w);
+        if (eyes[w] !== expected)
+          report_error($sformatf("%s: EYE[%0d][%0d] %08h, expected %08h", step, c, w, eyes[w],
+                                 expected));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -501,6 +646,7 @@ module d2drx_tb;
       rx_wrst_n[n] = 1'b0;
       expect_drop($sformatf("rx_wrst%0d_n", n));
       wait_cycles(random_range(5, 40));
+      check_reset_ports(4'(1 << n), 1'b1, $sformatf("rx_wrst%0d_n", n));
       #(random_range(1000, 990000) * 1fs);
       rx_wrst_n[n] = 1'b1;
       expect_link_up($sformatf("after rx_wrst%0d_n", n));
@@ -523,6 +669,7 @@ module d2drx_tb;
     host.post_read(REG_ID, 1);
     host.post_read(REG_SCAN_TIMING, 4);
     wait_cycles(random_range(6, 20));
+    check_reset_ports(4'hF, 1'b1, "core_rst_n");
     #(random_range(1000, 880000) * 1fs);
     core_rst_n = 1'b1;
     @(posedge core_clk);
@@ -555,18 +702,37 @@ module d2drx_tb;
   // Run: stuck and dead wires
   // ==========================================================================
   task automatic run_stuck();
-    logic [31:0] eyes [$];
     logic [17:0] expected [CHANNELS];
+    logic [17:0] failed;
     int          width;
+    int          phase;
 
-    for (int c = 0; c < CHANNELS; c++)
-      for (int w = 0; w < WIRES; w++)
-        set_wire(c, w, random_range(0, DEFAULT_DELAY), random_range(-16, 16), 12 + 2 * ((c * 7 + w) % 5),
-                 4, FAULT_NONE);
+    // Eyes of 12 to 20 phases at varied places and rows, so that both
+    // histogram memories and both bins of a word decide some results. Wire 0
+    // touches phase 0, wire 17 phase 31, and wire 9 has two runs of 10.
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int w = 0; w < WIRES; w++) begin
+        width = 12 + 2 * ((c * 7 + w) % 5);
+        phase = 16 - width / 2 + (c * 5 + w * 3) % 7 - 3;
+        if (w == 0)
+          phase = 0;
+        if (w == 17)
+          phase = PHASES - width;
+        set_wire(c, w, random_range(0, DEFAULT_DELAY), random_range(-16, 16), width, 4, FAULT_NONE);
+        set_eye(c, w, phase, width, (w * 5 + c * 3) % 12, 1 + (w + 2 * c) % 4, -1);
+      end
+      set_eye(c, 9, 5, 21, 3 + c, 2, 15);
+    end
     set_wire(1, 5, 3, 0, 16, 4, FAULT_LOW);
     set_wire(1, 16, 7, 0, 16, 4, FAULT_HIGH);
     set_wire(2, 11, 5, 0, 16, 4, FAULT_NOISE);
     expected = '{18'h0, 18'h1_0020, 18'h0_0800, 18'h0};
+    for (int c = 0; c < channel_count; c++) begin
+      expect_retire[c] = expected[c];
+      failed           = failed_wires(c);
+      if (failed !== expected[c])
+        report_error($sformatf("model eyes of channel %0d fail wires %05h", c, failed));
+    end
 
     bring_up(1'b0, SCAN_LOOP);
     for (int c = 0; c < CHANNELS; c++)
@@ -574,40 +740,19 @@ module d2drx_tb;
         report_error($sformatf("RETIRE[%0d] %05h in MAP_WAIT, expected %05h", c, map_seen[c],
                                expected[c]));
     wait_beats(2000);
-
-    // eye results
-    for (int c = 0; c < CHANNELS; c++) begin
-      read_eyes(c, eyes);
-      for (int w = 0; w < WIRES && w < eyes.size(); w++) begin
-        width = 12 + 2 * ((c * 7 + w) % 5);
-        if (!eyes[w][31])
-          report_error($sformatf("EYE[%0d][%0d] %08h not VALID", c, w, eyes[w]));
-        if (c == 1 && (w == 5 || w == 16)) begin
-          if (eye_width(eyes[w]) != 32 || !eyes[w][15] || !eyes[w][16])
-            report_error($sformatf("EYE[%0d][%0d] %08h of a stuck wire", c, w, eyes[w]));
-        end else if (c == 2 && w == 11) begin
-          if (eye_width(eyes[w]) >= 8)
-            report_error($sformatf("EYE[%0d][%0d] %08h of a dead wire", c, w, eyes[w]));
-        end else if (eye_width(eyes[w]) < width - 2 || eye_width(eyes[w]) > width + 2
-                     || eye_center(eyes[w]) < 13 || eye_center(eyes[w]) > 17
-                     || eye_row(eyes[w]) < 5 || eye_row(eyes[w]) > 11
-                     || eyes[w][15] || eyes[w][16]) begin
-          report_error($sformatf("EYE[%0d][%0d] %08h for an eye %0d phases wide", c, w,
-                                 eyes[w], width));
-        end
-      end
-    end
+    check_eyes("stuck");
   endtask
 
   // ==========================================================================
   // Run: closed eyes
   // ==========================================================================
   task automatic run_closed();
-    logic [31:0] eyes [$];
     logic [31:0] status;
     int          state;
 
+    // no ALIGN runs, so LOCK keeps its reset value
     allow_valid = 1'b0;
+    expect_lock = '{CHANNELS{32'h0}};
     default_wires();
     set_wire(3, 2, 4, 0, 0, 4, FAULT_NONE);
     set_wire(3, 7, 9, 0, 0, 4, FAULT_NONE);
@@ -627,10 +772,7 @@ module d2drx_tb;
     if (fa_link_up)
       report_error("fa_link_up high after FAILED");
 
-    read_eyes(3, eyes);
-    foreach (eyes[w])
-      if ((w == 2 || w == 7 || w == 12) && (eye_width(eyes[w]) >= 8 || !eyes[w][31]))
-        report_error($sformatf("EYE[3][%0d] %08h of a closed eye", w, eyes[w]));
+    check_eyes("closed");
   endtask
 
   // ==========================================================================
@@ -802,6 +944,8 @@ module d2drx_tb;
     logic [15:0] address;
     logic [3:0]  status;
     logic [31:0] data [$];
+    longint      deadline;
+    bit          first_done;
 
     default_wires();
     power_on();
@@ -931,12 +1075,33 @@ module d2drx_tb;
     if (!value[6])
       report_error($sformatf("STATUS %08h: scan not running after SCAN", value));
     host.write1(REG_CTRL, CTRL_SCAN, RSP_BUSY);
-    wait_beats(100);
+    deadline = core_cycles + 12000;
+    do begin
+      wait_cycles(500);
+      first_done = 1'b1;
+      for (int c = 0; c < channel_count; c++) begin
+        host.read1(REG_EYE + 16'(32 * c), value);
+        first_done &= value[31];
+      end
+    end while (!first_done && core_cycles < deadline);
     start_training();
     wait_cycles(400);
     host.read1(REG_STATUS, value);
     if (value[6])
       report_error($sformatf("STATUS %08h: scan still running after TRAIN", value));
+
+    // wire 0 finished before the stop, the others keep their reset results
+    for (int c = 0; c < channel_count; c++) begin
+      read_eyes(c, data);
+      for (int w = 0; w < wire_count && w < data.size(); w++) begin
+        if (w == 0 && data[w] !== expected_eye(c, 0))
+          report_error($sformatf("EYE[%0d][0] %08h after a management scan, expected %08h", c,
+                                 data[w], expected_eye(c, 0)));
+        if (w > 0 && data[w][31])
+          report_error($sformatf("EYE[%0d][%0d] %08h VALID after a scan stopped on wire 0", c, w,
+                                 data[w]));
+      end
+    end
     expect_link_up("after the stopped scan");
     wait_beats(200);
   endtask
@@ -946,23 +1111,16 @@ module d2drx_tb;
   // ==========================================================================
   // Line n holds the data and edge words launched at rising edge n and, in
   // [7:0], the code on afe_pi_code after edge n, which the AFE applies at n + 1.
+  // Every wire of every channel gets the same words.
   logic [63:0] loop_vectors [4096];
 
-  task automatic run_loop();
-    logic [31:0] status;
-    int          changed;
+  task automatic play_loop(input string file_name, input string step);
+    int changed;
 
-    $readmemh("tb/vectors/loop_vectors.hex", loop_vectors);
-    default_wires(8);
-    link[0].u_model.loop_wire   = 3;
-    link[0].u_model.loop_length = 0;
-    link[0].u_model.loop_active = 1'b1;
-
-    // zero votes hold the integrator at its reset value until the loop runs
-    power_on();
+    $readmemh(file_name, loop_vectors);
     do begin
-      host.read1(REG_STATUS, status);
-    end while (status[3:0] != 4'(ST_SETTLE) && core_cycles < 2000);
+      host.read1(REG_STATUS, status_seen);
+    end while (status_seen[3:0] != 4'(ST_SETTLE) && core_cycles < 20000);
     wait_cycles(200);
 
     @(negedge rx_wclk[0]);
@@ -970,22 +1128,76 @@ module d2drx_tb;
       link[0].u_model.loop_data[n] = loop_vectors[n][63:48];
       link[0].u_model.loop_edge[n] = loop_vectors[n][47:32];
     end
+    link[1].u_model.loop_data = link[0].u_model.loop_data;
+    link[1].u_model.loop_edge = link[0].u_model.loop_edge;
+    link[2].u_model.loop_data = link[0].u_model.loop_data;
+    link[2].u_model.loop_edge = link[0].u_model.loop_edge;
+    link[3].u_model.loop_data = link[0].u_model.loop_data;
+    link[3].u_model.loop_edge = link[0].u_model.loop_edge;
     link[0].u_model.loop_index  = 0;
+    link[1].u_model.loop_index  = 0;
+    link[2].u_model.loop_index  = 0;
+    link[3].u_model.loop_index  = 0;
     link[0].u_model.loop_length = 4096;
-    wait (link[0].u_model.loop_index >= 4096);
+    link[1].u_model.loop_length = 4096;
+    link[2].u_model.loop_length = 4096;
+    link[3].u_model.loop_length = 4096;
+    wait (link[0].u_model.loop_index >= 4096 && link[1].u_model.loop_index >= 4096
+          && link[2].u_model.loop_index >= 4096 && link[3].u_model.loop_index >= 4096);
+
+    for (int n = 0; n < 4095; n++) begin
+      for (int w = 0; w < wire_count; w++) begin
+        check_loop_code(step, 0, w, n, link[0].u_model.loop_code[w][n + 1]);
+        check_loop_code(step, 1, w, n, link[1].u_model.loop_code[w][n + 1]);
+        check_loop_code(step, 2, w, n, link[2].u_model.loop_code[w][n + 1]);
+        check_loop_code(step, 3, w, n, link[3].u_model.loop_code[w][n + 1]);
+      end
+      if (n < 4 && loop_vectors[n][7:0] != 8'd64)
+        report_error($sformatf("%s: loop vectors do not start at code 64", step));
+    end
 
     changed = 0;
-    for (int n = 0; n < 4095; n++) begin
-      if (link[0].u_model.loop_code[n + 1] != loop_vectors[n][6:0])
-        report_error($sformatf("loop line %0d: code %0d, expected %0d", n,
-                               link[0].u_model.loop_code[n + 1], loop_vectors[n][6:0]));
-      if (n < 4 && loop_vectors[n][7:0] != 8'd64)
-        report_error("loop vectors do not start at code 64");
-    end
     for (int n = 4; n < 4096 && changed == 0; n++)
       if (loop_vectors[n][7:0] != 8'd64)
         changed = n;
-    $display("first code change on line %0d, from the words of line %0d", changed, changed - 4);
+    $display("%s: first code change on line %0d, from the words of line %0d", step, changed,
+             changed - 4);
+    link[0].u_model.loop_length = 0;
+    link[1].u_model.loop_length = 0;
+    link[2].u_model.loop_length = 0;
+    link[3].u_model.loop_length = 0;
+  endtask
+
+  function automatic void check_loop_code(input string step, input int channel, input int wire_number,
+                                          input int line, input logic [6:0] code);
+    if (code !== loop_vectors[line][6:0])
+      report_error($sformatf("%s: loop line %0d channel %0d wire %0d: code %0d, expected %0d", step,
+                             line, channel, wire_number, code, loop_vectors[line][6:0]));
+  endfunction
+
+  task automatic run_loop();
+    // zero votes hold every integrator at its reset value until the words run
+    default_wires(8);
+    link[0].u_model.loop_active = 1'b1;
+    link[1].u_model.loop_active = 1'b1;
+    link[2].u_model.loop_active = 1'b1;
+    link[3].u_model.loop_active = 1'b1;
+
+    power_on();
+    play_loop("tb/vectors/loop_vectors.hex", "Kp 4 Ki 8");
+
+    // Full gains reach the partitions at the next SETTLE. A word-clock reset
+    // of every channel returns the integrators to code 64 and starts it.
+    host.write1(REG_LOOP, {8'h00, 16'd1024, 4'd15, 4'd15});
+    wait_cycles(2);
+    #(DRIVE_DELAY);
+    rx_wrst_n = 4'h0;
+    wait_cycles(6);
+    check_reset_ports(4'hF, 1'b0, "rx_wrst_n before full gains");
+    #(DRIVE_DELAY);
+    rx_wrst_n = 4'hF;
+    wait_cycles(20);
+    play_loop("tb/vectors/loop_vectors_full_gain.hex", "Kp 15 Ki 15");
   endtask
 
   // ==========================================================================
@@ -995,7 +1207,12 @@ module d2drx_tb;
     int          state;
     logic [31:0] status;
 
-    allow_valid = 1'b0;
+    // The first ALIGN retires wire 4. The partner keeps its old map, so in the
+    // second ALIGN lanes 4 to 15 find the wrong patterns and time out, and the
+    // mask, which would exceed two wires, keeps wire 4 alone.
+    allow_valid      = 1'b0;
+    expect_retire[1] = 18'h0_0010;
+    expect_lock[1]   = 32'hFFF0_000F;
     default_wires();
     set_wire(1, 4, 0, 0, 16, 4, FAULT_LOW);
 
@@ -1028,6 +1245,50 @@ module d2drx_tb;
     if (state != ST_LINK_UP)
       report_error($sformatf("training ended in state %0d, expected LINK_UP", state));
     wait_beats(2000);
+  endtask
+
+  // ==========================================================================
+  // Run: capture mode on scan_clk
+  // ==========================================================================
+  // Every domain runs from scan_clk and the front-end words stay zero, so
+  // the loops hold code 64 and every aligner times out. The 64 timed-out
+  // lanes would exceed the spares, so training fails in its first ALIGN.
+  task automatic run_scan_clock();
+    logic [31:0] value;
+    int          state;
+
+    allow_valid = 1'b0;
+    expect_lock = '{CHANNELS{32'hFFFF_0000}};
+    link[0].u_model.loop_active = 1'b1;
+    link[1].u_model.loop_active = 1'b1;
+    link[2].u_model.loop_active = 1'b1;
+    link[3].u_model.loop_active = 1'b1;
+
+    // The functional clocks are held high, so that a clock mux that still
+    // passes its functional input stops scan_clk instead of letting it through.
+    test_mode = 1'b1;
+    clocks.hold_high();
+    scan_clk_on = 1'b1;
+
+    power_on();
+    host.read1(REG_ID, value);
+    if (value !== BLOCK_ID)
+      report_error($sformatf("ID %08h in capture mode", value));
+    configure(1'b1, CAPTURE_SETTLE);
+    host.read1(REG_LOOP, value);
+    if (value !== {8'h00, 16'(CAPTURE_SETTLE), 4'd8, 4'd4})
+      report_error($sformatf("LOOP %08h in capture mode", value));
+
+    start_training();
+    train(1'b1, 0, CAPTURE_CYCLES, state);
+    if (state != ST_FAILED)
+      report_error($sformatf("capture mode: training ended in state %0d, expected FAILED", state));
+    host.read1(REG_STATUS, value);
+    if (value[3:0] != 4'(ST_FAILED) || value[11:8] != 4'hF || value[15:12] != 4'h0 || value[4])
+      report_error($sformatf("capture mode: STATUS %08h, expected FAILED with EXHAUSTED 4'hF", value));
+    if (fa_link_up !== 1'b0 || fa_valid !== 1'b0)
+      report_error("capture mode: fa_link_up or fa_valid not low");
+    check_reset_ports(4'hF, 1'b1, "capture mode after training");
   endtask
 
   // ==========================================================================
@@ -1068,7 +1329,9 @@ module d2drx_tb;
     base_phase = random_range(0, 999_000 - spread);
     for (int n = 0; n < CHANNELS; n++)
       phases[n] = longint'(base_phase + random_range(0, spread));
-    clocks.start(phases);
+    // capture mode holds core_clk and the word clocks low
+    if (test_name != "scan_clock")
+      clocks.start(phases);
     $display("test %s seed %0d core period %.6f ns", test_name, seed, clocks.period_ns);
 
     check_patterns();
@@ -1085,6 +1348,7 @@ module d2drx_tb;
       "loop":        run_loop();
       "partner_map": run_partner_map();
       "eot":         run_eot();
+      "scan_clock":  run_scan_clock();
       default:       report_error($sformatf("unknown test %s", test_name));
     endcase
 

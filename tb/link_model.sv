@@ -27,33 +27,55 @@ module link_model
   // ==========================================================================
   // Wire settings
   // ==========================================================================
-  // bit_delay is the partner's lane delay in whole bits (16 per word), fine_skew
-  // the front end's fraction in 1/128 UI, eye_width in monitor phases and
-  // eye_height in voltage steps each side of the threshold.
+  // bit_delay is the partner's lane delay in whole bits (16 per word) and
+  // fine_skew the front end's fraction in 1/128 UI. The open eye is a block of
+  // monitor points, eye_width phases from eye_phase by eye_rows voltages from
+  // eye_row, less the phase eye_notch (-1 for none).
   int bit_delay  [WIRES];
   int fine_skew  [WIRES];
+  int eye_phase  [WIRES];
   int eye_width  [WIRES];
-  int eye_height [WIRES];
+  int eye_row    [WIRES];
+  int eye_rows   [WIRES];
+  int eye_notch  [WIRES];
   int fault      [WIRES];
 
-  initial begin
-    for (int w = 0; w < WIRES; w++) begin
-      bit_delay[w]  = 0;
-      fine_skew[w]  = 0;
-      eye_width[w]  = 16;
-      eye_height[w] = 4;
-      fault[w]      = FAULT_NONE;
-    end
-  end
+  initial
+    for (int w = 0; w < WIRES; w++)
+      set_wire(w, 0, 0, 16, 4, FAULT_NONE);
 
+  // an eye centred on the data sampler, height steps each side of the threshold
   task automatic set_wire(input int wire_number, input int delay, input int skew, input int width,
                           input int height, input int wire_fault);
-    bit_delay[wire_number]  = delay;
-    fine_skew[wire_number]  = skew;
-    eye_width[wire_number]  = width;
-    eye_height[wire_number] = height;
-    fault[wire_number]      = wire_fault;
+    bit_delay[wire_number] = delay;
+    fine_skew[wire_number] = skew;
+    fault[wire_number]     = wire_fault;
+    set_eye(wire_number, 16 - width / 2, width, 9 - height, (height > 0) ? 2 * height - 1 : 0, -1);
   endtask
+
+  task automatic set_eye(input int wire_number, input int phase, input int width, input int row,
+                         input int rows, input int notch);
+    eye_phase[wire_number] = phase;
+    eye_width[wire_number] = width;
+    eye_row[wire_number]   = row;
+    eye_rows[wire_number]  = rows;
+    eye_notch[wire_number] = notch;
+  endtask
+
+  // The monitor agrees with the data sampler on a fixed set of points, not
+  // on a window around the loop's code. A window that moved with the code
+  // would let the loop's dither decide the bins at the eye edges.
+  function automatic bit monitor_clean(input int wire_number, input int phase, input int volt);
+    case (fault[wire_number])
+      FAULT_LOW, FAULT_HIGH: return 1'b1;
+      FAULT_NOISE:           return 1'b0;
+      default:               return phase >= eye_phase[wire_number]
+                                    && phase < eye_phase[wire_number] + eye_width[wire_number]
+                                    && volt >= eye_row[wire_number]
+                                    && volt < eye_row[wire_number] + eye_rows[wire_number]
+                                    && phase != eye_notch[wire_number];
+    endcase
+  endfunction
 
   // ==========================================================================
   // Training frames
@@ -104,13 +126,14 @@ module link_model
   // ==========================================================================
   // Open-loop drive for loop checks
   // ==========================================================================
+  // While loop_active is set every wire carries the same loop words, zero
+  // words beyond loop_length, and the code of each wire is kept per edge.
   logic        loop_active = 1'b0;
-  int          loop_wire   = 0;
   int          loop_length = 0;
   int          loop_index  = 0;
   logic [15:0] loop_data [LOOP_WORDS];
   logic [15:0] loop_edge [LOOP_WORDS];
-  logic [6:0]  loop_code [LOOP_WORDS];
+  logic [6:0]  loop_code [WIRES][LOOP_WORDS];
 
   // ==========================================================================
   // Sampling, one word per wire at each rising edge
@@ -145,14 +168,9 @@ module link_model
     logic [15:0]  mon;
     int           code;
     int           offset;
-    int           monitor_shift;
-    bit           volt_in_eye;
-    bit           in_eye;
 
     if (!patterns_ready || partner_retire != retire_applied)
       update_patterns();
-
-    monitor_shift = 4 * (int'(afe_mon_phase) - 16) - 64;
 
     for (int w = 0; w < WIRES; w++) begin
 
@@ -168,25 +186,17 @@ module link_model
       data      = 16'(window >> (16 + (offset >>> 7)));
       edge_word = 16'(window >> (16 + ((offset - 64) >>> 7)));
 
-      // monitor against a rectangular eye around the bit center
-      volt_in_eye = (int'(afe_mon_volt) - 8 < eye_height[w]) && (8 - int'(afe_mon_volt) < eye_height[w]);
-      in_eye      = volt_in_eye && (offset + monitor_shift >= -2 * eye_width[w])
-                    && (offset + monitor_shift < 2 * eye_width[w]);
-      mon         = in_eye ? data : ~data;
+      case (fault[w])
+        FAULT_LOW:   {data, edge_word} = '0;
+        FAULT_HIGH:  {data, edge_word} = '1;
+        FAULT_NOISE: begin
+          data      = 16'(random32());
+          edge_word = 16'(random32());
+        end
+        default: ;
+      endcase
 
-      if (fault[w] != FAULT_NONE) begin
-        case (fault[w])
-          FAULT_LOW:  {data, edge_word, mon} = '0;
-          FAULT_HIGH: {data, edge_word, mon} = '1;
-          default: begin
-            data      = 16'(random32());
-            edge_word = 16'(random32());
-            mon       = 16'(random32());
-          end
-        endcase
-      end
-
-      if (loop_active && w == loop_wire) begin
+      if (loop_active) begin
         if (loop_index < loop_length) begin
           data      = loop_data[loop_index];
           edge_word = loop_edge[loop_index];
@@ -194,10 +204,17 @@ module link_model
           data      = 16'h0000;
           edge_word = 16'h0000;
         end
-        mon = data;
         if (loop_index < LOOP_WORDS)
-          loop_code[loop_index] = 7'(code);
+          loop_code[w][loop_index] = 7'(code);
       end
+
+      // a noisy wire disagrees in at least one bit of every word
+      if (loop_active || monitor_clean(w, int'(afe_mon_phase), int'(afe_mon_volt)))
+        mon = data;
+      else if (fault[w] == FAULT_NOISE)
+        mon = data ^ (16'(random32()) | 16'h0001);
+      else
+        mon = ~data;
 
       data_bus[16*w +: 16] = data;
       edge_bus[16*w +: 16] = edge_word;

@@ -8,6 +8,7 @@ module mgmt_host
   import d2drx_tb_pkg::*;
 (
   input  logic        core_clk,
+  input  logic        scan_clk,
   input  logic        core_rst_n,
   output logic [31:0] req_data,
   output logic        req_valid,
@@ -51,7 +52,8 @@ module mgmt_host
   // Request sender
   // ==========================================================================
   // The sender sleeps while nothing is queued, because a drive in every idle
-  // cycle adds a time step to each core cycle and slows every run.
+  // cycle adds a time step to each core cycle and slows every run. The host
+  // runs on scan_clk in capture mode, when core_clk is held.
   int queued_packets = 0;
 
   initial begin
@@ -59,7 +61,7 @@ module mgmt_host
     int size;
     forever begin
       wait (queued_packets > 0);
-      @(posedge core_clk);
+      @(posedge core_clk or posedge scan_clk);
       while (post_sizes.size() > 0) begin
         size = post_sizes.pop_front();
         queued_packets--;
@@ -70,7 +72,7 @@ module mgmt_host
           req_last  = (i == size - 1);
           req_valid = 1'b1;
           do
-            @(posedge core_clk);
+            @(posedge core_clk or posedge scan_clk);
           while (!req_ready && epoch == reset_epoch);
           if (epoch != reset_epoch)
             break;
@@ -85,7 +87,7 @@ module mgmt_host
   // ==========================================================================
   // Response collector
   // ==========================================================================
-  always @(posedge core_clk) begin
+  always @(posedge core_clk or posedge scan_clk) begin
     if (!core_rst_n) begin
       partial.delete();
     end else if (rsp_valid && rsp_ready) begin
@@ -128,7 +130,7 @@ module mgmt_host
   endfunction
 
   // runaway response
-  always @(posedge core_clk) begin
+  always @(posedge core_clk or posedge scan_clk) begin
     if (core_rst_n && partial.size() > 300)
       report_error("mgmt: response packet never ends");
   end
@@ -176,7 +178,7 @@ module mgmt_host
     int cycles;
     cycles = 0;
     while (expect_header.size() > 0 && cycles < limit_cycles) begin
-      @(posedge core_clk);
+      @(posedge core_clk or posedge scan_clk);
       cycles++;
     end
     if (expect_header.size() > 0)
