@@ -5,7 +5,7 @@
 SHELL   := /bin/bash
 THREADS ?= 4
 
-.PHONY: all test lint bench model vectors
+.PHONY: all test lint bench model vectors pictures
 
 all: test
 
@@ -38,3 +38,12 @@ bench:
 # ============================================================================
 -include flow/d2drx_chan/rules.mk
 -include flow/d2drx/rules.mk
+
+# ============================================================================
+# Pictures in runs/
+# ============================================================================
+
+# The placement pictures of both levels, reduced for the repository
+pictures: chan-image top-image
+	convert build/flow/d2drx_chan_place.png -resize 900x -colors 32 runs/2026-12-20-chan-place.png
+	convert build/flow_top/d2drx_place.png -resize 450x -colors 32 runs/2026-12-20-top-place.png

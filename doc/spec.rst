@@ -844,31 +844,45 @@ changes more than one bit per edge.
    Rate    1.024 Tb/s and activity for power                    bench run ``workload``
    Loop    five-cycle latency and tracking                      bench run ``loop``
    Mgmt    requests that meet, packet errors                    bench run ``mgmt``
+   Scan    capture mode clocked by ``scan_clk``                 bench run ``scan_clock``
    ======  ===================================================  =====================================================
 
-The testbench (``make bench``) was run on the RTL at depth 11. Its results are
-given in the next table. All 11 runs pass, and the workload run prints
-``FIGURE stream_gbps 1024.000``. Together the runs take 47.8 s, above the aim
-of 40 s, and this is recorded as a pending miss. The skew run with 16 phases
-at the edge of the range (``+phases=16``) also passes, in 23.3 s.
+The testbench (``bash scripts/run_bench.sh``) was run on the RTL at depth 11
+(commit 8fa1b2a). Besides the checks of each run, every training is followed
+by exact checks of the RETIRE and LOCK registers, the reset values of the
+front-end outputs are checked after every reset, and the eye scans of
+``stuck`` and ``closed`` are compared result by result against the bench's
+own deterministic front-end model. The results are given in the next table.
+All 12 runs pass, and the workload run prints ``FIGURE stream_gbps
+1024.000``. Together the runs take 47.2 s, above the aim of 40 s, and this is
+recorded as a pending miss.
 
 .. table:: Testbench runs at depth 11
 
    ===============  ======  =======  ===========
    Run              Result  Seconds  Core cycles
    ===============  ======  =======  ===========
-   ``workload``     pass       1.77       16,216
-   ``resets``       pass       3.46       42,365
-   ``stuck``        pass       8.30       97,129
-   ``closed``       pass       7.04       88,700
-   ``skew``         pass      16.55      138,997
-   ``offsets``      pass       1.80       15,253
-   ``retrain``      pass       3.07       24,515
-   ``mgmt``         pass       1.56       14,466
-   ``loop``         pass       0.61        4,830
-   ``partner_map``  pass       1.18       10,084
-   ``eot``          pass       2.17       15,537
+   ``workload``     pass       1.83       16,244
+   ``resets``       pass       4.58       42,490
+   ``stuck``        pass       8.79       97,157
+   ``closed``       pass       8.16       88,854
+   ``skew``         pass      13.46      138,936
+   ``offsets``      pass       1.57       15,308
+   ``retrain``      pass       2.39       24,466
+   ``mgmt``         pass       2.12       19,092
+   ``loop``         pass       0.93        9,680
+   ``partner_map``  pass       0.94       10,112
+   ``eot``          pass       1.63       15,565
+   ``scan_clock``   pass       0.48        4,699
    ===============  ======  =======  ===========
+
+``signoff run signoff/d2drx.toml --only lock,design,bench,mutants`` on the same
+RTL and bench caught 27 of 30 mutants over all modules and 17 of 20 in control
+logic. The three survivors of the first set are a half-cycle latency change of
+one synchronizer stage, which zero-delay simulation cannot show, and the
+underflow flags of two single data lanes, which no input can raise alone
+because all 16 lanes of a partition are written from one word clock and read
+together.
 
 The randomized synchronizer slips that R9 asks for are not exercised by the
 testbench (section 6.5).
