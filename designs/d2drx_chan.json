@@ -18,14 +18,14 @@
   "inc": [],
   "clocks": [
     {
-      "port": "rx_wclk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
       "port": "core_clk",
       "period_ns": 0.888889,
       "target_ns": 0.888889
+    },
+    {
+      "port": "rx_wclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "scan_clk",
@@ -56,6 +56,7 @@
       "rtl/mgmt_decoder.sv",
       "rtl/stream_out.sv",
       "rtl/d2drx.sv",
+      "models/fakeregfile_128x64.sv",
       "tb/d2drx_tb_pkg.sv",
       "tb/clock_source.sv",
       "tb/link_model.sv",

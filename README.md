@@ -52,7 +52,7 @@ clock tree and routing are built.
 
 ## Open items
 
-Each unmet item stands in `tb/pending` or in the review table with its
+Each unmet item stands in `signoff/pending` or in the review table with its
 figure.
 
 * Size (review finding F1): the partition synthesizes to 49,696 cells at
