@@ -32,7 +32,7 @@ sign-off run are the next stage. Every figure below names the run behind it.
 
 The targets of the requirements are listed below against what has been
 measured so far. "Placed" figures are at SS with placement parasitics and
-ideal clocks, from the runs in `runs/runs.rst`; they are estimates until the
+ideal clocks, from the run table in `runs/`; they are estimates until the
 clock tree and routing are built.
 
 | Target | Specification | Measured | Run, commit |
@@ -62,8 +62,8 @@ figure.
   estimates (D2DRX Specification, section 2.1).
 * `EB_DEPTH` is 11. The count rule alone would pick 8, the smallest depth,
   but the deskew range at 8 is not positive; 11 is the smallest depth at
-  which two words of lane skew train at every swept phase (record
-  `runs/2026-12-20-bench.rst`, review finding F2).
+  which two words of lane skew train at every swept phase (run record
+  2026-12-20-bench in `runs/`, review finding F2).
 * The testbench takes 47.2 s against its 40 s aim, mostly in the skew
   run's 16-phase sweep beyond the deskew range and the two eye-scan runs.
 * The randomized synchronizer slips of review finding R9 and word clocks
