@@ -40,6 +40,46 @@ bench:
 -include flow/d2drx/rules.mk
 
 # ============================================================================
+# The project's own checks on the final databases
+# ============================================================================
+.PHONY: signoff scan-shift scan-shift-case xsim xsim-case layout-checks layout-checks-case
+
+CHAN_FINAL := build/flow/d2drx_chan/results/asap7/d2drx_chan/base/6_final.odb
+TOP_FINAL  := build/flow_top/results/asap7/d2drx/base/6_final.odb
+
+# Both levels to GDS, the sign-off command at each level, then the checks below
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff_all.sh
+
+# Every scan chain of both levels
+scan-shift:
+	python3 scripts/scan_shift.py --chan $(CHAN_FINAL) --top $(TOP_FINAL) --threads 2
+
+# The check must fail on a partition netlist with broken chains
+scan-shift-case:
+	bash tests/cases/scan_shift/run.sh
+
+# Four-state reset check of both levels with Icarus
+xsim:
+	python3 scripts/xsim.py
+
+# The case drops one reset; the target passes only if the check fails
+xsim-case:
+	bash tests/cases/xsim/run.sh
+
+# Utilization, channels, SLVT share, hold cells, M7 reservation and IR split
+layout-checks:
+	mkdir -p build/layout_checks
+	status=0; for level in chan top; do \
+		openroad -python -no_splash -exit scripts/layout_checks.py --level $$level \
+			--json build/layout_checks/$$level.json || status=1; \
+	done; exit $$status
+
+# Each layout check must fail on its broken input
+layout-checks-case:
+	bash tests/cases/layout_checks/run.sh
+
+# ============================================================================
 # Pictures in runs/
 # ============================================================================
 

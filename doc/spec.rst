@@ -603,14 +603,37 @@ M6, over the SRAMs on M5 and M6. M8 and M9 carry power only.
 ================================
 
 10.1 Trees
------------
+----------
 
 In each partition ``rx_wclk`` enters at the middle of the west edge, passes
 its ``clk_mux`` and drives one tree, with the falling-edge C registers on its
 leaves. ``core_clk`` enters the partition at the middle of its east edge and
-drives the read side. At the top, ``core_clk`` runs from the east pin through
-a trunk to the four partition pins, the top registers and the SRAM branches,
-balanced against the latency inside the partitions.
+drives the read side. Both trees are built by the flow's tree builder from
+SLVT buffers (``BUFx12``, ``BUFx8`` and ``BUFx4``), because LVT buffers gave
+an ``rx_wclk`` insertion of 378 ps at SS after the tree, against the 350 ps
+target. The clock gates of the elastic-buffer storage are leaves of the main
+tree, with their own trees below them.
+
+At the top the tree builder clocks only the top's registers, from the output
+of ``u_core_clk_mux``. The partitions' ``core_clk`` pins and the SRAM clock
+pins are held off it, and ``flow/d2drx/clock_post.tcl`` adds two trunks of
+its own after the tree is built.
+
+* The partition trunk starts at the ``core_clk`` root, ahead of the mux, as
+  the RTL connects the partitions. One buffer at the middle of the column
+  drives one buffer between each pair of partitions, which drives the two
+  pins, so that the four wires are equal.
+* The SRAM trunk starts at the mux output. It has the same two levels, and a
+  third buffer in each channel band drives the four clock pins of that
+  band's two SRAMs.
+
+Delay buffers at the roots of the top tree and of the two trunks then place
+the partitions' registers, which lie the partition's own mean ``core_clk``
+latency behind their pins, on the mean of the top's registers, and the SRAM
+pins 80 ps ahead of it. The partition latency is measured on the routed
+partition, one corner per session, and passed to the top's flow. The flow
+writes the arrivals it reached to ``clock_schedule.txt`` in the top's
+reports.
 
 10.2 Insertion and skew
 -----------------------

@@ -121,3 +121,28 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Repair buffers on the reset nets from the west strip land over a partition,
 # where the nearest free row is further than the default 500 sites.
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {2000 200}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The tree builder clocks the top's registers only. clock_post.tcl then adds
+# the partition trunk and the SRAM offsets, balances the root against the
+# partitions' own latency (CHAN_LATENCY_FILE, from the partition's routed
+# database) and repairs timing with the SDC read again.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)clock_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 5
+export CHAN_LATENCY_FILE
+
+# ============================================================================
+# Routing, fill and final
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)global_route.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.45
+export SKIP_REPORT_METRICS      = 1
+export ADDITIONAL_GDS           = $(CHAN_GDS)

@@ -25,9 +25,12 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	CHAN_SLOW_LIB=$(CHAN_SLOW_LIB) \
 	CHAN_FAST_LIB=$(CHAN_FAST_LIB) \
 	CHAN_BLOCK_MK=$(CHAN_PLAN)/block.mk \
+	CHAN_LATENCY_FILE=$(abspath $(CHAN_LATENCY)) \
+	CHAN_GDS=$(CHAN_RESULTS)/6_final.gds \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-early top-image top-synth-ci top-early-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-early top-image top-synth-ci top-early-ci
 
 # ============================================================================
 # Flow stages
@@ -44,6 +47,15 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 # ============================================================================
 # Early sign-off
@@ -78,3 +90,8 @@ top-early-ci: top-synth-ci
 top-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=$(TOP_WORK)/d2drx_place.png \
 		openroad -no_splash -exit flow/d2drx/image.tcl
+
+# Slack, clock latency and cell counts of one stage (SUMMARY_STAGE=4_cts)
+top-summary:
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/stage_summary.tcl SUMMARY_STAGE=$(SUMMARY_STAGE) \
+		RUN_LOG_NAME_STEM=summary_$(SUMMARY_STAGE)

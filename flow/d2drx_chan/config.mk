@@ -104,9 +104,23 @@ export POST_RESIZE_TCL       = flow/d2drx_chan/supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/d2drx_chan/supplies.tcl
 
 # ============================================================================
-# Clock tree and later stages
+# Clock tree
 # ============================================================================
 
+# SLVT buffers, the strongest first, so that the 7,500 rx_wclk sinks over the
+# 146 um core see few levels (insertion target 350 ps from the pin).
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+
+# Port budgets count from the tree's mean arrival, so timing is repaired only
+# after the SDC is read again with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 5
+
+# ============================================================================
+# Routing, fill and final
+# ============================================================================
+
+export ROUTING_LAYER_ADJUSTMENT = 0.45
+export SKIP_REPORT_METRICS      = 1

@@ -17,7 +17,8 @@ CHAN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CHAN_CONFIG) WORK_HOME=$(CHAN_WORK) \
 	NUM_CORES=$(CHAN_CORES) DONT_USE_CELLS='$(CHAN_DONT_USE)'
 
-.PHONY: chan-synth chan-floorplan chan-gpl chan-place chan-abstract chan-image
+.PHONY: chan-synth chan-floorplan chan-gpl chan-place chan-cts chan-route chan-final
+.PHONY: chan-abstract chan-image
 .PHONY: chan-check chan-check-case chan-ci-case chan-early chan-ci chan-clean
 
 # ============================================================================
@@ -48,31 +49,46 @@ chan-place: chan-floorplan
 	$(CHAN_ORFS) place
 
 # ============================================================================
-# Abstract for the top
+# Clock tree, routing and GDS
+# ============================================================================
+chan-cts: chan-place
+	$(CHAN_ORFS) cts
+
+chan-route: chan-cts
+	$(CHAN_ORFS) route
+
+chan-final: chan-route
+	$(CHAN_ORFS) finish
+
+# ============================================================================
+# Abstract and clock latency for the top
 # ============================================================================
 
 # One session a corner, so that the slow corner's clock-to-output stays out
-# of the fast view. The views read a copy of the placed SDC without the
-# driving cell on the clock ports, which write_timing_model would otherwise
-# add to every arc. The placed partition has no clock tree, yet
-# write_timing_model times its unbuffered clock nets as a tree path (757 to
-# 1120 ps on core_clk and 3.9 to 5.8 ns on rx_wclk at SS), which the top
-# would take off every check into a partition. Those arcs are dropped, so
-# that the views match the partition's own ideal-clock timing.
+# of the fast view. The views read a copy of the SDC without the driving cell
+# on the clock ports, which write_timing_model would otherwise add to every
+# arc. CHAN_VIEW_STAGE = 3_place gives early views from the placed partition,
+# whose unbuffered clock nets write_timing_model would time as a tree (757 to
+# 1120 ps on core_clk at SS); ideal_clock_views.py drops those arcs there.
 CHAN_CLOCK_PORTS := rx_wclk core_clk scan_clk
-CHAN_VIEWS       := $(CHAN_RESULTS)/3_views
+CHAN_VIEW_STAGE  ?= 6_final
+CHAN_VIEWS       := $(CHAN_RESULTS)/$(firstword $(subst _, ,$(CHAN_VIEW_STAGE)))_views
+CHAN_LATENCY     := $(CHAN_RESULTS)/d2drx_chan_latency.tcl
 
-chan-abstract: chan-place
-	cp $(CHAN_RESULTS)/3_place.odb $(CHAN_VIEWS).odb
+chan-abstract: $(if $(filter 6_final,$(CHAN_VIEW_STAGE)),chan-final,chan-place)
+	cp $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).odb $(CHAN_VIEWS).odb
+	if [ -f $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).spef ]; then \
+		cp $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).spef $(CHAN_VIEWS).spef; fi
 	grep -v -E 'set_driving_cell .*\[get_ports \{($(subst $(eval) ,|,$(CHAN_CLOCK_PORTS)))\}\]' \
-		$(CHAN_RESULTS)/3_place.sdc > $(CHAN_VIEWS).sdc
-	$(CHAN_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=slow \
-		LAYER_PARASITICS_FILE=flow/common/view_rc.tcl
-	$(CHAN_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=fast \
-		LAYER_PARASITICS_FILE=flow/common/view_rc.tcl
-	$(CHAN_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=typ \
-		LAYER_PARASITICS_FILE=flow/common/view_rc.tcl
+		$(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).sdc > $(CHAN_VIEWS).sdc
+	$(foreach corner,slow fast typ,$(CHAN_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(notdir $(CHAN_VIEWS)) \
+		CORNERS=$(corner) LAYER_PARASITICS_FILE=flow/common/view_rc.tcl &&) true
+ifeq ($(CHAN_VIEW_STAGE),3_place)
 	python3 flow/d2drx_chan/ideal_clock_views.py $(foreach corner,slow typ fast,$(CHAN_RESULTS)/d2drx_chan_$(corner).lib)
+endif
+	rm -f $(CHAN_LATENCY)
+	$(foreach corner,slow fast,$(CHAN_ORFS) run RUN_SCRIPT=flow/d2drx_chan/clock_latency.tcl \
+		CORNERS=$(corner) VIEW_STAGE=$(CHAN_VIEW_STAGE) LATENCY_FILE=$(CHAN_LATENCY) &&) true
 
 # ============================================================================
 # Placement picture
@@ -108,3 +124,9 @@ chan-ci:
 
 chan-clean:
 	rm -rf $(CHAN_WORK)
+
+# Slack, clock latency and cell counts of one stage (SUMMARY_STAGE=4_cts)
+SUMMARY_STAGE ?= 4_cts
+chan-summary:
+	$(CHAN_ORFS) run RUN_SCRIPT=flow/common/stage_summary.tcl SUMMARY_STAGE=$(SUMMARY_STAGE) \
+		RUN_LOG_NAME_STEM=summary_$(SUMMARY_STAGE)
