@@ -43,6 +43,7 @@ bench:
 # The project's own checks on the final databases
 # ============================================================================
 .PHONY: signoff scan-shift scan-shift-case xsim xsim-case layout-checks layout-checks-case
+.PHONY: flat-timing flat-timing-case
 
 CHAN_FINAL := build/flow/d2drx_chan/results/asap7/d2drx_chan/base/6_final.odb
 TOP_FINAL  := build/flow_top/results/asap7/d2drx/base/6_final.odb
@@ -78,6 +79,14 @@ layout-checks:
 # Each layout check must fail on its broken input
 layout-checks-case:
 	bash tests/cases/layout_checks/run.sh
+
+# Setup, hold and clock targets of the block with its four partitions, flat
+flat-timing:
+	python3 scripts/flat_timing.py --threads 3
+
+# The flat timing check must fail on broken copies of the final views
+flat-timing-case:
+	bash tests/cases/flat_timing/run.sh
 
 # ============================================================================
 # Pictures in runs/

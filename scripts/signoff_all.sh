@@ -24,8 +24,8 @@ step build_top make --no-print-directory top-final TOP_CORES="$threads"
 # Sign-off of each level, the partition first
 # ============================================================================
 
-step signoff_chan signoff run signoff/d2drx_chan.toml --out build/signoff/d2drx_chan
-step signoff_top signoff run signoff/d2drx.toml --out build/signoff/d2drx
+step signoff_chan signoff run signoff/d2drx_chan.toml --out build/signoff/d2drx_chan --record
+step signoff_top signoff run signoff/d2drx.toml --out build/signoff/d2drx --record
 
 # ============================================================================
 # The project's own checks
@@ -35,6 +35,7 @@ step scan_shift make --no-print-directory scan-shift
 step xsim make --no-print-directory xsim
 step flat_timing make --no-print-directory flat-timing
 step layout_checks make --no-print-directory layout-checks
+step flat_timing_case make --no-print-directory flat-timing-case
 
 # ============================================================================
 # Summary

@@ -54,6 +54,13 @@ proc scan_is_buffer {inst} {
   return [string match "BUF*" [[$inst getMaster] getName]]
 }
 
+# scan_in[3] becomes scan_in_3. A bracket inside an instance or net name is
+# escaped differently in the netlist and in the SPEF, and the two then no
+# longer match.
+proc scan_port_tag {port} {
+  return [string map {"\[" "_" "\]" ""} $port]
+}
+
 # Net that feeds the first SI: behind the port buffer, which is added here
 # when the placer left the unused input without one.
 proc scan_chain_start {block port buffer_master} {
@@ -65,8 +72,8 @@ proc scan_chain_start {block port buffer_master} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_input_buffer_$port"]
-  set buffered [odb::dbNet_create $block "${port}_buffered"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_input_buffer_[scan_port_tag $port]"]
+  set buffered [odb::dbNet_create $block "[scan_port_tag $port]_buffered"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
   scan_place_near $buffer $bterm $block
@@ -92,7 +99,7 @@ proc scan_chain_end {block port last buffer_master} {
 
   if {$load eq $bterm} {
     $driver disconnect
-    set buffer [odb::dbInst_create $block $buffer_master "scan_output_buffer_$port"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_output_buffer_[scan_port_tag $port]"]
     [$buffer findITerm A] connect $last
     [$buffer findITerm Y] connect $net
     scan_place_near $buffer $bterm $block

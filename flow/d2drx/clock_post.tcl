@@ -88,6 +88,9 @@ proc centre {iterms} {
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
+# A net never takes its driver's name, because a SPEF node name net:node
+# would then read as the pin instance:pin.
+#
 # A two-level tree over four groups of pins, sorted from south to north: a
 # root buffer at the middle, one buffer for each pair of groups halfway
 # between them, and one buffer at each group when band_master is given.
@@ -100,18 +103,18 @@ proc build_trunk {name root groups x band_master} {
     }
     set middle_y [expr {([lindex $group_y 1] + [lindex $group_y 2]) / 2.0}]
 
-    set trunk_net [odb::dbNet_create $block $name]
+    set trunk_net [odb::dbNet_create $block ${name}_net]
     set root_buffer [add_buffer ${name}_root $::trunk_cell $root $trunk_net $x $middle_y]
 
     foreach {pair first second} {south 0 1 north 2 3} {
         set y [expr {([lindex $group_y $first] + [lindex $group_y $second]) / 2.0}]
-        set pair_net [odb::dbNet_create $block ${name}_$pair]
+        set pair_net [odb::dbNet_create $block ${name}_${pair}_net]
         add_buffer ${name}_$pair $::trunk_cell $trunk_net $pair_net $x $y
         foreach index [list $first $second] {
             set group [lindex $groups $index]
             set net $pair_net
             if {$band_master ne ""} {
-                set net [odb::dbNet_create $block ${name}_band$index]
+                set net [odb::dbNet_create $block ${name}_band${index}_net]
                 lassign [centre $group] band_x band_y
                 add_buffer ${name}_band$index $band_master $pair_net $net $band_x $band_y
             }

@@ -145,4 +145,9 @@ export CHAN_LATENCY_FILE
 export PRE_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)global_route.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.45
 export SKIP_REPORT_METRICS      = 1
+
+# The kit has no antenna rules and no diode cell, and each antenna check of
+# the routed partition took about ten minutes. The flow's last check stays.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ADDITIONAL_GDS           = $(CHAN_GDS)

@@ -214,13 +214,16 @@ def place_srams(plan, origins, height):
     lower, upper = ("R0", "MX") if west else ("MY", "R180")
     x = snap_down(plan.die_width - EAST_ROOM - sram_width, X_GRID)
 
+    # place_macro moves each SRAM by less than a track so that its pins lie
+    # on the routing tracks. With -exact the mirrored bank's pins were all
+    # off the M4 grid, and detailed routing left a tie net open (DRT-0206).
     plan.title("Histogram SRAMs, pins facing west")
     for (channel, bank), inst in sorted(srams.items()):
         middle = origins[channel][1] + height / 2
         y = snap(middle - sram_height, Y_GRID) if bank == 0 else snap(middle, Y_GRID)
         orientation = lower if bank == 0 else upper
         plan.emit(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} "
-                  f"-orientation {orientation} -exact")
+                  f"-orientation {orientation}")
         plan.emit(f"[[ord::get_db_block] findInst {{{inst.getName()}}}] setPlacementStatus FIRM")
 
 

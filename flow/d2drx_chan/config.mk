@@ -124,3 +124,8 @@ export SETUP_SLACK_MARGIN     = 5
 
 export ROUTING_LAYER_ADJUSTMENT = 0.45
 export SKIP_REPORT_METRICS      = 1
+
+# The kit has no antenna rules and no diode cell, and each antenna check of
+# the routed partition took about ten minutes. The flow's last check stays.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
