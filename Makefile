@@ -92,7 +92,7 @@ flat-timing-case:
 # Pictures in runs/
 # ============================================================================
 
-# The placement pictures of both levels, reduced for the repository
+# The routed pictures of both levels, reduced for the repository
 pictures: chan-image top-image
-	convert build/flow/d2drx_chan_place.png -resize 900x -colors 32 runs/2026-12-20-chan-place.png
-	convert build/flow_top/d2drx_place.png -resize 450x -colors 32 runs/2026-12-20-top-place.png
+	convert build/flow/d2drx_chan_6_final.png -resize 900x -colors 32 runs/2026-12-20-chan-route.png
+	convert build/flow_top/d2drx_6_final.png -resize 450x -colors 32 runs/2026-12-20-top-route.png

@@ -570,6 +570,10 @@ worked out below.
   85.05 / 0.048 + 85.05 / 0.064 = 3,099 tracks of M4 and M6, 32%, within the
   limit of half.
 
+The die outline is fixed at RTL freeze from this derivation. It is
+192.284 x 384.568 um, 73,946.3 um\ :sup:`2`, with each partition
+148.284 x 87.210 um.
+
 The first cut of 105 x 62 um (block 144 x 288 um) rested on the plan's unit
 estimates, which forecast 3,515 um\ :sup:`2` of cells at depth 8. The
 synthesized area is about twice that, so the first cut is replaced by this
@@ -665,9 +669,7 @@ The 595 ps of ``core_clk`` allows 350 ps for a partition's read-side tree and
 ----------------------
 
 Offsets are used where a loop cannot be pipelined or a fixed pin needs hold.
-The planned offsets are listed in the next table. Values are set by the clock
-tree runs, and the schedule table of the runs records each one with its
-value, the paths it serves and its hold-buffer cost.
+The planned offsets are listed in the next table.
 
 .. table:: Planned offsets
 
@@ -688,6 +690,21 @@ SS, so an SS advance of 80 ps gives 46 ps at FF, 11 ps above that need. A
 would need a delay cell. The read loop gains the same 80 ps at SS, and the
 paths into the SRAM lose it, which leaves them
 889 - 27 - 80 - 55 - 70 = 657 ps. The advance is within the 110 ps limit.
+
+The first routed top (run record 2026-12-20-top-route) used only the SRAM
+offset, because no loop stage missed at placement or after the tree. Its
+schedule is given in the next table. Arrivals are the midpoint of early and
+late at SS, with placement parasitics, as ``clock_post.tcl`` measured them;
+the hold cost counts the hold cells on paths into the SRAM inputs.
+
+.. table:: Schedule of the first routed top
+
+   ==============================  ==========  ===============================  ===========
+   Pins                            Offset      Serves                           Hold cells
+   ==============================  ==========  ===============================  ===========
+   SRAM rclk and wclk (16 pins)    -71.8 to    SRAM input hold, ``rdata`` to    0
+                                   -72.3 ps    run registers
+   ==============================  ==========  ===============================  ===========
 
 11. Power
 =========
@@ -724,9 +741,8 @@ flops long. Reset synchronizers and the first stage of every synchronizer
 are kept out of the chains. Clock gates take ``scan_en`` on their test
 enable. Scan ports are declared in the RTL at both levels, and shift mode
 runs at 100 MHz. The chains are allotted as given in the next table, with
-the lengths of the partition placement at depth 11 (run record
-2026-12-20-chan-place) and of the first top placement, which preceded the
-count-lane tag (run record 2026-12-20-top-place).
+the lengths that ``scripts/scan_shift.py`` measured on the routed databases
+of both levels (run records 2026-12-20-chan-route and 2026-12-20-top-route).
 
 .. table:: Scan chains
 
@@ -736,7 +752,8 @@ count-lane tag (run record 2026-12-20-top-place).
    d2drx_chan  0         ``rx_wclk`` falling edge, C                          864
    d2drx_chan  1 to 6    ``rx_wclk`` rising edge                       1,063 each
    d2drx_chan  7         ``core_clk``                                         879
-   d2drx       32 to 35  ``core_clk``                                  1,019 each
+   d2drx       32 to 34  ``core_clk``                                  1,138 each
+   d2drx       35        ``core_clk``                                       1,135
    ==========  ========  ============================  ==========================
 
 Chain k of partition c uses ``scan_in[8c+k]`` and ``scan_out[8c+k]``, and the

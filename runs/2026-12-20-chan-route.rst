@@ -9,7 +9,7 @@ Partition Clock Tree, Routing and Sign-off
 
 The channel partition ``d2drx_chan`` was taken from placement to GDS on
 2026-12-20 with ``make chan-final`` (ORFS, ASAP7, 8 threads), on the RTL of
-commit 8fa1b2a and the flow of commit 917a240 with the routing settings of
+commit ecc43b1 and the flow of commit 917a240 with the routing settings of
 the commit that adds this record. The full ``signoff run`` followed on the
 routed database. Figures are at SS unless named otherwise. Stage summaries
 come from ``make chan-summary SUMMARY_STAGE=...``
@@ -89,9 +89,23 @@ changed in place on the filled database by
 ``flow/common/rename_scan_buffers.tcl``, and the final report and GDS were
 written again (``do-6_report do-gds``). Nothing else changed.
 
-The second run's verdict and its misses are given in the run table and in
-``signoff/pending``. The misses of the first run that are not names have
-these causes:
+The second run (``--record``) gave:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 851 s
+           fail slew/func/FF: 8390 pins over; worst loop[15].u_loop/late[5]$_DFF_P_/SE 258.1 ns (at most 0.32)
+   FAIL  slack        30 of 36 items passed, 852 s
+           fail hold/shift/FF: -0.070079 ns (at least 0), lane[13].u_buf/rd_gray[0]$_SDFFE_PN0P_/QN to
+                lane[13].u_buf/u_rd_ptr_sync/sync_bit[0].stage1/D; 129 of 16704 endpoints miss
+   PASS  ir           2 of 2 items passed, 1744 s
+   SIGNOFF FAIL d2drx_chan (not signed off): 24 passed; failed: slack, electrical
+
+Among its figures: setup slack +58.8 ps at SS, functional hold +7.5 ps at
+FF, 31.2 mW at TT for the workload, a static drop of 0.47% (3.3 mV), 0 DRC
+markers beyond the 12,914 that stock blocks also carry (36 of 135 windows
+checked), 0 router violations, 52,789 placed cells and 46,631 logic cells.
+The misses have these causes:
 
 * Slew at 8,387 SE pins, up to 236 ns. ``scan_en`` reaches every scan flop
   unbuffered, because the flow's SDC holds it at 0 by case analysis and
@@ -101,7 +115,9 @@ these causes:
   ``core_clk`` trees (Gray pointers into ``sync2``) become timed, and the
   flow never timed shift mode.
 * Output hold at ``scan_out`` in shift mode, -15 ps at FF.
-* Hold in functional mode on the path from ``scan_in[0]`` to chain 0, -57 ps.
+* Hold in functional mode on the path from ``scan_in[0]`` to chain 0, -57 ps
+  in the first run, which passed in the second once the port buffer's net
+  was annotated.
 * The flow's own drop analysis at SS read 2.94% on VDD and 3.05% on VSS,
   against the partition's 1.0%; the sign-off figure is at TT with the
   workload's power.

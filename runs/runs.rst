@@ -8,11 +8,12 @@ Runs
 ####
 
 Every implementation run that decided something is listed below with the
-stage it reached. Timing is setup at SS and hold at FF, with placement
-parasitics and ideal clocks; the worst of the clocks is given. Overflow and
-DRC need a global and detailed route, which no run has reached yet. The
-records named in the last column give the tool lines, the cause and the
-fix.
+stage it reached. Timing is setup at SS and hold at FF, the worst of the
+clocks and modes; placed rows use placement parasitics and ideal clocks,
+tree rows placement parasitics with the tree, and routed rows the sign-off
+run's extracted parasitics where one ran, else the flow's SPEF. DRC is the
+router's count after detailed routing. The records named in the last column
+give the tool lines, the cause and the fix.
 
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 Level  Commit      Depth   Stage    WNS       TNS        Hold      Overflow  DRC    Cells      Record
@@ -23,10 +24,29 @@ chan   98ea8b1     10      place    +46.9 ps  0          not kept  not run   n.r
 chan   dd86da8     11      place    +58.9 ps  0          +12.3 ps  not run   n.r.   48,898     2026-12-20-chan-place 3
 top    368a1cd     11      place    -134.0    -26.0 ns   -12.3 ps  not run   n.r.   25,824     2026-12-20-top-place 2
 top    ecc43b1     11      place    +1.6 ps   0          -11.6 ps  not run   n.r.   25,656     2026-12-20-top-place 3
+chan   917a240     11      cts      +54.0 ps  0          +9.9 ps   not run   n.r.   53,120     2026-12-20-chan-route 1
+chan   917a240     11      cts      +62.0 ps  0          +9.8 ps   not run   n.r.   52,633     2026-12-20-chan-route 1
+chan   917a240     11      route    +58.8 ps  0          -70.1 ps  0         0      52,789     2026-12-20-chan-route 3
+top    917a240     11      route    failed    n.r.       n.r.      0         n.r.   n.r.       2026-12-20-top-route 2
+top    917a240     11      route    +17.8 ps  0          -36.8 ps  0         0      28,805     2026-12-20-top-route 4
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 
 Cells are placed standard cells besides taps; at the top they exclude the
-four partitions and the eight SRAMs. The partition's placed area at depth
+four partitions and the eight SRAMs. The first partition tree row used LVT
+clock buffers, the second SLVT. The routed partition's hold figure is shift
+mode at FF from its sign-off run (func: +7.5 ps); the routed top's figures
+are the flow's SPEF with the routed partition's views (sign-off: -36.8 ps at
+SS in func). Routed runs were built with the flow of commit 917a240 plus the
+routing fixes of the commit that adds their records.
+
+The sign-off verdicts of the routed databases are given in the next table.
+
+=====  ===========================  ==============================================
+Level  Verdict                      Failed checks
+=====  ===========================  ==============================================
+chan   SIGNOFF FAIL, 24 passed      slack (shift hold), electrical (``scan_en`` slew)
+top    see 2026-12-20-top-route     slack, electrical, crossings, grid, and others
+=====  ===========================  ============================================== The partition's placed area at depth
 11 is 7,010.2 um2 at 56.4% utilization, and the top's design area with its
 macros is 57,809 um2 at 78%. The partition's hold figures are the flow's
 worst hold slack before a clock tree.

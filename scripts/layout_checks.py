@@ -346,8 +346,10 @@ def read_drops(path, design):
         return None, f"ir check {state} in {path}"
 
     # Per rail where the report names rails, else its worst rail for all
+    # A check's own figures are records with the number under "value"
     figures = dict(report.get("figures", {}))
-    figures.update(check.get("figures", {}))
+    for key, value in check.get("figures", {}).items():
+        figures[key] = value.get("value") if isinstance(value, dict) else value
     rails = {}
     for key, value in figures.items():
         found = re.match(r"ir_drop_pct[_:/](\w+)$", key)

@@ -88,7 +88,7 @@ top-early-ci: top-synth-ci
 # Placement picture
 # ============================================================================
 top-image:
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=$(TOP_WORK)/d2drx_place.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/$(IMAGE_STAGE).odb IMAGE_FILE=$(TOP_WORK)/d2drx_$(IMAGE_STAGE).png \
 		openroad -no_splash -exit flow/d2drx/image.tcl
 
 # Slack, clock latency and cell counts of one stage (SUMMARY_STAGE=4_cts)

@@ -93,8 +93,9 @@ endif
 # ============================================================================
 # Placement picture
 # ============================================================================
-chan-image: chan-place
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CHAN_RESULTS)/3_place.odb IMAGE_FILE=build/flow/d2drx_chan_place.png \
+IMAGE_STAGE ?= 6_final
+chan-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CHAN_RESULTS)/$(IMAGE_STAGE).odb IMAGE_FILE=build/flow/d2drx_chan_$(IMAGE_STAGE).png \
 		openroad -no_splash -exit flow/d2drx_chan/image.tcl
 
 # ============================================================================

@@ -1,0 +1,18 @@
+name,figure,value
+d2drx_chan,bench_cycles,16244
+d2drx_chan,bench_stream_end_ns,14439.6
+d2drx_chan,bench_stream_gbps,1024
+d2drx_chan,bench_stream_start_ns,6439.56
+d2drx_chan,cell_area_um2,7519.39
+d2drx_chan,core_area_um2,12427.8
+d2drx_chan,die_area_um2,12931.8
+d2drx_chan,excepted_endpoints,1116
+d2drx_chan,exceptions,16
+d2drx_chan,hold_slack_ns,-0.093403
+d2drx_chan,max_delays_ns,11.8889
+d2drx_chan,period_ns,0.888889
+d2drx_chan,power_mw,31.1885
+d2drx_chan,setup_slack_ns,0.058836
+d2drx_chan,synth_cells,49696
+d2drx_chan,timed_endpoints,34274
+d2drx_chan,wire_length_um,214888

@@ -17,65 +17,82 @@ level holds an eye-scan engine with eight histogram SRAMs, the training and
 repair controller, a management decoder and the output stage. The channel is
 a hardened partition (`d2drx_chan`) placed four times in the top (`d2drx`).
 
-![Placed d2drx_chan partition, units coloured west to east](runs/2026-12-20-chan-place.png)
+![Routed d2drx_chan partition, units coloured west to east](runs/2026-12-20-chan-route.png)
 
-The picture shows the placed partition at depth 11: capture registers at
-the west edge, then the 18 wire loops, lane repair, the 16 aligners and the
-17 elastic buffers, with the read side at the east edge.
+The picture shows the routed partition: capture registers at the west edge,
+then the 18 wire loops, lane repair, the 16 aligners and the 17 elastic
+buffers, with the read side at the east edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model,
-constraints and flows of both levels exist at full size, and both levels are
-placed at 1.125 GHz and 1.0 GHz. Clock trees, routing, GDS and the full
-sign-off run are the next stage. Every figure below names the run behind it.
+The design is **not signed off**. Both levels are routed to GDS and
+`signoff run` has run whole on the partition: its verdict is SIGNOFF FAIL,
+on hold in shift mode and on the slew of the unbuffered `scan_en` net. The
+top's run is recorded in `runs/` with its verdict. Every figure below names
+the run behind it; runs are recorded in `runs/runs.rst`.
 
-The targets of the requirements are listed below against what has been
-measured so far. "Placed" figures are at SS with placement parasitics and
-ideal clocks, from the run table in `runs/`; they are estimates until the
-clock tree and routing are built.
+**RTL freeze.** The RTL is frozen at commit ecc43b1 (`rtl/`, `models/`,
+unchanged since). The routed runs called for no RTL change: their misses lie
+in the flow and the constraints. The die outline is 192.284 x 384.568 um,
+73,946.3 um2 (D2DRX Specification, section 9.1). After the freeze an RTL
+change needs a reason from a report, a review or a failing test.
 
-| Target | Specification | Measured | Run, commit |
+The targets of the requirements are listed below against the measured
+results. "chan-route" and "top-route" are the routed databases of
+2026-12-20 (run records of those names), built with the flow of commit
+917a240 and the routing fixes of the commit that adds the records; the
+sign-off runs read them.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed setup | 1.125 GHz, within 5% of the period at placement | partition +70.4 ps, top +1.6 ps, TNS 0 | chan-place 3 at dd86da8; top-place 3 at ecc43b1 |
-| Word clocks, placed setup | 1.0 GHz, within 5% at placement | partition +58.9 ps, top +22.3 ps, TNS 0 | same runs |
-| Hold at FF | met in both modes | top -11.6 ps at SRAM write pins before the clock advance; not yet judged with a tree | top-place 3 at ecc43b1 |
-| Stream rate | 1.024 Tb/s (`bench_stream_gbps` at least 1023.5) | 1024.000 Gb/s, 8 of 9 cycles | bench workload, `signoff --only bench` at 8fa1b2a |
-| Partition utilization | 57% at the start | 57.0% at floorplan, 56.4% placed | chan-place 3 at dd86da8 |
-| Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | top-place 3 at ecc43b1 |
-| Outline | 2:1, partitions in a column on the west | 192.284 x 384.568 um; partition 148.284 x 87.210 um | top-place 3 at ecc43b1 |
-| SLVT share | at most 32% of cells | partition 19.5%; top not counted yet | chan-place 3 at dd86da8 |
-| Size | about 117,000 placed cells | 4 x 48,898 + 25,656 = 221,248 before the clock tree | chan-place 3, top-place 3 |
-| Testbench | all runs pass, under 40 s together | 12 of 12 pass; 47.2 s together (miss) | `scripts/run_bench.sh` at 8fa1b2a |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only lock,design,bench,mutants` at 8fa1b2a |
-| Skew, insertion, offsets, hold-buffer area, IR drop | section "Targets" of the requirements | not measured: no clock tree or power analysis yet | none |
+| Core clock setup, SS | 1.125 GHz met | partition +58.8 ps, top +17.8 ps (flow SPEF), TNS 0 | chan-route sign-off; top-route summary |
+| Word clock setup, SS | 1.0 GHz met | partition +58.8 ps worst of both clocks | chan-route sign-off |
+| Hold, SS and FF | met in every mode | partition func +7.5 ps at FF; shift -93 ps at SS, -70 ps at FF (miss); top func -37 ps at SS (miss) | chan-route, top-route sign-off |
+| Stream rate | `bench_stream_gbps` at least 1023.5 | 1024.000 Gb/s | chan-route sign-off, bench |
+| Partition utilization | 57% at the start | 57.0% at floorplan, 60.5% routed | `make layout-checks` on chan-route |
+| Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | `make layout-checks` on top-route |
+| SLVT share | at most 32% of cells | partition 21.2%, top 11.8% | `make layout-checks` |
+| rx_wclk insertion | at most 350 ps from the partition pin | 343.9 ps max, 311.6 ps mean at SS | chan-route summary |
+| core_clk insertion | at most 595 ps from the block pin | top registers 347.2 ps max at SS; partition registers about 160 + 197 ps | top-route and chan-route summaries |
+| Skew, partition domains | at most 80 ps | rx_wclk 44.8 ps, core_clk 15.1 ps at SS | chan-route summary |
+| Skew, core_clk through the hierarchy | at most 100 ps | top registers alone 80.0 ps at SS; flat figure in the run table | top-route summary, `make flat-timing` |
+| Scheduled offsets | each within 110 ps | SRAM pins -71.8 to -72.3 ps at SS (planned -80) | top-route tree stage |
+| Hold-buffer area | under 8% of cell area per level | partition 2.03%, top 5.23% | `make layout-checks` |
+| M7 reservation | a third of the tracks free | 1,000 of 3,004 tracks blocked, no wire inside | `make layout-checks` on top-route |
+| Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.47% (3.3 mV) at TT; top in the run table | chan-route sign-off |
+| Scan chains | every chain shifts | 44 chains of both levels, 46 checks pass | `make scan-shift` on the routed databases |
+| No unknown control output after reset | four-state simulation | both levels pass | `make xsim` |
+| Coverage | 90% of lines and branches | partition 99.2% / 98.0%, top 98.3% / 96.4% | chan-route sign-off; CI |
+| Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90%; top 27 of 30, 17 of 20 | chan-route sign-off; CI |
+| Size | about 117,000 placed cells | 4 x 52,789 + 28,805 = 239,961 (miss) | chan-route and top-route |
+| Testbench time | under 40 s | 47.2 s (miss) | `scripts/run_bench.sh` |
 
 ## Open items
 
-Each unmet item stands in `signoff/pending` or in the review table with its
-figure.
+Each unmet item stands in `signoff/pending` with its figure.
 
-* Size (review finding F1): the partition synthesizes to 49,696 cells at
-  depth 11 against an estimate of 25,000, and the forecast of placed cells
-  is about 221,000 against about 117,000. No synthesis setting reduced it;
-  the wire loops, elastic buffers and aligners are 1.8 to 4 times their
-  estimates (D2DRX Specification, section 2.1).
-* `EB_DEPTH` is 11. The count rule alone would pick 8, the smallest depth,
-  but the deskew range at 8 is not positive; 11 is the smallest depth at
-  which two words of lane skew train at every swept phase (run record
-  2026-12-20-bench in `runs/`, review finding F2).
-* The testbench takes 47.2 s against its 40 s aim, mostly in the skew
-  run's 16-phase sweep beyond the deskew range and the two eye-scan runs.
-* The randomized synchronizer slips of review finding R9 and word clocks
-  of different channels out of phase are not simulated; the deskew range
-  across channels is derived, not measured.
-* Clock trees, the scheduled SRAM clock advance, routing, GDS, the full
-  `signoff run` at both levels, flat timing, scan shift simulation, the
-  four-state reset check and the IR analysis are not done yet, so the
-  clock, hold, IR and hold-buffer targets are not measured. The RTL is not
-  frozen.
-* Placement figures rest on ideal clocks and on the partition's abstract of
-  a placed database without a clock tree; they are estimates.
+* `scan_en` is unbuffered at both levels (slew up to 258 ns in the
+  partition), and shift-mode hold misses on the functional paths between the
+  word-clock and core-clock trees. The flow's SDC holds `scan_en` and
+  `test_mode` by case analysis, so repair skips the net and never times shift
+  paths. The fix is a flow SDC that leaves both free and adds `scan_clk`,
+  while the sign-off modes keep the case analysis; it needs new placements
+  and routes.
+* The top was balanced on the partition's tree-stage latency (202.5 ps)
+  rather than its routed latency (187.7 ps), and was not rebuilt on the
+  routed views. Its hold misses on the scan inputs of the partitions follow.
+* The top's south-most VSS rail in the strip and the top region is not
+  joined to the straps (`grid`), which also stopped the flow's drop analysis.
+* The crossing check takes the partitions' `core_rst_n` pins for
+  non-register loads of the reset.
+* Size (review finding F1): 239,961 placed cells against about 117,000.
+* `make signoff` exists but has not run whole from a clean checkout: its
+  steps were run one by one on the session's databases (run table).
+* Detailed routing took 97 minutes for the partition and 95 for the top,
+  mostly on M2, because the platform's one layer adjustment of 0.25
+  overrides `ROUTING_LAYER_ADJUSTMENT`.
+* `EB_DEPTH` is 11 (review finding F2); the randomized synchronizer slips of
+  review finding R9 are not simulated.
 
 ## Repository
 
@@ -97,10 +114,10 @@ figure.
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only its verdict SIGNOFF PASS counts as signed off. It also uses
-OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
-Yosys with `read_slang`, Verilator 5, Python 3.11 with pytest, and
-ImageMagick (`make pictures` reduces the placement pictures in `runs/`). `.ci/run` checks that they are present
-and installs pytest if it is missing.
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD and
+OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, Python 3.11
+with pytest, and ImageMagick (`make pictures`). `.ci/run` checks that they
+are present and installs pytest if it is missing.
 
 ## Building and testing
 
@@ -108,13 +125,15 @@ The test command is
 
     make test
 
-It runs, side by side, `signoff run --only lock,design,bench,mutants` on the
-top and `--only lock,design,bench` on the partition, the Verilator lint, the
-model's pytest suite, the partition flow through global placement with its
-CI checks and early sign-off (`scripts/ci_flow.sh`), the top's synthesis and
-early sign-off, and the failing cases of the project's own checks. Logs are
-in `build/test/`. The bench alone runs with `bash scripts/run_bench.sh`.
+It runs, side by side, `signoff run --only lock,design,bench,mutants,coverage`
+on the top and `--only lock,design,bench,coverage` on the partition, the
+Verilator lint, the model's pytest suite, the four-state reset simulation,
+the partition flow through global placement with its CI checks and early
+sign-off (`scripts/ci_flow.sh`), the top's synthesis and early sign-off, and
+the failing cases of the project's own checks. Logs are in `build/test/`.
 
-The flow targets are `make chan-place chan-abstract` for the partition and
-`make top-place` for the top; results go under `build/` (a link to a
-folder outside the checkout is fine).
+`make signoff` builds both levels to GDS (`chan-abstract`, `top-final`),
+runs `signoff run --record` on each level and then the project's own checks:
+`scan-shift`, `xsim`, `flat-timing`, `layout-checks` and the flat-timing
+failing case. It takes hours and runs outside CI. Results go under `build/`
+(a link to a folder outside the checkout is fine).
