@@ -693,18 +693,23 @@ paths into the SRAM lose it, which leaves them
 
 The first routed top (run record 2026-12-20-top-route) used only the SRAM
 offset, because no loop stage missed at placement or after the tree. Its
-schedule is given in the next table. Arrivals are the midpoint of early and
-late at SS, with placement parasitics, as ``clock_post.tcl`` measured them;
-the hold cost counts the hold cells on paths into the SRAM inputs.
+schedule is given in the next table. Offsets are the midpoint of early and
+late against the mean of the top's registers: after the tree with placement
+parasitics as ``clock_post.tcl`` measured them, and routed by
+``make flat-timing``. The hold cost counts the hold cells on paths into the
+SRAM inputs (``flow/d2drx/schedule_cost.py``).
 
 .. table:: Schedule of the first routed top
 
-   ==============================  ==========  ===============================  ===========
-   Pins                            Offset      Serves                           Hold cells
-   ==============================  ==========  ===============================  ===========
-   SRAM rclk and wclk (16 pins)    -71.8 to    SRAM input hold, ``rdata`` to    0
-                                   -72.3 ps    run registers
-   ==============================  ==========  ===============================  ===========
+   ============================  ================  ================  ================  ===========
+   Pins                          After tree, SS    Routed, SS        Routed, FF        Hold cells
+   ============================  ================  ================  ================  ===========
+   SRAM rclk and wclk (16 pins)  -71.8 to -72.3    -35.9 to -49.9    -25.6 to -36.8    0
+   ============================  ================  ================  ================  ===========
+
+The offset serves the hold at the SRAM inputs and the path from ``rdata`` to
+the run registers. Routed, the SRAM trunk came out slower than its
+placement estimate, so the advance is short of the planned 80 ps at SS.
 
 11. Power
 =========

@@ -10,7 +10,7 @@ Partition Clock Tree, Routing and Sign-off
 The channel partition ``d2drx_chan`` was taken from placement to GDS on
 2026-12-20 with ``make chan-final`` (ORFS, ASAP7, 8 threads), on the RTL of
 commit ecc43b1 and the flow of commit 917a240 with the routing settings of
-the commit that adds this record. The full ``signoff run`` followed on the
+commit cfa6264. The full ``signoff run`` followed on the
 routed database. Figures are at SS unless named otherwise. Stage summaries
 come from ``make chan-summary SUMMARY_STAGE=...``
 (``flow/common/stage_summary.tcl``), which reads the stage's SPEF once the

@@ -10,7 +10,7 @@ Top Clock Tree, Routing and Sign-off
 The top ``d2drx`` was taken from placement to GDS on 2026-12-20 with
 ``make top-final CHAN_VIEW_STAGE=4_cts`` (ORFS, ASAP7, 4 threads), on the
 RTL of commit ecc43b1 and the flow of commit 917a240 with the SRAM
-placement of the commit that adds this record. The partition's views came
+placement of commit cfa6264. The partition's views came
 from its tree stage (``4_cts``), because the routed partition was not ready
 when the top's tree was built. The full ``signoff run`` on
 ``signoff/d2drx.toml`` then read the routed partition's views.

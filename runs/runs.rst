@@ -37,7 +37,7 @@ clock buffers, the second SLVT. The routed partition's hold figure is shift
 mode at FF from its sign-off run (func: +7.5 ps); the routed top's figures
 are the flow's SPEF with the routed partition's views (sign-off: -36.8 ps at
 SS in func). Routed runs were built with the flow of commit 917a240 plus the
-routing fixes of the commit that adds their records.
+routing fixes of commit cfa6264.
 
 The sign-off verdicts of the routed databases are given in the next table.
 

@@ -40,7 +40,7 @@ change needs a reason from a report, a review or a failing test.
 The targets of the requirements are listed below against the measured
 results. "chan-route" and "top-route" are the routed databases of
 2026-12-20 (run records of those names), built with the flow of commit
-917a240 and the routing fixes of the commit that adds the records; the
+917a240 and the routing fixes of commit cfa6264; the
 sign-off runs read them.
 
 | Target | Specification | Measured | Run |
@@ -53,10 +53,10 @@ sign-off runs read them.
 | Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | `make layout-checks` on top-route |
 | SLVT share | at most 32% of cells | partition 21.2%, top 11.8% | `make layout-checks` |
 | rx_wclk insertion | at most 350 ps from the partition pin | 343.9 ps max, 311.6 ps mean at SS | chan-route summary |
-| core_clk insertion | at most 595 ps from the block pin | top registers 347.2 ps max at SS; partition registers about 160 + 197 ps | top-route and chan-route summaries |
+| core_clk insertion | at most 595 ps from the block pin | 336.3 ps at SS, flat | `make flat-timing` |
 | Skew, partition domains | at most 80 ps | rx_wclk 44.8 ps, core_clk 15.1 ps at SS | chan-route summary |
-| Skew, core_clk through the hierarchy | at most 100 ps | top registers alone 80.0 ps at SS; flat figure in the run table | top-route summary, `make flat-timing` |
-| Scheduled offsets | each within 110 ps | SRAM pins -71.8 to -72.3 ps at SS (planned -80) | top-route tree stage |
+| Skew, core_clk through the hierarchy | at most 100 ps | 80.0 ps at SS, 47.1 ps at FF over 8,691 registers | `make flat-timing` on both routed levels |
+| Scheduled offsets | each within 110 ps | SRAM pins -35.9 to -49.9 ps at SS routed (planned -80; -72 after the tree) | `make flat-timing` |
 | Hold-buffer area | under 8% of cell area per level | partition 2.03%, top 5.23% | `make layout-checks` |
 | M7 reservation | a third of the tracks free | 1,000 of 3,004 tracks blocked, no wire inside | `make layout-checks` on top-route |
 | Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.47% (3.3 mV) at TT; top in the run table | chan-route sign-off |
