@@ -91,10 +91,33 @@ The routed top, read with the flow's SPEF and the routed partition's views
    summary: fast  setup WNS    180.0 ps  TNS        0.0 ps  hold WNS    -28.7 ps  TNS    -1008.4 ps
    summary: core_clk  slow  registers  4559  latency min  267.2 mean  313.3 max  347.2 ps  spread   80.0 ps
 
-The sign-off verdict and its misses are in the run table and in
-``signoff/pending``. The hold misses lie on the scan inputs into the
-partitions and on management inputs in shift mode, and the slew misses on
-the unbuffered ``scan_en`` net, as in the partition.
+The sign-off run (``signoff run signoff/d2drx.toml --record``) read the
+routed partition's views and failed these checks:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 42 items passed, 100 s
+           fail hold/func/SS: -0.036849 ns (at least 0), scan_in[0] to u_chan0/scan_in[0]; 2 of 13427 endpoints miss
+           fail hold/shift/FF: -0.00992 ns (at least 0), mgmt_req_data[12] to u_mgmt_decoder/write_buffer[3][12]$_DFFE_PP_/D
+   FAIL  electrical   7 of 13 items passed, 101 s
+           fail slew/func/FF: 4646 pins over; worst u_reg_arb0/ch_reg_wdata[16]$_SDFFE_PN0P_/SE 1249 ns (at most 0.32)
+   FAIL  crossings    3 of 4 items passed, 113 s
+           fail reset/core_rst_n: core_rst_n reaches u_chan0.core_rst_n, which is no flip-flop, ...
+   FAIL  grid         6 of 7 items passed, 150 s
+   FAIL  macros       10 of 11 items passed, 823 s
+           fail lef/d2drx_chan: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   FAIL  ir           0 of 2 items passed, 925 s
+           fail drop/VDD: 9.363 % (at most 2), 65.5 mV at u_chan3 (78.138, 337.773)
+           error drop/VSS: VSS is not in one piece; see the check grid
+
+The hold misses lie on the scan inputs into the partitions and on
+management inputs in shift mode, and the slew misses on the unbuffered
+``scan_en`` net, as in the partition. The LEF differences come from laying
+the top out with the tree-stage views. The worst VDD drop lies over the
+northernmost partition. Its cause was not traced. The first suspect is the
+M7 straps, which join the M8 mesh to the partitions' M6 pins and are
+sparse beside the reserved tracks. The remaining checks are
+listed in the run table.
 
 5. Not run
 ==========
