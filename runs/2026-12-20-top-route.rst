@@ -116,8 +116,18 @@ management inputs in shift mode, and the slew misses on the unbuffered
 the top out with the tree-stage views. The worst VDD drop lies over the
 northernmost partition. Its cause was not traced. The first suspect is the
 M7 straps, which join the M8 mesh to the partitions' M6 pins and are
-sparse beside the reserved tracks. The remaining checks are
-listed in the run table.
+sparse beside the reserved tracks. LVS found the same VSS rail open, and ``levels`` fails
+because the partition's own run says FAIL:
+
+.. code-block:: text
+
+   fail opens: 1 of 34840 nets open: VSS (PHY_EDGE_ROW_0_east_Left_4266/VSS on M1 at 152.334 0.000 um does not reach port VSS)
+   SIGNOFF FAIL d2drx (not signed off): 21 passed; failed: crossings, macros, grid, ir, lvs, slack, electrical, levels
+
+Among its figures: setup slack +18.9 ps at SS, 202.2 mW for the workload,
+0 DRC markers beyond the 66,159 that stock blocks also carry (156 of 780
+windows checked), 0 router violations, 29,365 placed cells and 18,802 logic
+cells, mutants 90.0% and 85.0% in control.
 
 5. Not run
 ==========

@@ -45,7 +45,7 @@ The sign-off verdicts of the routed databases are given in the next table.
 Level  Verdict                      Failed checks
 =====  ===========================  ==============================================
 chan   SIGNOFF FAIL, 24 passed      slack (shift hold), electrical (``scan_en`` slew)
-top    see 2026-12-20-top-route     slack, electrical, crossings, grid, and others
+top    SIGNOFF FAIL, 21 passed      slack, electrical, crossings, macros, grid, ir, lvs (one VSS open), levels
 =====  ===========================  ============================================== The partition's placed area at depth
 11 is 7,010.2 um2 at 56.4% utilization, and the top's design area with its
 macros is 57,809 um2 at 78%. The partition's hold figures are the flow's

@@ -1,4 +1,21 @@
 name,figure,value
+d2drx,bench_cycles,16244
+d2drx,bench_stream_end_ns,14439.6
+d2drx,bench_stream_gbps,1024
+d2drx,bench_stream_start_ns,6439.56
+d2drx,cell_area_um2,3974.62
+d2drx,core_area_um2,73912.4
+d2drx,die_area_um2,73946.3
+d2drx,excepted_endpoints,296
+d2drx,exceptions,9
+d2drx,hold_slack_ns,-0.036849
+d2drx,max_delays_ns,10.8889
+d2drx,period_ns,0.888889
+d2drx,power_mw,202.204
+d2drx,setup_slack_ns,0.018853
+d2drx,synth_cells,20768
+d2drx,timed_endpoints,24904
+d2drx,wire_length_um,211346
 d2drx_chan,bench_cycles,16244
 d2drx_chan,bench_stream_end_ns,14439.6
 d2drx_chan,bench_stream_gbps,1024

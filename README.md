@@ -26,9 +26,11 @@ buffers, with the read side at the east edge.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS and
-`signoff run` has run whole on the partition: its verdict is SIGNOFF FAIL,
-on hold in shift mode and on the slew of the unbuffered `scan_en` net. The
-top's run is recorded in `runs/` with its verdict. Every figure below names
+`signoff run` has run whole on both. The partition's verdict is SIGNOFF
+FAIL with 24 checks passing, on hold in shift mode and on the slew of the
+unbuffered `scan_en` net. The top's verdict is SIGNOFF FAIL with 21 checks
+passing, on slack, electrical, crossings, macros, grid, IR, LVS (one VSS
+open) and levels. Every figure below names
 the run behind it; runs are recorded in `runs/runs.rst`.
 
 **RTL freeze.** The RTL is frozen at commit ecc43b1 (`rtl/`, `models/`,
@@ -45,9 +47,9 @@ sign-off runs read them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS | 1.125 GHz met | partition +58.8 ps, top +17.8 ps (flow SPEF), TNS 0 | chan-route sign-off; top-route summary |
+| Core clock setup, SS | 1.125 GHz met | partition +58.8 ps, top +18.9 ps, TNS 0 | chan-route and top-route sign-off |
 | Word clock setup, SS | 1.0 GHz met | partition +58.8 ps worst of both clocks | chan-route sign-off |
-| Hold, SS and FF | met in every mode | partition func +7.5 ps at FF; shift -93 ps at SS, -70 ps at FF (miss); top func -37 ps at SS (miss) | chan-route, top-route sign-off |
+| Hold, SS and FF | met in every mode | partition func +7.5 ps at FF; shift -93 ps at SS, -70 ps at FF (miss); top func -36.8 ps at SS (miss) | chan-route and top-route sign-off |
 | Stream rate | `bench_stream_gbps` at least 1023.5 | 1024.000 Gb/s | chan-route sign-off, bench |
 | Partition utilization | 57% at the start | 57.0% at floorplan, 60.5% routed | `make layout-checks` on chan-route |
 | Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | `make layout-checks` on top-route |
@@ -59,12 +61,12 @@ sign-off runs read them.
 | Scheduled offsets | each within 110 ps | SRAM pins -35.9 to -49.9 ps at SS routed (planned -80; -72 after the tree) | `make flat-timing` |
 | Hold-buffer area | under 8% of cell area per level | partition 2.03%, top 5.23% | `make layout-checks` |
 | M7 reservation | a third of the tracks free | 1,000 of 3,004 tracks blocked, no wire inside | `make layout-checks` on top-route |
-| Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.47% (3.3 mV) at TT; top in the run table | chan-route sign-off |
+| Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.47% (3.3 mV) at TT; top VDD 9.36% (65.5 mV, miss), VSS not in one piece | chan-route and top-route sign-off |
 | Scan chains | every chain shifts | 44 chains of both levels, 46 checks pass | `make scan-shift` on the routed databases |
 | No unknown control output after reset | four-state simulation | both levels pass | `make xsim` |
 | Coverage | 90% of lines and branches | partition 99.2% / 98.0%, top 98.3% / 96.4% | chan-route sign-off; CI |
-| Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90%; top 27 of 30, 17 of 20 | chan-route sign-off; CI |
-| Size | about 117,000 placed cells | 4 x 52,789 + 28,805 = 239,961 (miss) | chan-route and top-route |
+| Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90%; top 90.0%, control 85.0% | chan-route and top-route sign-off |
+| Size | about 117,000 placed cells | 4 x 52,789 + 29,365 = 240,521 (miss) | chan-route and top-route sign-off |
 | Testbench time | under 40 s | 47.2 s (miss) | `scripts/run_bench.sh` |
 
 ## Open items
@@ -85,7 +87,11 @@ Each unmet item stands in `signoff/pending` with its figure.
   joined to the straps (`grid`), which also stopped the flow's drop analysis.
 * The crossing check takes the partitions' `core_rst_n` pins for
   non-register loads of the reset.
-* Size (review finding F1): 239,961 placed cells against about 117,000.
+* The top's VDD drop is 9.36% against its 2.0% share, at the assumed M9
+  bumps; the cause has not been traced.
+* The top was laid out with the partition's tree-stage LEF, which differs
+  from the routed one in its implant obstructions (`macros`).
+* Size (review finding F1): 240,521 placed cells against about 117,000.
 * `make signoff` exists but has not run whole from a clean checkout: its
   steps were run one by one on the session's databases (run table).
 * Detailed routing took 97 minutes for the partition and 95 for the top,
