@@ -28,9 +28,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ============================================================================
 
-# Scan clock deselected and chains closed in functional mode.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Scan clock deselected and chains closed in functional mode. The flow's
+# SDC (d2drx.flow.sdc) leaves both ports free, so that scan_en is buffered
+# and shift paths get hold repair.
+if {![info exists ::scan_ports_free] || !$::scan_ports_free} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ============================================================================
 # Drive, load and derates

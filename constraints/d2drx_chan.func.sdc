@@ -25,8 +25,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ============================================================================
 
 # Both clk_mux cells pass the functional clocks and every chain captures.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The flow's SDC (d2drx_chan.flow.sdc) leaves both ports free, so that
+# scan_en is buffered and shift paths get hold repair.
+if {![info exists ::scan_ports_free] || !$::scan_ports_free} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ============================================================================
 # Drive, load and derates
@@ -137,10 +141,13 @@ set_false_path -hold -from [get_ports core_rst_n]
 # Gray pointers, toggles and status flags enter sync2 first stages. Their
 # delay is bounded to one core period, so that two successive pointer codes
 # never meet at the first stage. Metastability is settled by the second
-# stage, so there is no hold check.
+# stage, so there is no hold check. The exceptions name the functional
+# clocks, so that the flow, which also times scan_clk, repairs hold into the
+# first stages in shift mode.
+set functional_clocks [get_clocks {rx_wclk core_clk}]
 set sync_inputs [get_pins *sync_bit*stage1/D]
-set_max_delay $core_period -ignore_clock_latency -to $sync_inputs
-set_false_path -hold -to $sync_inputs
+set_max_delay $core_period -ignore_clock_latency -from $functional_clocks -to $sync_inputs
+set_false_path -hold -from $functional_clocks -to $sync_inputs
 
 # Buffer storage words are written on rx_wclk and read through the core_clk
 # mux at rd_slot only after the write pointer has passed sync2, the index

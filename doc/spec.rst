@@ -152,8 +152,9 @@ The effect of each reset asserted alone is given in the next table.
    ==============  =====================================================================================
    core_rst_n      Every register of the block returns to its reset value, including the write
                    pointers. ``fa_link_up`` and ``fa_valid`` fall at once. ``mgmt_req_ready`` is the
-                   ready register ANDed with the reset pin, so no request word is accepted at the edge
-                   at which the reset arrives. After release, training starts.
+                   ready register ANDed with the decoder's synchronized reset, which is asserted
+                   asynchronously with the pin, so no request word is accepted at the edge at which
+                   the reset arrives. After release, training starts.
    rx_wrstN_n      Channel N's capture, loops and aligners restart and its buffer writes stop. Its
                    write pointers, storage and core-side registers keep their values, so the core
                    side never sees a pointer jump. The same pin asserts a core-domain ``reset_sync``
@@ -183,6 +184,17 @@ The block has two modes, given in the next table.
    func    0          0        core_clk, rx_wclk0..3
    shift   1          1        every ``clk_mux`` selects scan_clk, the only clock defined
    ======  =========  =======  ==========================================================
+
+Sign-off reads one SDC a mode, which holds ``test_mode`` and ``scan_en`` by
+case analysis. The flow reads a third SDC a level (``d2drx_chan.flow.sdc``,
+``d2drx.flow.sdc``): the functional one with both ports free, and
+``scan_clk`` with the shift-mode port budgets on top of it, exclusive of the
+functional clocks. ``scan_en`` is then buffered like any other net, and
+hold is repaired on the shift paths as well. The partition's crossing
+exceptions name the functional clocks, so that hold into the synchronizers'
+first stages is repaired for ``scan_clk``, which clocks both trees in shift
+mode. The partition's timing views are written with the functional case
+analysis.
 
 4. Data path and latencies
 ==========================

@@ -162,6 +162,58 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
 # ============================================================================
+# Partition crossings
+# ============================================================================
+
+# The partition's functional SDC bounds its crossings between rx_wclk and
+# core_clk and takes their hold checks off (section Crossings between rx_wclk
+# and core_clk there). The same exceptions are applied to each copy here,
+# with the copy's own word clock, so that the flat session times the copies
+# as the partition's own sign-off does. Shift mode has none.
+proc partition_cells {partition patterns} {
+    set found {}
+    foreach cell [get_cells $partition/*] {
+        set name [get_name $cell]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend found $cell
+                break
+            }
+        }
+    }
+    return $found
+}
+
+if {$mode eq "func"} {
+    set core_period [get_property [get_clocks core_clk] period]
+    set excepted 0
+    foreach partition $partitions {
+        set channel [string index $partition end]
+        set word_clock [get_clocks rx_wclk$channel]
+        set word_period [get_property $word_clock period]
+        set functional [list $word_clock [get_clocks core_clk]]
+
+        set stages  [partition_cells $partition {*sync_bit*stage1}]
+        set storage [partition_cells $partition {*storage*word*}]
+        set held    [partition_cells $partition {u_regs/ctrl* u_regs/retire_reg* u_regs/mon_reg* u_regs/gain_reg*}]
+        if {![llength $stages] || ![llength $storage] || ![llength $held]} {
+            result 0 "partition crossings" "$partition: first stages [llength $stages], storage words [llength $storage], held registers [llength $held]"
+            continue
+        }
+        set stage_inputs [get_pins -of_objects $stages -filter "direction == input && name == D"]
+
+        set_max_delay $core_period -ignore_clock_latency -from $functional -to $stage_inputs
+        set_false_path -hold -from $functional -to $stage_inputs
+        set_max_delay $core_period -ignore_clock_latency -from $storage -to [get_clocks core_clk]
+        set_false_path -hold -from $storage -to [get_clocks core_clk]
+        set_max_delay $word_period -ignore_clock_latency -from $held -to $word_clock
+        set_false_path -hold -from $held -to $word_clock
+        incr excepted [expr {[llength $stage_inputs] + [llength $storage] + [llength $held]}]
+    }
+    puts "flat_timing: partition crossing exceptions on $excepted pins and cells"
+}
+
+# ============================================================================
 # Annotation
 # ============================================================================
 

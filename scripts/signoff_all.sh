@@ -17,15 +17,21 @@ source scripts/steps.sh
 # Layout
 # ============================================================================
 
+# The partition's sign-off runs beside the top's build, on the other half of
+# the cores; the top's sign-off waits for both, since --record rewrites one
+# file.
 step build_chan make --no-print-directory chan-abstract CHAN_CORES="$threads"
+step signoff_chan signoff run signoff/d2drx_chan.toml -j "$threads" \
+    --out build/signoff/d2drx_chan --record &
+chan_signoff=$!
 step build_top make --no-print-directory top-final TOP_CORES="$threads"
+wait "$chan_signoff"
 
 # ============================================================================
-# Sign-off of each level, the partition first
+# Sign-off of the top
 # ============================================================================
 
-step signoff_chan signoff run signoff/d2drx_chan.toml --out build/signoff/d2drx_chan --record
-step signoff_top signoff run signoff/d2drx.toml --out build/signoff/d2drx --record
+step signoff_top signoff run signoff/d2drx.toml -j "$threads" --out build/signoff/d2drx --record
 
 # ============================================================================
 # The project's own checks

@@ -10,8 +10,11 @@ TOP_FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 COMMON_DIR   := $(TOP_FLOW_DIR)../common
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export SDC_FILE      = constraints/d2drx.func.sdc
-export MODE_SDC_FILE = constraints/d2drx.func.sdc
+# The flow's SDC reads the functional one with the mode ports free and adds
+# scan_clk; sign-off reads the func and shift SDCs.
+export SDC_FILE      = constraints/d2drx.flow.sdc
+export MODE_SDC_FILE = constraints/d2drx.flow.sdc
+export FUNC_SDC_FILE = $(abspath constraints/d2drx.func.sdc)
 
 # ============================================================================
 # Partition abstract and SRAMs
@@ -76,8 +79,10 @@ export CLOCK_GATE_MIN_FLOPS    = 4
 # block.mk. floorplan.py here checks the abstract against them.
 -include $(CHAN_BLOCK_MK)
 
+# The rows start two rows above the south edge: a rail on the die's edge
+# lies half outside it, and pdngen drops its vias to the straps (PSM-0069).
 export DIE_AREA  = 0 0 $(BLOCK_WIDTH_UM) $(BLOCK_HEIGHT_UM)
-export CORE_AREA = 0 0 $(BLOCK_WIDTH_UM) $(BLOCK_HEIGHT_UM)
+export CORE_AREA = 0 0.54 $(BLOCK_WIDTH_UM) $(BLOCK_HEIGHT_UM)
 
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)macro_place.tcl
 export MACRO_PLACE_HALO    = 1 1
@@ -143,7 +148,7 @@ export CHAN_LATENCY_FILE
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)global_route.tcl
-export ROUTING_LAYER_ADJUSTMENT = 0.45
+export GRT_LAYER_ADJUSTMENTS    = M2 0.7 M3 0.5 M4-M7 0.25
 export SKIP_REPORT_METRICS      = 1
 
 # The kit has no antenna rules and no diode cell, and each antenna check of

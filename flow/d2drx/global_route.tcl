@@ -12,3 +12,6 @@ if {[info commands detailed_placement_default] eq ""} {
         detailed_placement_default -max_displacement {2000 200} {*}$args
     }
 }
+
+# Layer capacities as in the partition.
+source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] .. common route_layers.tcl]

@@ -18,35 +18,6 @@ foreach inst [$block getInsts] {
 source [file join [file dirname $::env(POST_GLOBAL_PLACE_TCL)] .. common scan_stitch.tcl]
 
 # ============================================================================
-# Buffers of the mode ports
-# ============================================================================
-
-# Inputs under case analysis are skipped by buffer_ports. Their buffers are
-# added in odb, because the stitch above has already edited the netlist
-# behind the resizer's back.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set inset [ord::microns_to_dbu 1.0]
-foreach name {test_mode scan_en} {
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    set buffered [odb::dbNet_create $block ${name}_buffered]
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $buffered
-    }
-
-    set buffer [odb::dbInst_create $block $buffer_master ${name}_port_buffer]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-
-    set box [$bterm getBBox]
-    set x [expr {min([$box xMin], [[$block getCoreArea] xMax] - $inset)}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-}
-
-# ============================================================================
 # Fences
 # ============================================================================
 

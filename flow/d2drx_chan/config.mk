@@ -7,8 +7,11 @@ export DESIGN_NAME     = d2drx_chan
 export DESIGN_NICKNAME = d2drx_chan
 
 export VERILOG_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/d2drx_chan.json"))["files"]))')
-export SDC_FILE      = constraints/d2drx_chan.func.sdc
-export MODE_SDC_FILE = constraints/d2drx_chan.func.sdc
+# The flow's SDC reads the functional one with the mode ports free and adds
+# scan_clk; sign-off reads the func and shift SDCs.
+export SDC_FILE      = constraints/d2drx_chan.flow.sdc
+export MODE_SDC_FILE = constraints/d2drx_chan.flow.sdc
+export FUNC_SDC_FILE = $(abspath constraints/d2drx_chan.func.sdc)
 
 # ============================================================================
 # Libraries and corners
@@ -122,7 +125,11 @@ export SETUP_SLACK_MARGIN     = 5
 # Routing, fill and final
 # ============================================================================
 
-export ROUTING_LAYER_ADJUSTMENT = 0.45
+# On the tree-stage partition, M2 0.7, M3 0.5 and M4 to M6 0.25 halved the
+# global route's demand on M2 (148,134 to 73,213) without overflow and with
+# 0.6% more wire (route_layers.tcl).
+export PRE_GLOBAL_ROUTE_TCL  = flow/common/route_layers.tcl
+export GRT_LAYER_ADJUSTMENTS = M2 0.7 M3 0.5 M4-M6 0.25
 export SKIP_REPORT_METRICS      = 1
 
 # The kit has no antenna rules and no diode cell, and each antenna check of

@@ -67,7 +67,8 @@ chan-final: chan-route
 # One session a corner, so that the slow corner's clock-to-output stays out
 # of the fast view. The views read a copy of the SDC without the driving cell
 # on the clock ports, which write_timing_model would otherwise add to every
-# arc. CHAN_VIEW_STAGE = 3_place gives early views from the placed partition,
+# arc, and with the functional mode's case analysis, which the flow's SDC
+# leaves out; the clock latency is measured with the functional SDC. CHAN_VIEW_STAGE = 3_place gives early views from the placed partition,
 # whose unbuffered clock nets write_timing_model would time as a tree (757 to
 # 1120 ps on core_clk at SS); ideal_clock_views.py drops those arcs there.
 CHAN_CLOCK_PORTS := rx_wclk core_clk scan_clk
@@ -81,6 +82,7 @@ chan-abstract: $(if $(filter 6_final,$(CHAN_VIEW_STAGE)),chan-final,chan-place)
 		cp $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).spef $(CHAN_VIEWS).spef; fi
 	grep -v -E 'set_driving_cell .*\[get_ports \{($(subst $(eval) ,|,$(CHAN_CLOCK_PORTS)))\}\]' \
 		$(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).sdc > $(CHAN_VIEWS).sdc
+	printf 'set_case_analysis 0 [get_ports %s]\n' test_mode scan_en >> $(CHAN_VIEWS).sdc
 	$(foreach corner,slow fast typ,$(CHAN_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(notdir $(CHAN_VIEWS)) \
 		CORNERS=$(corner) LAYER_PARASITICS_FILE=flow/common/view_rc.tcl &&) true
 ifeq ($(CHAN_VIEW_STAGE),3_place)
@@ -88,7 +90,8 @@ ifeq ($(CHAN_VIEW_STAGE),3_place)
 endif
 	rm -f $(CHAN_LATENCY)
 	$(foreach corner,slow fast,$(CHAN_ORFS) run RUN_SCRIPT=flow/d2drx_chan/clock_latency.tcl \
-		CORNERS=$(corner) VIEW_STAGE=$(CHAN_VIEW_STAGE) LATENCY_FILE=$(CHAN_LATENCY) &&) true
+		CORNERS=$(corner) VIEW_STAGE=$(CHAN_VIEW_STAGE) LATENCY_FILE=$(CHAN_LATENCY) \
+		MODE_SDC_FILE=constraints/d2drx_chan.func.sdc &&) true
 
 # ============================================================================
 # Placement picture

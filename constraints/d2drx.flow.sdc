@@ -1,0 +1,53 @@
+# ============================================================================
+# d2drx.flow.sdc : top level, implementation constraints (ps, fF)
+# ============================================================================
+
+# The flow reads the functional constraints with test_mode and scan_en left
+# free, and scan_clk on top of them with the shift-mode port budgets. scan_en
+# is then buffered like any other net, and the shift paths get hold repair.
+# Sign-off reads d2drx.func.sdc and d2drx.shift.sdc, whose case analysis
+# holds the mode ports. FUNC_SDC_FILE is set by the flow's config.mk.
+set ::scan_ports_free 1
+source $::env(FUNC_SDC_FILE)
+
+# ============================================================================
+# scan_clk
+# ============================================================================
+
+# The clock mux passes scan_clk as well as core_clk, and the partitions take
+# it at their own scan_clk pins; it never runs with the functional clocks.
+set scan_period 10000.0
+
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+
+set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks scan_clk]
+set_clock_uncertainty -hold  8.0                           [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks scan_clk]
+}
+
+set_clock_groups -logically_exclusive \
+    -group [get_clocks scan_clk] -group [get_clocks {core_clk rx_wclk*}]
+
+# ============================================================================
+# Ports in shift mode, from the mean arrival
+# ============================================================================
+
+# The shift-mode budgets, added to the functional ones. Resets and clocks
+# are quiet in shift mode.
+set quiet_inputs [list core_clk rx_wclk0 rx_wclk1 rx_wclk2 rx_wclk3 scan_clk test_mode scan_en \
+                      core_rst_n rx_wrst0_n rx_wrst1_n rx_wrst2_n rx_wrst3_n]
+
+set scan_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $quiet_inputs} { lappend scan_inputs $port }
+}
+
+set scan_outside [at_mean_arrival scan_clk]
+set scan_budget  3000.0
+
+set_input_delay  {*}$scan_outside -add_delay -max $scan_budget $scan_inputs
+set_input_delay  {*}$scan_outside -add_delay -min 0.0          $scan_inputs
+set_output_delay {*}$scan_outside -add_delay -max $scan_budget [all_outputs]
+set_output_delay {*}$scan_outside -add_delay -min 0.0          [all_outputs]
