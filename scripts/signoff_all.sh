@@ -31,6 +31,7 @@ wait "$chan_signoff"
 # Sign-off of the top
 # ============================================================================
 
+step sram_view make --no-print-directory sram-view
 step signoff_top signoff run signoff/d2drx.toml -j "$threads" --out build/signoff/d2drx --record
 
 # ============================================================================

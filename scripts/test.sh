@@ -18,6 +18,7 @@ source scripts/steps.sh
 # ============================================================================
 
 # The function checks build their own simulators and run beside the flow.
+step sram_view make --no-print-directory sram-view
 step function_top signoff run signoff/d2drx.toml --only lock,design,bench,mutants,coverage \
     --out "$logs/function_top" &
 step function_chan signoff run signoff/d2drx_chan.toml --only lock,design,bench,coverage \

@@ -7,6 +7,8 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/d2drx/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/d2drx/base
 TOP_CORES   ?= $(THREADS)
 
+SRAM_POWER_VIEW := build/views/fakeregfile_128x64.lib
+
 # Abstract of the hardened partition, from its own build.
 CHAN_LEF      ?= $(CHAN_RESULTS)/d2drx_chan.lef
 CHAN_SLOW_LIB ?= $(CHAN_RESULTS)/d2drx_chan_slow.lib
@@ -61,7 +63,7 @@ top-final: top-route
 # Early sign-off
 # ============================================================================
 
-top-early: top-place
+top-early: top-place $(SRAM_POWER_VIEW)
 	signoff run signoff/d2drx.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff_early_top
 
 # ============================================================================
@@ -80,7 +82,7 @@ top-synth-ci:
 		NUM_CORES=$(TOP_CORES) CHAN_BLACKBOX=1 DONT_USE_CELLS="$(TOP_DONT_USE)" \
 		$(TOP_CI_NETLIST)
 
-top-early-ci: top-synth-ci
+top-early-ci: top-synth-ci $(SRAM_POWER_VIEW)
 	signoff run signoff/d2drx.toml --early $(TOP_CI_NETLIST) --out build/signoff_early_top_ci \
 		-D chan_lef= -D chan_slow= -D chan_typ= -D chan_fast=
 
@@ -95,3 +97,16 @@ top-image:
 top-summary:
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/stage_summary.tcl SUMMARY_STAGE=$(SUMMARY_STAGE) \
 		RUN_LOG_NAME_STEM=summary_$(SUMMARY_STAGE)
+
+# ============================================================================
+# SRAM view for sign-off's power
+# ============================================================================
+
+# Sign-off adds the specification's 2 mW an SRAM to what its Liberty states,
+# so its own view (SRAM_POWER_VIEW) goes without the kit's power tables.
+.PHONY: sram-view
+sram-view: $(SRAM_POWER_VIEW)
+
+$(SRAM_POWER_VIEW): flow/d2drx/sram_power_view.py
+	mkdir -p $(dir $@)
+	python3 flow/d2drx/sram_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
