@@ -277,7 +277,7 @@ def clock_roots(net, ignored, seen=None):
     return roots
 
 
-def loads_through_buffers(net, depth=0):
+def loads_through_buffers(net, depth=0, through=PASS_THROUGH):
     """Input terms on a net, looking through buffers and hold cells."""
     found = []
     if net is None or depth > 20:
@@ -287,9 +287,9 @@ def loads_through_buffers(net, depth=0):
             continue
         inst = term.getInst()
         name = master_name(inst)
-        if name.startswith(PASS_THROUGH) and len([t for t in inst.getITerms() if t.isOutputSignal()]) == 1:
+        if name.startswith(through) and len([t for t in inst.getITerms() if t.isOutputSignal()]) == 1:
             output = [t for t in inst.getITerms() if t.isOutputSignal()][0]
-            found += loads_through_buffers(output.getNet(), depth + 1)
+            found += loads_through_buffers(output.getNet(), depth + 1, through)
         else:
             found.append(term)
     return found
@@ -312,9 +312,13 @@ def check_scan(block, settings, target):
     enable = block.findBTerm(settings["SCAN_ENABLE_PORT"]).getNet()
     scan_flops = {inst.getName(): inst for inst in block.getInsts() if master_name(inst).startswith("SDF")}
     gates = [inst for inst in block.getInsts() if master_name(inst).startswith("ICG")]
+    # The flow buffers scan_en, so SE pins are reached through buffers and
+    # hold cells, never through an inverter.
+    reached = {(term.getInst().getName(), term.getMTerm().getName())
+               for term in loads_through_buffers(enable, through=("BUF", "HB"))}
     free = [inst.getName() for inst in list(scan_flops.values()) + gates
-            if inst.findITerm("SE").getNet() is None or inst.findITerm("SE").getNet().getName() != enable.getName()]
-    report(not free, "scan enable", f"{len(free)} of {len(scan_flops) + len(gates)} SE pins off {enable.getName()} {free[:3]}")
+            if (inst.getName(), "SE") not in reached]
+    report(not free, "scan enable", f"{len(free)} of {len(scan_flops) + len(gates)} SE pins not driven from {enable.getName()} {free[:3]}")
 
     ignored = {"scan_clk", "test_mode", settings["SCAN_ENABLE_PORT"]}
     roots = {}
