@@ -30,6 +30,7 @@ SLVT_MAX_PCT          = 32.0
 HOLD_AREA_MAX_PCT     = 8.0
 M7_PART               = 3
 IR_TOTAL_MAX_PCT      = 3.0
+SUPPLY_TT_V           = 0.70
 
 LEVELS = {
     "chan": {
@@ -49,6 +50,7 @@ FLOORPLAN_MK     = "build/flow/d2drx_chan/floorplan/floorplan.mk"
 SYNTH_STAT       = "build/flow/d2drx_chan/reports/asap7/d2drx_chan/base/synth_stat.txt"
 CHAN_REPORT      = "build/signoff/d2drx_chan/report.json"
 TOP_REPORT       = "build/signoff/d2drx/report.json"
+TOP_IR_DIR       = "build/signoff/d2drx/ir"
 
 # Taps, fill and decap carry no logic, so they count in neither the cell
 # share nor the cell area. Tie cells drive constants of the netlist and are
@@ -417,6 +419,57 @@ def check_ir(level, chan_report, top_report):
 
 
 # ============================================================================
+# Top drop without the partitions' single nodes
+# ============================================================================
+
+# The sign-off's ir check loads each hardened partition as one node at its
+# centre that draws the partition's whole current, while the partition draws
+# it over all of its M6 supply pins; its drop there says little about the
+# top's grid. This stand-in reads the same analysis (NET.voltage.csv, one
+# row a supply terminal) and takes the worst drop over the top's own cells
+# and SRAMs, with the partitions' rows left out, against the top's share.
+# D2DRX Specification, section 11: 0.70 V at the typical corner.
+def check_top_cells_ir(block, ir_dir):
+    limit = ir_limit("top")
+    if limit is None:
+        fail("ir_drop_top_cells_pct", "locked limits", "the top's IR share cannot be read", "%")
+        return
+    partitions = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName() == PARTITION_MASTER}
+    for rail in ("VDD", "VSS"):
+        name = f"ir_drop_top_cells_{rail}_pct"
+        path = os.path.join(ir_dir, f"{rail}.voltage.csv")
+        try:
+            with open(path) as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            fail(name, f"<= {limit:.1f}%", f"cannot read {path}: {error.__class__.__name__}", "%")
+            continue
+        if not lines or lines[0].split(",")[:1] != ["Instance"] or lines[0].split(",")[-1] != "Voltage":
+            fail(name, f"<= {limit:.1f}%", f"{path} has no header Instance,...,Voltage", "%")
+            continue
+        worst, where, partition_worst, unread = None, "", None, 0
+        for line in lines[1:]:
+            fields = line.split(",")
+            try:
+                volts = float(fields[-1])
+            except (ValueError, IndexError):
+                unread += 1
+                continue
+            drop = (SUPPLY_TT_V - volts) if rail == "VDD" else volts
+            percent = 100.0 * drop / SUPPLY_TT_V
+            if fields[0] in partitions:
+                partition_worst = percent if partition_worst is None else max(partition_worst, percent)
+            elif worst is None or percent > worst:
+                worst, where = percent, f"{fields[0]} ({fields[3]}, {fields[4]})"
+        if unread or worst is None:
+            fail(name, f"<= {limit:.1f}%", f"{path}: {unread} lines not understood, {0 if worst is None else 1} cells read", "%")
+            continue
+        partition_text = "none" if partition_worst is None else f"{partition_worst:.2f}%"
+        record(name, worst, f"<= {limit:.1f}%", worst <= limit, "%",
+               f"at {where}; the partitions' single nodes, left out: {partition_text}")
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -428,6 +481,7 @@ def main():
     parser.add_argument("--synth-stat", help=f"default: {SYNTH_STAT}")
     parser.add_argument("--chan-report", help=f"sign-off report of the partition (default: {CHAN_REPORT})")
     parser.add_argument("--top-report", help=f"sign-off report of the top (default: {TOP_REPORT})")
+    parser.add_argument("--top-ir-dir", help=f"the top's sign-off ir folder (default: {TOP_IR_DIR})")
     parser.add_argument("--json", help="write the figures here")
     args = parser.parse_args()
 
@@ -456,6 +510,7 @@ def main():
         if args.level == "top":
             check_m7_reservation(block)
             check_m7_wires(block)
+            check_top_cells_ir(block, path_of(args.top_ir_dir, TOP_IR_DIR))
 
     check_ir(args.level, path_of(args.chan_report, CHAN_REPORT), path_of(args.top_report, TOP_REPORT))
 

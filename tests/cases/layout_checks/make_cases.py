@@ -209,4 +209,21 @@ write_report(os.path.join(OUT, "top_report.json"), "d2drx", 1.6)
 write_report(os.path.join(OUT, "top_report_high.json"), "d2drx", 2.5)
 write_report(os.path.join(OUT, "top_report_early.json"), "d2drx", 0.0, early=True)
 write_report(os.path.join(OUT, "top_report_no_figure.json"), "d2drx", None)
+
+# Supply voltages as the sign-off's ir check writes them: the partitions'
+# single nodes drop far, the top's cells little; in the broken copy one cell
+# of the top drops 3% on VDD.
+def write_voltages(folder, cell_volts):
+    os.makedirs(folder, exist_ok=True)
+    for rail, cell, partition in (("VDD", cell_volts, 0.640), ("VSS", 0.005, 0.030)):
+        with open(os.path.join(folder, f"{rail}.voltage.csv"), "w") as handle:
+            handle.write("Instance,Terminal,Layer,X location,Y location,Voltage\n")
+            for channel in range(4):
+                handle.write(f"u_chan{channel},{rail},M1,78.1380,{44.0 + 97.0 * channel:.4f},{partition:.6f}\n")
+            handle.write(f"FILLER_1_1,{rail},M1,1.0000,1.0000,{cell if rail == 'VDD' else 0.005:.6f}\n")
+            handle.write(f"u_logic,{rail},M1,150.0000,200.0000,{0.695 if rail == 'VDD' else 0.004:.6f}\n")
+
+
+write_voltages(os.path.join(OUT, "ir_good"), 0.690)
+write_voltages(os.path.join(OUT, "ir_high"), 0.679)
 print(f"make_cases: written to {OUT}")

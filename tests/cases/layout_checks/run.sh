@@ -27,7 +27,7 @@ checks() {
 chan_good=(--level chan --odb "$work/chan_good.odb" --floorplan-mk "$work/good.floorplan.mk"
            --synth-stat "$work/good.synth_stat.txt" --chan-report "$work/chan_report.json")
 top_good=(--level top --odb "$work/top_good.odb" --chan-report "$work/chan_report.json"
-          --top-report "$work/top_report.json")
+          --top-report "$work/top_report.json" --top-ir-dir "$work/ir_good")
 
 failed=0
 
@@ -88,6 +88,8 @@ expect_fail top_ir_sum ir_drop_sum_worst_pct "${top_good[@]}" --top-report "$wor
 expect_fail top_ir_missing ir_drop_top_pct "${top_good[@]}" --top-report "$work/missing.json"
 expect_fail top_ir_early ir_drop_top_pct "${top_good[@]}" --top-report "$work/top_report_early.json"
 expect_fail top_ir_no_figure ir_drop_top_pct "${top_good[@]}" --top-report "$work/top_report_no_figure.json"
+expect_fail top_cells_ir ir_drop_top_cells_VDD_pct "${top_good[@]}" --top-ir-dir "$work/ir_high"
+expect_fail top_cells_ir_missing ir_drop_top_cells_VDD_pct "${top_good[@]}" --top-ir-dir "$work/missing_ir"
 
 if [ $failed -ne 0 ]; then
     echo "layout_checks case: not every broken input was rejected"
