@@ -586,6 +586,10 @@ The die outline is fixed at RTL freeze from this derivation. It is
 192.284 x 384.568 um, 73,946.3 um\ :sup:`2`, with each partition
 148.284 x 87.210 um.
 
+The top's rows start 0.54 um above the south edge. With rows from the edge,
+the south-most VSS rail lay half outside the die, pdngen left it without
+vias to the straps, and the sign-off found VSS in two pieces.
+
 The first cut of 105 x 62 um (block 144 x 288 um) rested on the plan's unit
 estimates, which forecast 3,515 um\ :sup:`2` of cells at depth 8. The
 synthesized area is about twice that, so the first cut is replaced by this
@@ -614,6 +618,13 @@ Partitions route on M1 to M6. The top routes up to M7 and keeps a third of
 the M7 tracks free for the neighbouring link's bump-field routes, by routing
 blockages in a regular pattern. The 1,024 bits cross the top region on M4 and
 M6, over the SRAMs on M5 and M6. M8 and M9 carry power only.
+
+Global routing gives M2 a capacity adjustment of 0.7, M3 0.5 and the layers
+above 0.25 (``flow/common/route_layers.tcl``), where the platform sets 0.25
+on every layer. On the tree-stage partition this halved the global route's
+demand on M2 (148,134 to 73,213) without overflow, for 0.6% more wire. The
+first routed partition, with the platform's setting, spent 97 minutes in
+detailed routing, most of it on M2. The placer keeps the platform's setting.
 
 10. Clock structure and schedule
 ================================
@@ -748,6 +759,20 @@ within 51 um of a VDD site (half the diagonal of a 72 um cell), but the VSS
 sites leave the south-east corner 85 um away. The chip's bump map replaces
 this assumption when it is known. Each SRAM is taken at 2 mW. The rest of
 the power comes from the workload run on the final netlist.
+
+The sign-off adds the 2 mW of each SRAM to what the macro's Liberty view
+states, and the kit's view states 1.345 pJ a clock edge, about 22 mW an SRAM
+at ``core_clk``. Sign-off therefore reads a copy of the view without its
+power tables (``make sram-view``, written under ``build/views``). On the
+first routed top this took the block's power from 202.2 to 153.8 mW.
+
+The sign-off's drop analysis loads each hardened partition as a single node
+at its centre that draws the partition's whole current, 44.6 mA, where the
+partition draws it over its 17 M6 VDD straps. The drop that it reports
+at those nodes (8.78% on the first routed top) does not describe the top's
+grid. ``make layout-checks`` therefore also judges the worst drop over the
+top's own cells and SRAMs in the same analysis, with the partitions' nodes
+left out, against the top's 2.0%.
 
 12. Test
 ========
