@@ -44,9 +44,9 @@ D2DRX Specification. The findings are listed in the next table.
    R7   ``fa_retrain`` in mid-stream. ``fa_valid`` follows  medium    ``fa_valid`` is the cadence ANDed with link up,       assertion on every bench run, bench run
         the read cadence, so training words leave marked              registered. Link up falls in the first cycle of       ``retrain``
         valid.                                                        training. (5, 6.2)
-   R8   ``core_rst_n`` falls 0.2 ns after edge k. The       high      Ready is the register ANDed with the reset pin.       bench runs ``resets`` and ``mgmt``
-        registered ready stays high to edge k+1, where a              (3.2)
-        word is taken and lost.
+   R8   ``core_rst_n`` falls 0.2 ns after edge k. The       high      Ready is the register ANDed with the                  bench runs ``resets`` and ``mgmt``
+        registered ready stays high to edge k+1, where a              decoder's synchronized reset, which is
+        word is taken and lost.                                       asserted asynchronously with the pin. (3.2)
    R9   At depth 6 with lanes two words apart, word 7       high      The range is derived from the depth, both pointer     bench run ``skew``: 2 words of skew in
         overwrites word 1 before it is read. A one-cycle              crossings, the read-start pipeline and the cadence    channel 0 over 4 phases, 3 words over
         ``sync2`` slip fails one word.                                spread, less one word found by the bench (F2).        16 phases. Synchronizer slips are not

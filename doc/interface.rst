@@ -431,10 +431,11 @@ the link is up drops them at the edge that samples ``ch_error``.
 ----------
 
 ``core_rst_n`` returns every register of the block to its reset value.
-``fa_valid``, ``fa_link_up`` and ``mgmt_req_ready`` are gated by the reset
-pin itself, so they fall when it is asserted, without a clock edge, and no
-request word is accepted at the edge at which the reset arrives. After
-release, training starts.
+``fa_valid`` and ``fa_link_up`` are gated by the reset pin itself, and
+``mgmt_req_ready`` by the decoder's synchronized reset, which is asserted
+asynchronously with the pin. All three fall when the pin is asserted,
+without a clock edge, and no request word is accepted at the edge at which
+the reset arrives. After release, training starts.
 
 ``rx_wrstN_n`` restarts channel N's loops, aligners and capture, and stops its
 buffer writes. Its write pointers and core-side registers keep their values,
