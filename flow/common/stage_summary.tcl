@@ -4,9 +4,12 @@
 
 # Run through the flow's 'run' target with SUMMARY_STAGE naming the database,
 # such as 4_cts. Placement parasitics before routing, the stage's SPEF after.
+# The flow's SDC is read once, over a database loaded without the stage's
+# (load_database.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] load_database.tcl]
 set stage $::env(SUMMARY_STAGE)
-load_design $stage.odb $stage.sdc
+load_database $stage.odb
 
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {

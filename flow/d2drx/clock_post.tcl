@@ -22,8 +22,13 @@ set band_cell    BUFx8_ASAP7_75t_L
 set delay_cell   BUFx2_ASAP7_75t_L
 set corner       slow
 
+# The balance needs core_clk only, so the functional SDC is read here with
+# the mode ports free. The flow's SDC, with scan_clk's port budgets against
+# a reference pin, is read once, by post_cts.tcl at the end: OpenSTA cannot
+# replace such a delay, and a second reading stopped (sdc.tcl's error).
 set ::clock_tree_built 1
-source $::env(MODE_SDC_FILE)
+set ::scan_ports_free 1
+source $::env(FUNC_SDC_FILE)
 source $::env(CHAN_LATENCY_FILE)
 set partition_latency $::chan_latency(core_clk,$corner)
 

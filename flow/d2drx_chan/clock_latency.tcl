@@ -5,20 +5,10 @@
 # Run through the flow's 'run' target with one corner, once per corner. The
 # mean arrival at the registers, from the clock pin, is appended to
 # LATENCY_FILE for the top's clock_post.tcl.
-#
-# The stage's own SDC is the flow's, whose scan_clk port budgets refer to a
-# register that the functional case analysis cuts off from scan_clk; OpenSTA
-# stopped on them (signal 11 in enqueueRefPinInputDelays). The design is
-# therefore loaded as load_design does it, without that SDC, and only the
-# functional SDC is read.
+# The functional SDC alone is read (load_database.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db {*}[hier_options] $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-    source $::env(PLATFORM_DIR)/derate.tcl
-}
-source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [info script]] .. common load_database.tcl]
+load_database $::env(VIEW_STAGE).odb
 
 set spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
 if {[file exists $spef]} {
