@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
     set size [expr {double([$master getWidth]) * [$master getHeight] / ([$block getDbUnitsPerMicron] ** 2)}]
     dict incr counts cells
     dict set area cells [expr {[dict get $area cells] + $size}]
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
         dict incr counts hold
         dict set area hold [expr {[dict get $area hold] + $size}]
     }
