@@ -92,7 +92,9 @@ flat-timing-case:
 # Pictures in runs/
 # ============================================================================
 
-# The routed pictures of both levels, reduced for the repository
+# The routed pictures of both levels, reduced for the repository and named
+# after the run record (PICTURE_RUN)
+PICTURE_RUN ?= 2026-12-20-signoff-all
 pictures: chan-image top-image
-	convert build/flow/d2drx_chan_6_final.png -resize 900x -colors 32 runs/2026-12-20-chan-route.png
-	convert build/flow_top/d2drx_6_final.png -resize 450x -colors 32 runs/2026-12-20-top-route.png
+	convert build/flow/d2drx_chan_6_final.png -resize 900x -colors 32 runs/$(PICTURE_RUN)-chan.png
+	convert build/flow_top/d2drx_6_final.png -resize 450x -colors 32 runs/$(PICTURE_RUN)-top.png
