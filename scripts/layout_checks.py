@@ -343,7 +343,8 @@ def read_drops(path, design):
     if report.get("early"):
         return None, f"{path} is an early run, which has no IR analysis"
     check = report.get("checks", {}).get("ir")
-    if check is None or check.get("status") not in ("pass", "fail"):
+    # An open check (its misses on the pending list) has run and has figures.
+    if check is None or check.get("status") not in ("pass", "fail", "open"):
         state = "not run" if check is None else check.get("status")
         return None, f"ir check {state} in {path}"
 
