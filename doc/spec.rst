@@ -728,11 +728,16 @@ SRAM inputs (``flow/d2drx/schedule_cost.py``).
    Pins                          After tree, SS    Routed, SS        Routed, FF        Hold cells
    ============================  ================  ================  ================  ===========
    SRAM rclk and wclk (16 pins)  -71.8 to -72.3    -35.9 to -49.9    -25.6 to -36.8    0
+   Same, ``make signoff``        -72.2 to -72.8    -65.2 to -71.4    -46.2 to -53.0    0
    ============================  ================  ================  ================  ===========
 
 The offset serves the hold at the SRAM inputs and the path from ``rdata`` to
-the run registers. Routed, the SRAM trunk came out slower than its
-placement estimate, so the advance is short of the planned 80 ps at SS.
+the run registers. In the first routed top the SRAM trunk came out slower
+than its placement estimate, so the advance fell short of the planned 80 ps
+at SS. The top of ``make signoff`` (run record 2026-12-20-signoff-all) was
+balanced on the routed partition's latency (185.7 ps) and kept 65 to 71 ps
+routed. Routed figures are from ``make flat-timing``; hold cells behind SRAM
+inputs from ``flow/d2drx/schedule_cost.py``.
 
 11. Power
 =========

@@ -126,3 +126,112 @@ The sign-off (``--record``) passed:
    Lines, branches                   99.2%, 98.0%
    Mutants, control mutants          93.3%, 90.0%
    ================================  ============================
+
+The routed partition's trees, from ``make chan-summary
+SUMMARY_STAGE=6_final``:
+
+.. code-block:: text
+
+   summary: rx_wclk   slow  registers  7332  latency min  269.3 mean  287.4 max  303.5 ps  spread   34.2 ps
+   summary: core_clk  slow  registers  1033  latency min  181.6 mean  185.8 max  191.4 ps  spread    9.8 ps
+   summary: scan_clk  slow  registers  8365  latency min  238.5 mean  306.2 max  336.3 ps  spread   97.8 ps
+
+The sign-off's ``clock_skew_ns`` (97.8 ps) is the spread of ``scan_clk``
+over both trees in shift mode, where the target of 80 ps a domain does not
+apply; each functional domain stays within 35 ps.
+
+4. Top
+======
+
+The top was built on the routed partition's views. ``clock_post.tcl``
+balanced its branches on the partition's routed latency:
+
+.. code-block:: text
+
+   clock_post: unpadded, top registers 332.1, partition registers 320.8, SRAM pins 259.6 ps
+   top registers (mean)                              331.0        0.0
+   u_eyescan/u_slice0/u_hist0/u_ram/rclk             258.7      -72.4
+   u_chan0 registers (pin + 185.7)                   338.5        7.5
+
+Hold repair after the tree inserted 2,652 buffers and global routing 107.
+Setup repair after the tree ended on two endpoints at -2,170.6 ps,
+``fa_valid`` and ``fa_link_up``: the flow's SDC bounded ``core_rst_n``, which
+gates both, to one core period while ``scan_clk``'s output budget of
+3,000 ps applied to the same ports. Sign-off, with its own SDCs, reads
++389.3 ps on that path. The flow SDCs now bound the resets toward
+``scan_clk`` to one scan cycle (commit 57c3770, after this run).
+
+Global routing took 6.6 minutes with no overflow, and detailed routing 41
+minutes at 7 threads (95 minutes at 4 threads before), with 10,169
+violations after the first iteration and 0 after the fourteenth.
+
+The sign-off (``--record``) gave:
+
+.. code-block:: text
+
+   FAIL  slack        37 of 42 items passed, 81 s
+           fail setup/func/SS: -0.010984 ns (at least 0), mgmt_req_valid to u_mgmt_decoder/_3708_/ENA; 4 of 13435 endpoints miss
+           fail hold/func/SS: -0.028919 ns (at least 0), scan_in[1] to u_chan0/scan_in[1]; 3 of 13427 endpoints miss
+           fail hold/func/FF: -0.005688 ns (at least 0), scan_in[12] to u_chan1/scan_in[4]; 11 of 13427 endpoints miss
+           fail hold/shift/FF: -0.001538 ns (at least 0), u_eyescan/u_slice1/bin_even[9]$_DFFE_PP_/QN to
+                u_eyescan/u_slice1/u_hist0/u_ram/wdata_in[9]; 5 of 8747 endpoints miss
+   OPEN  ir           0 of 2 items passed, 954 s
+           fail drop/VDD: 8.757 % (at most 2), 61.3 mV at u_chan3 (78.138, 337.773)
+           fail drop/VSS: 10.144 % (at most 2), 71 mV at u_chan3 (78.156, 337.389)
+   SIGNOFF FAIL d2drx (not signed off): 21 passed; failed: crossings, macros, grid, lvs, slack, electrical, levels; open: ir
+
+Crossings, macros, grid, LVS, electrical and levels failed only on their
+pending rows, which no longer had a miss ("nothing fails under the pending
+row"): the crossing entry and the RTL change cleared ``reset/core_rst_n``,
+the routed views cleared the LEF difference, the core inset joined the
+south-most VSS rail, the flow SDC buffered ``scan_en``, and the partition
+now signs off. The rows were removed. Setup is +92.0 ps at TT and +149.9 ps
+at FF; power is 153.7 mW at TT, of which 124.7 mW are the four partitions
+and 16 mW the SRAMs at 2 mW each.
+
+The setup miss runs from ``mgmt_req_valid`` (490 ps port budget) through a
+hold buffer that the flow put on the input (``hold11619``, 31 ps) to the
+decoder's clock-gate enables, whose setup is 47 ps. The hold misses are the
+scan inputs into the partitions' ``scan_in`` pins, in functional mode. Both
+are for an ECO stage on the routed top.
+
+The ``ir`` check loads each partition as one node at its centre; the
+partition's current enters the top's grid there (section 11 of the D2DRX
+Specification). Its figures are kept under a pending row whose reason starts
+with ``tool:``. The stand-in of ``make layout-checks``, over the top's own
+cells in the same analysis, reads VDD 3.91% at ``core_clk_sram_band1``
+(168.4, 143.4 um) and VSS 6.72% at ``clkbuf_leaf_88_clk_regs``
+(191.7, 360.2 um), both over the top's 2.0%.
+
+5. Own checks
+=============
+
+.. table:: The project's own checks in make signoff
+
+   ===================  ========  =====================================================================
+   Check                Result    Figures
+   ===================  ========  =====================================================================
+   ``scan-shift``       pass      46 passed, 0 failed; 44 chains of both levels shift intact
+   ``xsim``             pass      2 passed, 0 failed
+   ``flat-timing``      fail      76 passed, 2 failed: setup -22.8 ps at SS (4 endpoints), hold -8.6 ps
+                                  at FF (15 endpoints), both in func; shift hold +4.5 ps
+   ``layout-checks``    fail      partition passes; top fails the IR share, the IR sum and the
+                                  stand-in over its own cells
+   ===================  ========  =====================================================================
+
+Flat timing applied the partitions' crossing exceptions to each copy (76
+passed where the first routed databases gave 72). Its clock figures at SS:
+``core_clk`` insertion 337.2 ps from the block pin, skew 74.0 ps through the
+hierarchy over 8,691 registers, ``rx_wclk`` insertion 272.8 ps from each
+partition pin, skew 34.2 ps (``rx_wclk``) and 9.8 ps (``core_clk``) in each
+partition, SRAM offsets -65.2 to -71.4 ps. Hold cells take 2.74% of the
+partition's cell area and 5.05% of the top's, none of them behind an SRAM
+input (``flow/d2drx/schedule_cost.py``).
+
+6. Time
+=======
+
+The partition took 1 hour 40 minutes from synthesis to GDS in the first
+attempt. The third attempt took about 2 hours: views and latency 5 minutes,
+the top 62 minutes to GDS beside the partition's sign-off (21 minutes), the
+top's sign-off 41 minutes, and the own checks about 15 minutes.

@@ -29,6 +29,9 @@ chan   917a240     11      cts      +62.0 ps  0          +9.8 ps   not run   n.r
 chan   917a240     11      route    +58.8 ps  0          -70.1 ps  0         0      52,789     2026-12-20-chan-route 3
 top    917a240     11      route    failed    n.r.       n.r.      0         n.r.   n.r.       2026-12-20-top-route 2
 top    917a240     11      route    +17.8 ps  0          -36.8 ps  0         0      28,805     2026-12-20-top-route 4
+chan   e296903     11      route    +51.9 ps  0          +5.5 ps   0         0      53,731     2026-12-20-signoff-all 3
+top    4605a60     11      cts      failed    n.r.       n.r.      n.r.      n.r.   n.r.       2026-12-20-signoff-all 2
+top    2c1f938     11      route    -11.0 ps  -26.3 ps   -5.7 ps   0         0      29,470     2026-12-20-signoff-all 4
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 
 Cells are placed standard cells besides taps; at the top they exclude the
@@ -37,16 +40,23 @@ clock buffers, the second SLVT. The routed partition's hold figure is shift
 mode at FF from its sign-off run (func: +7.5 ps); the routed top's figures
 are the flow's SPEF with the routed partition's views (sign-off: -36.8 ps at
 SS in func). Routed runs were built with the flow of commit 917a240 plus the
-routing fixes of commit cfa6264.
+routing fixes of commit cfa6264. The rows of 2026-12-20-signoff-all are
+``make signoff`` from a clean checkout, with figures from its sign-off runs:
+the partition's hold is the worst of both modes at FF, the top's hold at FF
+(-28.9 ps at SS in func).
 
 The sign-off verdicts of the routed databases are given in the next table.
 
-=====  ===========================  ==============================================
-Level  Verdict                      Failed checks
-=====  ===========================  ==============================================
-chan   SIGNOFF FAIL, 24 passed      slack (shift hold), electrical (``scan_en`` slew)
-top    SIGNOFF FAIL, 21 passed      slack, electrical, crossings, macros, grid, ir, lvs (one VSS open), levels
-=====  ===========================  ============================================== The partition's placed area at depth
-11 is 7,010.2 um2 at 56.4% utilization, and the top's design area with its
-macros is 57,809 um2 at 78%. The partition's hold figures are the flow's
-worst hold slack before a clock tree.
+=====  ===========  ===========================  ==============================================
+Level  Run          Verdict                      Failed checks
+=====  ===========  ===========================  ==============================================
+chan   chan-route   SIGNOFF FAIL, 24 passed      slack (shift hold), electrical (``scan_en`` slew)
+top    top-route    SIGNOFF FAIL, 21 passed      slack, electrical, crossings, macros, grid, ir, lvs (one VSS open), levels
+chan   signoff-all  SIGNOFF PASS, 26 passed      none
+top    signoff-all  SIGNOFF FAIL, 21 passed      slack (setup -11.0 ps, hold -28.9 ps); ir open (tool); six checks on stale pending rows
+=====  ===========  ===========================  ==============================================
+
+The partition's placed area at depth 11 is 7,010.2 um2 at 56.4% utilization,
+and the top's design area with its macros is 57,809 um2 at 78%. The
+partition's placed hold figures are the flow's worst hold slack before a
+clock tree.

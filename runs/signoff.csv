@@ -3,33 +3,33 @@ d2drx,bench_cycles,16244
 d2drx,bench_stream_end_ns,14439.6
 d2drx,bench_stream_gbps,1024
 d2drx,bench_stream_start_ns,6439.56
-d2drx,cell_area_um2,3974.62
-d2drx,core_area_um2,73912.4
+d2drx,cell_area_um2,3983.15
+d2drx,core_area_um2,73808.6
 d2drx,die_area_um2,73946.3
-d2drx,excepted_endpoints,296
+d2drx,excepted_endpoints,64
 d2drx,exceptions,9
-d2drx,hold_slack_ns,-0.036849
+d2drx,hold_slack_ns,-0.028919
 d2drx,max_delays_ns,10.8889
 d2drx,period_ns,0.888889
-d2drx,power_mw,202.204
-d2drx,setup_slack_ns,0.018853
-d2drx,synth_cells,20768
+d2drx,power_mw,153.69
+d2drx,setup_slack_ns,-0.010984
+d2drx,synth_cells,20826
 d2drx,timed_endpoints,24904
-d2drx,wire_length_um,211346
+d2drx,wire_length_um,213715
 d2drx_chan,bench_cycles,16244
 d2drx_chan,bench_stream_end_ns,14439.6
 d2drx_chan,bench_stream_gbps,1024
 d2drx_chan,bench_stream_start_ns,6439.56
-d2drx_chan,cell_area_um2,7519.39
+d2drx_chan,cell_area_um2,7596.18
 d2drx_chan,core_area_um2,12427.8
 d2drx_chan,die_area_um2,12931.8
 d2drx_chan,excepted_endpoints,1116
 d2drx_chan,exceptions,16
-d2drx_chan,hold_slack_ns,-0.093403
+d2drx_chan,hold_slack_ns,0.005467
 d2drx_chan,max_delays_ns,11.8889
 d2drx_chan,period_ns,0.888889
-d2drx_chan,power_mw,31.1885
-d2drx_chan,setup_slack_ns,0.058836
+d2drx_chan,power_mw,31.1664
+d2drx_chan,setup_slack_ns,0.051894
 d2drx_chan,synth_cells,49696
 d2drx_chan,timed_endpoints,34274
-d2drx_chan,wire_length_um,214888
+d2drx_chan,wire_length_um,213880

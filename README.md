@@ -17,86 +17,84 @@ level holds an eye-scan engine with eight histogram SRAMs, the training and
 repair controller, a management decoder and the output stage. The channel is
 a hardened partition (`d2drx_chan`) placed four times in the top (`d2drx`).
 
-![Routed d2drx_chan partition, units coloured west to east](runs/2026-12-20-chan-route.png)
+![Routed d2drx_chan partition, units coloured west to east](runs/2026-12-20-signoff-all-chan.png)
 
-The picture shows the routed partition: capture registers at the west edge,
-then the 18 wire loops, lane repair, the 16 aligners and the 17 elastic
-buffers, with the read side at the east edge.
+The picture shows the routed partition of `make signoff`: capture registers
+at the west edge, then the 18 wire loops, lane repair, the 16 aligners and
+the 17 elastic buffers, with the read side at the east edge.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and
-`signoff run` has run whole on both. The partition's verdict is SIGNOFF
-FAIL with 24 checks passing, on hold in shift mode and on the slew of the
-unbuffered `scan_en` net. The top's verdict is SIGNOFF FAIL with 21 checks
-passing, on slack, electrical, crossings, macros, grid, IR, LVS (one VSS
-open) and levels. Every figure below names
-the run behind it; runs are recorded in `runs/runs.rst`.
+The partition `d2drx_chan` is **signed off** (SIGNOFF PASS, 26 checks
+passed). The top `d2drx` is **not signed off**: SIGNOFF FAIL with 21 checks
+passing. Its remaining misses are small timing misses (setup -11.0 ps at SS
+on four management-input paths, hold -28.9 ps at SS on three scan-input
+paths into the partitions, -1.5 ps at FF in shift) and the static IR drop
+(below). Its other failures in that run were pending rows that no longer had
+a miss, now removed. Both verdicts are from one `make signoff` run from a
+clean checkout (run record 2026-12-20-signoff-all, commit 2c1f938), whose
+partition layout its first attempt had built at commit e296903 with the same
+flow inputs; runs are listed in `runs/runs.rst`.
 
-**RTL freeze.** The RTL is frozen at commit ecc43b1 (`rtl/`, `models/`,
-unchanged since). The routed runs called for no RTL change: their misses lie
-in the flow and the constraints. The die outline is 192.284 x 384.568 um,
-73,946.3 um2 (D2DRX Specification, section 9.1). After the freeze an RTL
-change needs a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL was frozen at commit ecc43b1. One change followed,
+with the crossing check's report as its reason: `mgmt_req_ready` is gated by
+the decoder's synchronized reset instead of the raw `core_rst_n` (commit
+d4a2631), because the raw pin reached the request registers through the
+accept logic. The die outline is 192.284 x 384.568 um, 73,946.3 um2 (D2DRX
+Specification, section 9.1). After the freeze an RTL change needs a reason
+from a report, a review or a failing test.
 
 The targets of the requirements are listed below against the measured
-results. "chan-route" and "top-route" are the routed databases of
-2026-12-20 (run records of those names), built with the flow of commit
-917a240 and the routing fixes of commit cfa6264; the
-sign-off runs read them.
+results. "make signoff" is the run of 2026-12-20 at commit 2c1f938 (run
+record 2026-12-20-signoff-all): the routed databases of both levels, their
+sign-off runs and the project's own checks on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS | 1.125 GHz met | partition +58.8 ps, top +18.9 ps, TNS 0 | chan-route and top-route sign-off |
-| Word clock setup, SS | 1.0 GHz met | partition +58.8 ps worst of both clocks | chan-route sign-off |
-| Hold, SS and FF | met in every mode | partition func +7.5 ps at FF; shift -93 ps at SS, -70 ps at FF (miss); top func -36.8 ps at SS (miss) | chan-route and top-route sign-off |
-| Stream rate | `bench_stream_gbps` at least 1023.5 | 1024.000 Gb/s | chan-route sign-off, bench |
-| Partition utilization | 57% at the start | 57.0% at floorplan, 60.5% routed | `make layout-checks` on chan-route |
-| Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | `make layout-checks` on top-route |
-| SLVT share | at most 32% of cells | partition 21.2%, top 11.8% | `make layout-checks` |
-| rx_wclk insertion | at most 350 ps from the partition pin | 343.9 ps max, 311.6 ps mean at SS | chan-route summary |
-| core_clk insertion | at most 595 ps from the block pin | 336.3 ps at SS, flat | `make flat-timing` |
-| Skew, partition domains | at most 80 ps | rx_wclk 44.8 ps, core_clk 15.1 ps at SS | chan-route summary |
-| Skew, core_clk through the hierarchy | at most 100 ps | 80.0 ps at SS, 47.1 ps at FF over 8,691 registers | `make flat-timing` on both routed levels |
-| Scheduled offsets | each within 110 ps | SRAM pins -35.9 to -49.9 ps at SS routed (planned -80; -72 after the tree) | `make flat-timing` |
-| Hold-buffer area | under 8% of cell area per level | partition 2.03%, top 5.23% | `make layout-checks` |
-| M7 reservation | a third of the tracks free | 1,000 of 3,004 tracks blocked, no wire inside | `make layout-checks` on top-route |
-| Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.47% (3.3 mV) at TT; top VDD 9.36% (65.5 mV, miss), VSS not in one piece | chan-route and top-route sign-off |
-| Scan chains | every chain shifts | 44 chains of both levels, 46 checks pass | `make scan-shift` on the routed databases |
-| No unknown control output after reset | four-state simulation | both levels pass | `make xsim` |
-| Coverage | 90% of lines and branches | partition 99.2% / 98.0%, top 98.3% / 96.4% | chan-route sign-off; CI |
-| Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90%; top 90.0%, control 85.0% | chan-route and top-route sign-off |
-| Size | about 117,000 placed cells | 4 x 52,789 + 29,365 = 240,521 (miss) | chan-route and top-route sign-off |
-| Testbench time | under 40 s | 47.2 s (miss) | `scripts/run_bench.sh` |
+| Core clock setup, SS | 1.125 GHz met | partition +51.9 ps; top -11.0 ps on 4 endpoints (miss), flat -22.8 ps | make signoff: sign-off of both levels, `make flat-timing` |
+| Word clock setup, SS | 1.0 GHz met | partition +51.9 ps worst of both clocks | make signoff, partition sign-off |
+| Hold, SS and FF | met in every mode | partition +5.5 ps at FF (func and shift); top func -28.9 ps at SS, -5.7 ps at FF, shift -1.5 ps at FF (miss) | make signoff: sign-off of both levels |
+| Stream rate | `bench_stream_gbps` at least 1023.5 | 1024.000 Gb/s | make signoff, bench |
+| Partition utilization | 57% at the start | 57.0% at floorplan, 61.1% routed | make signoff, `make layout-checks` |
+| Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | make signoff, `make layout-checks` |
+| SLVT share | at most 32% of cells | partition 20.8%, top 11.7% | make signoff, `make layout-checks` |
+| rx_wclk insertion | at most 350 ps from the partition pin | 303.5 ps max, 287.4 ps mean at SS; 272.8 ps flat | make signoff, `make chan-summary`, `make flat-timing` |
+| core_clk insertion | at most 595 ps from the block pin | 337.2 ps at SS, flat | make signoff, `make flat-timing` |
+| Skew, partition domains | at most 80 ps | rx_wclk 34.2 ps, core_clk 9.8 ps at SS | make signoff, `make flat-timing` |
+| Skew, core_clk through the hierarchy | at most 100 ps | 74.0 ps at SS, 54.5 ps at FF over 8,691 registers | make signoff, `make flat-timing` |
+| Scheduled offsets | each within 110 ps | SRAM pins -65.2 to -71.4 ps at SS, -46.2 to -53.0 ps at FF (planned -80 at SS) | make signoff, `make flat-timing` |
+| Hold-buffer area | under 8% of cell area per level | partition 2.74%, top 5.05% | make signoff, `make layout-checks` |
+| M7 reservation | a third of the tracks free | 1,000 of 3,004 tracks blocked, no wire inside | make signoff, `make layout-checks` |
+| Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.49% (3.4 mV) at TT; top: the check reads VDD 8.76%, VSS 10.14% at a partition's single node (tool: see Open items); the top's own cells VDD 3.91%, VSS 6.72% (miss) | make signoff: sign-off, `make layout-checks` |
+| Scan chains | every chain shifts | 44 chains of both levels | make signoff, `make scan-shift` |
+| No unknown control output after reset | four-state simulation | both levels pass | make signoff, `make xsim` |
+| Coverage | 90% of lines and branches | partition 99.2% / 98.0%, top 98.3% / 96.4% | make signoff, sign-off; CI |
+| Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90.0%; top 90.0%, control 85.0% | make signoff, sign-off |
+| Size | about 117,000 placed cells | 4 x 53,731 + 29,470 = 244,394 (miss) | make signoff, sign-off |
+| Testbench time | under 40 s | 45 s in the partition's sign-off run (miss) | make signoff, sign-off |
 
 ## Open items
 
 Each unmet item stands in `signoff/pending` with its figure.
 
-* `scan_en` is unbuffered at both levels (slew up to 258 ns in the
-  partition), and shift-mode hold misses on the functional paths between the
-  word-clock and core-clock trees. The flow's SDC holds `scan_en` and
-  `test_mode` by case analysis, so repair skips the net and never times shift
-  paths. The fix is a flow SDC that leaves both free and adds `scan_clk`,
-  while the sign-off modes keep the case analysis; it needs new placements
-  and routes.
-* The top was balanced on the partition's tree-stage latency (202.5 ps)
-  rather than its routed latency (187.7 ps), and was not rebuilt on the
-  routed views. Its hold misses on the scan inputs of the partitions follow.
-* The top's south-most VSS rail in the strip and the top region is not
-  joined to the straps (`grid`), which also stopped the flow's drop analysis.
-* The crossing check takes the partitions' `core_rst_n` pins for
-  non-register loads of the reset.
-* The top's VDD drop is 9.36% against its 2.0% share, at the assumed M9
-  bumps; the cause has not been traced.
-* The top was laid out with the partition's tree-stage LEF, which differs
-  from the routed one in its implant obstructions (`macros`).
-* Size (review finding F1): 240,521 placed cells against about 117,000.
-* `make signoff` exists but has not run whole from a clean checkout: its
-  steps were run one by one on the session's databases (run table).
-* Detailed routing took 97 minutes for the partition and 95 for the top,
-  mostly on M2, because the platform's one layer adjustment of 0.25
-  overrides `ROUTING_LAYER_ADJUSTMENT`.
+* Top timing: setup -11.0 ps at SS from `mgmt_req_valid` to the decoder's
+  clock-gate enables, where a hold buffer sits on the input; hold -28.9 ps
+  at SS from `scan_in` ports to the partitions' `scan_in` pins; -1.5 ps at
+  FF in shift at five SRAM `wdata_in` pins. These are for an ECO stage on
+  the routed top, which does not exist yet.
+* Static IR drop at the top. The sign-off's `ir` check loads each hardened
+  partition as one node at its centre that draws all 44.6 mA of the
+  partition, so its figures (VDD 8.76%, VSS 10.14% at `u_chan3`) describe no
+  real drop. This is listed with a reason that starts with `tool:`. The
+  stand-in in `make layout-checks` judges the top's own cells in the same
+  analysis, and fails as well: VDD 3.91% in the SRAM band, VSS 6.72% at the
+  east edge, 73 um from the nearest assumed VSS bump. The top's grid and the
+  bump assumption need work.
+* The flow SDCs bound the resets toward `scan_clk` since commit 57c3770, which
+  the run did not have: its top reported -2,170.6 ps at `fa_valid` in the
+  flow (not in sign-off) and spent its setup repair there.
+* Size (review finding F1): 244,394 placed cells against about 117,000.
+* Testbench time: 45 s against 40 s.
 * `EB_DEPTH` is 11 (review finding F2); the randomized synchronizer slips of
   review finding R9 are not simulated.
 
@@ -108,7 +106,7 @@ Each unmet item stands in `signoff/pending` with its figure.
 | `models/` | simulation model of the `fakeregfile_128x64` SRAM with the LEF's pins |
 | `tb/` | self-checking top-level testbench and its vectors (`tb/vectors`, generated) |
 | `model/` | Python reference model; `model/gen_vectors.py` writes `tb/vectors` |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `constraints/` | SDC by level and mode (`func`, `shift`) for sign-off, and the flow's SDC (`flow`) with the mode ports free |
 | `flow/` | ORFS configuration, hooks and Python floorplan generators by level |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits |
 | `views/` | black-box views of the analog front end (`d2drx_afe`) |
@@ -131,15 +129,18 @@ The test command is
 
     make test
 
-It runs, side by side, `signoff run --only lock,design,bench,mutants,coverage`
+It writes the SRAM view for sign-off's power (`make sram-view`) and runs,
+side by side, `signoff run --only lock,design,bench,mutants,coverage`
 on the top and `--only lock,design,bench,coverage` on the partition, the
 Verilator lint, the model's pytest suite, the four-state reset simulation,
 the partition flow through global placement with its CI checks and early
 sign-off (`scripts/ci_flow.sh`), the top's synthesis and early sign-off, and
 the failing cases of the project's own checks. Logs are in `build/test/`.
 
-`make signoff` builds both levels to GDS (`chan-abstract`, `top-final`),
-runs `signoff run --record` on each level and then the project's own checks:
-`scan-shift`, `xsim`, `flat-timing`, `layout-checks` and the flat-timing
-failing case. It takes hours and runs outside CI. Results go under `build/`
-(a link to a folder outside the checkout is fine).
+`make signoff THREADS=7` builds both levels to GDS (`chan-abstract`,
+`top-final`), runs `signoff run --record` on the partition beside the top's
+build and then on the top, and then the project's own checks: `scan-shift`,
+`xsim`, `flat-timing`, `layout-checks` and the flat-timing failing case. From
+a clean checkout it took about 4 hours (run record 2026-12-20-signoff-all)
+and runs outside CI. Results go under `build/` (a link to a folder outside
+the checkout is fine).
