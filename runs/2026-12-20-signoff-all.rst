@@ -219,6 +219,27 @@ cells in the same analysis, reads VDD 3.91% at ``core_clk_sram_band1``
                                   stand-in over its own cells
    ===================  ========  =====================================================================
 
+The run's summary:
+
+.. code-block:: text
+
+   PASS  build_chan
+   PASS  build_top
+   FAIL  flat_timing (see build/signoff_all/flat_timing.log)
+   PASS  flat_timing_case
+   FAIL  layout_checks (see build/signoff_all/layout_checks.log)
+   PASS  scan_shift
+   PASS  signoff_chan
+   FAIL  signoff_top (see build/signoff_all/signoff_top.log)
+   PASS  sram_view
+   PASS  xsim
+   signoff: 7 passed, 3 failed
+
+In this run ``layout-checks`` took the top's open ``ir`` check for one that
+had not run ("ir check open"); it now reads the figures of an open check,
+and on the same report gives 10.14% for the top and 10.63% for the sum
+(commit a02c5ab, after the run).
+
 Flat timing applied the partitions' crossing exceptions to each copy (76
 passed where the first routed databases gave 72). Its clock figures at SS:
 ``core_clk`` insertion 337.2 ps from the block pin, skew 74.0 ps through the

@@ -31,7 +31,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	CHAN_GDS=$(CHAN_RESULTS)/6_final.gds \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco
 .PHONY: top-early top-image top-synth-ci top-early-ci
 
 # ============================================================================
@@ -58,6 +58,14 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_ORFS) finish
+
+# Timing ECO on the routed top (flow/d2drx/eco.tcl), written as the flow
+# variant eco, with its own final report and GDS
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/d2drx/eco
+top-eco:
+	$(TOP_ORFS) run RUN_SCRIPT=flow/d2drx/eco.tcl ECO_DIR=$(abspath $(TOP_ECO_RESULTS)) RUN_LOG_NAME_STEM=eco
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # ============================================================================
 # Early sign-off

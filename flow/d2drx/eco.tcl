@@ -1,0 +1,92 @@
+# ============================================================================
+# eco.tcl : timing ECO on the routed top
+# ============================================================================
+
+# Run through the flow's 'run' target (make top-eco). It reads the routed
+# database with its SPEF and the functional SDC of sign-off, repairs hold and
+# then setup with the flow's margins, places the new and resized cells,
+# reroutes the nets whose pins changed, fills and writes 6_1_fill.odb and
+# its SDC under ECO_DIR, for the final stage of the ECO variant.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. common load_database.tcl]
+load_database 6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+
+set block [ord::get_db_block]
+
+# Location and master of every instance before the ECO
+proc snapshot {block} {
+    set state [dict create]
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $state
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+remove_fillers
+set before [snapshot $block]
+
+# The platform's layer capacities: with route_layers.tcl's, the routed
+# wires left the incremental global route congested (GRT-0116).
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+detailed_placement -max_displacement {2000 200}
+check_placement -verbose
+
+# Nets of new, resized or moved cells lose their wires and are routed again.
+set after [snapshot $block]
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+
+global_route -end_incremental -allow_congestion
+
+# The detailed route stage's own arguments (detail_route.tcl)
+set arguments ""
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$arguments -verbose 1
+
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
+# Fill and write
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+file mkdir $::env(ECO_DIR)
+write_db $::env(ECO_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(ECO_DIR)/6_1_fill.sdc
