@@ -256,3 +256,67 @@ The partition took 1 hour 40 minutes from synthesis to GDS in the first
 attempt. The third attempt took about 2 hours: views and latency 5 minutes,
 the top 62 minutes to GDS beside the partition's sign-off (21 minutes), the
 top's sign-off 41 minutes, and the own checks about 15 minutes.
+
+7. Timing ECO on the top
+========================
+
+``make top-eco`` (``flow/d2drx/eco.tcl``) was then run on the routed top of
+this run, in the same build. It reads the routed database with the flow's
+SPEF and the functional SDC of sign-off, repairs hold and then setup with
+the flow's margins (10 and 5 ps), legalizes, destroys the wires of the nets
+of new, resized or moved cells, routes them again incrementally, fills, and
+writes the flow variant ``eco`` with its final report and GDS.
+
+The first try stopped in the incremental global route:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+With the capacities of ``route_layers.tcl`` (M2 0.7), the routed wires left
+no room; the ECO now keeps the platform's capacities and allows congestion
+for the detailed router. The second try:
+
+.. code-block:: text
+
+   worst slack max -8.92
+   worst slack min -28.92
+   [INFO RSZ-0032] Inserted 20 hold buffers.
+   [INFO RSZ-0051] Resized 3 instances: 2 up, 0 up match, 0 down, 1 VT
+   eco: 420 cells added, 2248 nets to route again
+   [INFO DRT-0199]   Number of violations = 1841.
+   [INFO DRT-0199]   Number of violations = 554.
+   [INFO DRT-0199]   Number of violations = 531.
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max 6.30
+   worst slack min 10.02
+
+Detailed routing took 34 minutes at 7 threads. The repair's last line
+reports 20 hold buffers, but ``make layout-checks`` on the ECO database
+finds 3,177 hold cells against 2,757 before (410 of them ``HB4xp67``), which
+agrees with the script's count of 420 added cells. The hold cells take
+6.05% of the top's cell area (limit 8%). The script now counts added and
+moved cells apart. The last two slack lines are the session's own timing
+after the reroute, with no new extraction.
+
+The top's sign-off on the ECO database (``signoff run signoff/d2drx.toml
+-D results=build/flow_top/results/asap7/d2drx/eco --record``), with the
+pending rows of the slack misses removed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 89 s
+   PASS  slack        42 of 42 items passed, 90 s
+   OPEN  ir           0 of 2 items passed, 536 s
+   PASS  drc          3 of 3 items passed, 1264 s
+   PASS  mutants      2 of 2 items passed, 1346 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN d2drx (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +1.2 ps at SS (``mgmt_req_valid`` to ``u_mgmt_decoder/_3708_/ENA``)
+and hold +3.5 ps at FF in shift, +8.3 ps at FF and +25.1 ps at SS in func;
+29,890 placed cells, 153.7 mW. ``make flat-timing`` on the ECO database,
+with the flow's SPEF, passed 77 of 78 targets; it reads -11.0 ps at SS on
+the same four ``mgmt_req_valid`` paths, and hold +0.3 ps at FF in func.
+The stand-in over the top's own cells reads as before (VDD 3.91%, VSS
+6.72%).

@@ -32,6 +32,7 @@ top    917a240     11      route    +17.8 ps  0          -36.8 ps  0         0  
 chan   e296903     11      route    +51.9 ps  0          +5.5 ps   0         0      53,731     2026-12-20-signoff-all 3
 top    4605a60     11      cts      failed    n.r.       n.r.      n.r.      n.r.   n.r.       2026-12-20-signoff-all 2
 top    2c1f938     11      route    -11.0 ps  -26.3 ps   -5.7 ps   0         0      29,470     2026-12-20-signoff-all 4
+top    93a0e12     11      eco      +1.2 ps   0          +3.5 ps   n.r.      0      29,890     2026-12-20-signoff-all 7
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 
 Cells are placed standard cells besides taps; at the top they exclude the
@@ -54,6 +55,7 @@ chan   chan-route   SIGNOFF FAIL, 24 passed      slack (shift hold), electrical 
 top    top-route    SIGNOFF FAIL, 21 passed      slack, electrical, crossings, macros, grid, ir, lvs (one VSS open), levels
 chan   signoff-all  SIGNOFF PASS, 26 passed      none
 top    signoff-all  SIGNOFF FAIL, 21 passed      slack (setup -11.0 ps, hold -28.9 ps); ir open (tool); six checks on stale pending rows
+top    top-eco      SIGNOFF OPEN, 28 passed      none; ir open (tool)
 =====  ===========  ===========================  ==============================================
 
 The partition's placed area at depth 11 is 7,010.2 um2 at 56.4% utilization,

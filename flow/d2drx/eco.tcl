@@ -48,9 +48,17 @@ check_placement -verbose
 # Nets of new, resized or moved cells lose their wires and are routed again.
 set after [snapshot $block]
 set touched {}
+set added   0
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] eq [dict get $after $name]} {
+        continue
+    } else {
+        incr changed
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
@@ -63,7 +71,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
 
 global_route -end_incremental -allow_congestion
 

@@ -26,15 +26,17 @@ the 17 elastic buffers, with the read side at the east edge.
 ## Status
 
 The partition `d2drx_chan` is **signed off** (SIGNOFF PASS, 26 checks
-passed). The top `d2drx` is **not signed off**: SIGNOFF FAIL with 21 checks
-passing. Its remaining misses are small timing misses (setup -11.0 ps at SS
-on four management-input paths, hold -28.9 ps at SS on three scan-input
-paths into the partitions, -1.5 ps at FF in shift) and the static IR drop
-(below). Its other failures in that run were pending rows that no longer had
-a miss, now removed. Both verdicts are from one `make signoff` run from a
-clean checkout (run record 2026-12-20-signoff-all, commit 2c1f938), whose
-partition layout its first attempt had built at commit e296903 with the same
-flow inputs; runs are listed in `runs/runs.rst`.
+passed). The top `d2drx` is **not signed off**. After a timing ECO on its
+routed database (`make top-eco`), its sign-off reads SIGNOFF OPEN with 28 checks passing: slack,
+electrical and every other check pass, and the static IR check stays open
+under a pending row that starts with `tool:`, because the check loads each
+hardened partition as one node at its centre (Open items). The own stand-in
+for that check fails too, so the top's supply grid is not closed. Both
+levels were built by one `make signoff` run from a clean checkout (run
+record 2026-12-20-signoff-all, commit 2c1f938), whose partition layout its
+first attempt had built at commit e296903 with the same flow inputs; its own
+verdict for the top, before the ECO, was SIGNOFF FAIL on slack (setup
+-11.0 ps, hold -28.9 ps). Runs are listed in `runs/runs.rst`.
 
 **RTL freeze.** The RTL was frozen at commit ecc43b1. One change followed,
 with the crossing check's report as its reason: `mgmt_req_ready` is gated by
@@ -51,9 +53,9 @@ sign-off runs and the project's own checks on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS | 1.125 GHz met | partition +51.9 ps; top -11.0 ps on 4 endpoints (miss), flat -22.8 ps | make signoff: sign-off of both levels, `make flat-timing` |
+| Core clock setup, SS | 1.125 GHz met | partition +51.9 ps; top +1.2 ps after the ECO (-11.0 ps before); flat -11.0 ps on 4 endpoints after the ECO (miss, own check) | make signoff and top-eco: sign-off, `make flat-timing` |
 | Word clock setup, SS | 1.0 GHz met | partition +51.9 ps worst of both clocks | make signoff, partition sign-off |
-| Hold, SS and FF | met in every mode | partition +5.5 ps at FF (func and shift); top func -28.9 ps at SS, -5.7 ps at FF, shift -1.5 ps at FF (miss) | make signoff: sign-off of both levels |
+| Hold, SS and FF | met in every mode | partition +5.5 ps at FF (func and shift); top +3.5 ps at FF in shift, +8.3 ps at FF and +25.1 ps at SS in func after the ECO (-28.9 ps at SS before); flat +0.3 ps at FF after the ECO | make signoff and top-eco: sign-off, `make flat-timing` |
 | Stream rate | `bench_stream_gbps` at least 1023.5 | 1024.000 Gb/s | make signoff, bench |
 | Partition utilization | 57% at the start | 57.0% at floorplan, 61.1% routed | make signoff, `make layout-checks` |
 | Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | make signoff, `make layout-checks` |
@@ -63,25 +65,26 @@ sign-off runs and the project's own checks on them.
 | Skew, partition domains | at most 80 ps | rx_wclk 34.2 ps, core_clk 9.8 ps at SS | make signoff, `make flat-timing` |
 | Skew, core_clk through the hierarchy | at most 100 ps | 74.0 ps at SS, 54.5 ps at FF over 8,691 registers | make signoff, `make flat-timing` |
 | Scheduled offsets | each within 110 ps | SRAM pins -65.2 to -71.4 ps at SS, -46.2 to -53.0 ps at FF (planned -80 at SS) | make signoff, `make flat-timing` |
-| Hold-buffer area | under 8% of cell area per level | partition 2.74%, top 5.05% | make signoff, `make layout-checks` |
+| Hold-buffer area | under 8% of cell area per level | partition 2.74%, top 5.05% (6.05% after the ECO) | make signoff and top-eco, `make layout-checks` |
 | M7 reservation | a third of the tracks free | 1,000 of 3,004 tracks blocked, no wire inside | make signoff, `make layout-checks` |
-| Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.49% (3.4 mV) at TT; top: the check reads VDD 8.76%, VSS 10.14% at a partition's single node (tool: see Open items); the top's own cells VDD 3.91%, VSS 6.72% (miss) | make signoff: sign-off, `make layout-checks` |
+| Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.49% (3.4 mV) at TT; top: the check reads VDD 8.76%, VSS 10.14% at a partition's single node (tool: see Open items); the top's own cells VDD 3.91%, VSS 6.72% (miss) | make signoff and top-eco: sign-off, `make layout-checks` |
 | Scan chains | every chain shifts | 44 chains of both levels | make signoff, `make scan-shift` |
 | No unknown control output after reset | four-state simulation | both levels pass | make signoff, `make xsim` |
 | Coverage | 90% of lines and branches | partition 99.2% / 98.0%, top 98.3% / 96.4% | make signoff, sign-off; CI |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90.0%; top 90.0%, control 85.0% | make signoff, sign-off |
-| Size | about 117,000 placed cells | 4 x 53,731 + 29,470 = 244,394 (miss) | make signoff, sign-off |
+| Size | about 117,000 placed cells | 4 x 53,731 + 29,890 = 244,814 after the ECO (miss) | make signoff and top-eco, sign-off |
 | Testbench time | under 40 s | 45 s in the partition's sign-off run (miss) | make signoff, sign-off |
 
 ## Open items
 
 Each unmet item stands in `signoff/pending` with its figure.
 
-* Top timing: setup -11.0 ps at SS from `mgmt_req_valid` to the decoder's
-  clock-gate enables, where a hold buffer sits on the input; hold -28.9 ps
-  at SS from `scan_in` ports to the partitions' `scan_in` pins; -1.5 ps at
-  FF in shift at five SRAM `wdata_in` pins. These are for an ECO stage on
-  the routed top, which does not exist yet.
+* Top timing after the ECO: sign-off reads +1.2 ps at SS on the paths from
+  `mgmt_req_valid` to the decoder's clock-gate enables, and flat timing
+  (`make flat-timing` on the ECO database with the flow's SPEF) -11.0 ps on
+  the same four paths. The path keeps a hold buffer on its input and the
+  47 ps setup of the ICG. The ECO database is the flow variant `eco` of the
+  make signoff build; `make signoff` does not run the ECO stage yet.
 * Static IR drop at the top. The sign-off's `ir` check loads each hardened
   partition as one node at its centre that draws all 44.6 mA of the
   partition, so its figures (VDD 8.76%, VSS 10.14% at `u_chan3`) describe no
