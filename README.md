@@ -96,7 +96,7 @@ Each unmet item stands in `signoff/pending` with its figure.
 * The flow SDCs bound the resets toward `scan_clk` since commit 57c3770, which
   the run did not have: its top reported -2,170.6 ps at `fa_valid` in the
   flow (not in sign-off) and spent its setup repair there.
-* Size (review finding F1): 244,394 placed cells against about 117,000.
+* Size (review finding F1): 244,814 placed cells against about 117,000.
 * Testbench time: 45 s against 40 s.
 * `EB_DEPTH` is 11 (review finding F2); the randomized synchronizer slips of
   review finding R9 are not simulated.
