@@ -50,14 +50,3 @@ set_input_delay  {*}$scan_outside -add_delay -max $scan_budget $scan_inputs
 set_input_delay  {*}$scan_outside -add_delay -min 0.0          $scan_inputs
 set_output_delay {*}$scan_outside -add_delay -max $scan_budget [all_outputs]
 set_output_delay {*}$scan_outside -add_delay -min 0.0          [all_outputs]
-
-# ============================================================================
-# Resets in shift mode
-# ============================================================================
-
-# The functional SDC bounds the resets to one core period, which cannot hold
-# against scan_clk's output budgets (at the top, core_rst_n gates fa_valid
-# and fa_link_up: -2,170.6 ps at the tree stage). Toward scan_clk they are
-# bounded to one scan cycle, as the shift SDC bounds them.
-set_max_delay $scan_period -ignore_clock_latency \
-    -from [get_ports {rx_wrst_n core_rst_n}] -to [get_clocks scan_clk]
