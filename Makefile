@@ -38,6 +38,8 @@ bench:
 # ============================================================================
 -include flow/d2drx_chan/rules.mk
 -include flow/d2drx/rules.mk
+-include flow/views.mk
+-include flow/size.mk
 
 # ============================================================================
 # The project's own checks on the final databases
@@ -46,7 +48,7 @@ bench:
 .PHONY: flat-timing flat-timing-case
 
 CHAN_FINAL := build/flow/d2drx_chan/results/asap7/d2drx_chan/base/6_final.odb
-TOP_FINAL  := build/flow_top/results/asap7/d2drx/base/6_final.odb
+TOP_FINAL  := build/flow_top/results/asap7/d2drx/eco/6_final.odb
 
 # Both levels to GDS, the sign-off command at each level, then the checks below
 signoff:
@@ -80,9 +82,10 @@ layout-checks:
 layout-checks-case:
 	bash tests/cases/layout_checks/run.sh
 
-# Setup, hold and clock targets of the block with its four partitions, flat
+# Setup, hold and clock targets of the block with its four partitions, flat,
+# on each level's netlist and parasitics from its sign-off run
 flat-timing:
-	python3 scripts/flat_timing.py --threads 3
+	python3 scripts/flat_timing.py --signoff build/signoff/d2drx build/signoff/d2drx_chan --threads 3
 
 # The flat timing check must fail on broken copies of the final views
 flat-timing-case:

@@ -17,7 +17,7 @@ proc setting {name default} {
     return [string map [list "{mode}" $::mode "{corner}" $::corner "{process}" $::process] $value]
 }
 
-set top    build/flow_top/results/asap7/d2drx/base
+set top    build/flow_top/results/asap7/d2drx/eco
 set chan   build/flow/d2drx_chan/results/asap7/d2drx_chan/base
 
 set top_netlist  [setting FLAT_TOP_NETLIST $top/6_final.v]

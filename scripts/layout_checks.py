@@ -40,7 +40,7 @@ LEVELS = {
     },
     "top": {
         "design": "d2drx",
-        "odb": "build/flow_top/results/asap7/d2drx/base/6_final.odb",
+        "odb": "build/flow_top/results/asap7/d2drx/eco/6_final.odb",
         "limits": "signoff/d2drx.limits.toml",
     },
 }

@@ -14,7 +14,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHAN_RESULTS = "build/flow/d2drx_chan/results/asap7/d2drx_chan/base"
-TOP_RESULTS = "build/flow_top/results/asap7/d2drx/base"
+TOP_RESULTS = "build/flow_top/results/asap7/d2drx/eco"
 PARTITION = "d2drx_chan"
 
 SCAN_FLOP = re.compile(r"SDF([HL])x\w+_ASAP7_75t_(L|R|SL)$")

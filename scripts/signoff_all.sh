@@ -25,6 +25,7 @@ step signoff_chan signoff run signoff/d2drx_chan.toml -j "$threads" \
     --out build/signoff/d2drx_chan --record &
 chan_signoff=$!
 step build_top make --no-print-directory top-final TOP_CORES="$threads"
+step top_eco make --no-print-directory top-eco TOP_CORES="$threads"
 wait "$chan_signoff"
 
 # ============================================================================

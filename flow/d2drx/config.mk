@@ -55,7 +55,7 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(CHAN_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(CHAN_FAST_LIB)
 
-export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)wire_rc.tcl
 
 # ============================================================================
 # Synthesis

@@ -60,11 +60,12 @@ top-final: top-route
 	$(TOP_ORFS) finish
 
 # Timing ECO on the routed top (flow/d2drx/eco.tcl), written as the flow
-# variant eco, with its own final report and GDS
+# variant eco, with its own final report and GDS. Sign-off and the project's
+# checks read the top from this variant.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/d2drx/eco
 top-eco:
 	$(TOP_ORFS) run RUN_SCRIPT=flow/d2drx/eco.tcl ECO_DIR=$(abspath $(TOP_ECO_RESULTS)) RUN_LOG_NAME_STEM=eco
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # ============================================================================
@@ -98,7 +99,7 @@ top-early-ci: top-synth-ci $(SRAM_POWER_VIEW)
 # Placement picture
 # ============================================================================
 top-image:
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/$(IMAGE_STAGE).odb IMAGE_FILE=$(TOP_WORK)/d2drx_$(IMAGE_STAGE).png \
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_ECO_RESULTS)/$(IMAGE_STAGE).odb IMAGE_FILE=$(TOP_WORK)/d2drx_$(IMAGE_STAGE).png \
 		openroad -no_splash -exit flow/d2drx/image.tcl
 
 # Slack, clock latency and cell counts of one stage (SUMMARY_STAGE=4_cts)

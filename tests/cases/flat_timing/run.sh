@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
 # Final views of both levels, unless the environment names others
-top=build/flow_top/results/asap7/d2drx/base
+top=build/flow_top/results/asap7/d2drx/eco
 chan=build/flow/d2drx_chan/results/asap7/d2drx_chan/base
 top_netlist=${TOP_NETLIST:-$top/6_final.v}
 top_spef=${TOP_SPEF:-$top/6_final.spef}
