@@ -88,19 +88,10 @@ if {[llength $missing]} {
 # Libraries
 # ============================================================================
 
-# The kit's timing groups on output ports are ignored by every reader.
-suppress_msg 1212
-
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-
+source [file join [file dirname [info script]] kit_liberty.tcl]
 # Cell libraries first, so that the session keeps their ps and fF units.
-foreach vt {LVT RVT SLVT} {
-    read_liberty $kit/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $kit/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    read_liberty $kit/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $kit/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    read_liberty $kit/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-}
+read_kit_liberty $process
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # The SRAM has a typical view only, which serves both corners.
 read_liberty $kit/fakeregfile_128x64.lib

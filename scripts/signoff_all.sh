@@ -39,11 +39,19 @@ step signoff_top signoff run signoff/d2drx.toml -j "$threads" --out build/signof
 # The project's own checks
 # ============================================================================
 
-step scan_shift make --no-print-directory scan-shift
-step xsim make --no-print-directory xsim
-step flat_timing make --no-print-directory flat-timing
-step layout_checks make --no-print-directory layout-checks
-step flat_timing_case make --no-print-directory flat-timing-case
+# Each reads the signed-off databases and writes a folder of its own, so they
+# run side by side; the cases follow the checks that they break.
+step scan_shift make --no-print-directory scan-shift &
+step xsim make --no-print-directory xsim &
+step flat_timing make --no-print-directory flat-timing &
+step layout_checks make --no-print-directory layout-checks &
+step views make --no-print-directory views &
+step schedule make --no-print-directory schedule &
+wait
+step flat_timing_case make --no-print-directory flat-timing-case &
+step views_case make --no-print-directory views-case &
+step schedule_case make --no-print-directory schedule-case &
+wait
 
 # ============================================================================
 # Summary
