@@ -63,7 +63,9 @@ top-final: top-route
 # variant eco, with its own final report and GDS. Sign-off and the project's
 # checks read the top from this variant.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/d2drx/eco
-top-eco:
+top-eco: $(TOP_ECO_RESULTS)/6_final.odb
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/d2drx/eco.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=flow/d2drx/eco.tcl ECO_DIR=$(abspath $(TOP_ECO_RESULTS)) RUN_LOG_NAME_STEM=eco
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

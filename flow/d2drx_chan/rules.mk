@@ -76,7 +76,13 @@ CHAN_VIEW_STAGE  ?= 6_final
 CHAN_VIEWS       := $(CHAN_RESULTS)/$(firstword $(subst _, ,$(CHAN_VIEW_STAGE)))_views
 CHAN_LATENCY     := $(CHAN_RESULTS)/d2drx_chan_latency.tcl
 
+# The views are written again only when the stage's database changes, since
+# a newer view makes the top's flow start again from synthesis.
 chan-abstract: $(if $(filter 6_final,$(CHAN_VIEW_STAGE)),chan-final,chan-place)
+	$(MAKE) --no-print-directory $(CHAN_LATENCY)
+
+$(CHAN_LATENCY): $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).odb flow/d2drx_chan/clock_latency.tcl \
+		flow/common/view_rc.tcl flow/common/wire_rc.tcl constraints/d2drx_chan.func.sdc
 	cp $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).odb $(CHAN_VIEWS).odb
 	if [ -f $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).spef ]; then \
 		cp $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).spef $(CHAN_VIEWS).spef; fi
