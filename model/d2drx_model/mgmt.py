@@ -5,7 +5,7 @@
 import copy
 from dataclasses import dataclass, field
 
-from .training import IDLE, LINK_UP, FAILED, MAP_WAIT, SETTLE, TRAINING_STATES
+from .training import IDLE, LINK_UP, FAILED, MAP_WAIT, SCAN, SETTLE, TRAINING_STATES
 
 OP_READ  = 1
 OP_WRITE = 2
@@ -128,6 +128,7 @@ class BlockState:
     exhausted: int = 0
     error: int = 0
     rounds: int = 0
+    deskew_retries: int = 0
     map_ack: bool = False
 
     @property
@@ -141,7 +142,8 @@ class BlockState:
                 | int(self.scan_running) << 6
                 | (self.exhausted & 0xF) << 8
                 | (self.error & 0xF) << 12
-                | (self.rounds & 0x3) << 16)
+                | (self.rounds & 0x3) << 16
+                | (self.deskew_retries & 0x3) << 18)
 
     def start_training(self):
         self.state = SETTLE
@@ -149,6 +151,14 @@ class BlockState:
         self.deskewed = False
         self.scan_running = False
         self.error = 0
+        self.deskew_retries = 0
+
+    def channel_reset(self):
+        """A word-clock reset holds training at SETTLE until its release. A
+        training scan in progress is dropped with every result."""
+        if self.state == SCAN:
+            self.eye = [[0] * WIRES for _ in range(CHANNELS)]
+        self.start_training()
 
 
 def read_register(state, address):

@@ -7,8 +7,10 @@ from dataclasses import dataclass, field
 from .eyescan import DEFAULT_MARGIN, EyeResult, wire_failed
 from .repair import MAX_RETIRED, WIRES, lane_wires, mask_of
 
-CHANNELS     = 4
-ALIGN_ROUNDS = 3
+CHANNELS           = 4
+ALIGN_ROUNDS       = 3
+DESKEW_RETRY_LIMIT = 3
+FRAME_WORDS        = 2048
 
 IDLE, SETTLE, SCAN, RETIRE, MAP_WAIT, ALIGN, DESKEW, EOT_WAIT, LINK_UP, FAILED = range(10)
 TRAINING_STATES = (SETTLE, SCAN, RETIRE, MAP_WAIT, ALIGN, DESKEW, EOT_WAIT)
@@ -90,3 +92,50 @@ def train(channel_results, timeouts, margin=DEFAULT_MARGIN, masks=None):
     if any(exhausted):
         return TrainingOutcome(FAILED, masks, exhausted, 0)
     return alignment_rounds(masks, timeouts)
+
+
+# ----------------------------------------------------------------------------
+# Deskew
+# ----------------------------------------------------------------------------
+
+def lane_starts(arm_words, marker_words, frame_words=FRAME_WORDS):
+    """Word at which each lane starts writing: the first of its markers at or
+    after the word at which DESKEW reached its channel. marker_words[l] is the
+    word of one of lane l's markers."""
+    starts = []
+    for arm, marker in zip(arm_words, marker_words):
+        frames = -(-(arm - marker) // frame_words)
+        starts.append(marker + frames * frame_words)
+    return starts
+
+
+def frames_apart(starts, marker_words, frame_words=FRAME_WORDS):
+    """True when two lanes start on different frames."""
+    frames = {(start - marker) // frame_words for start, marker in zip(starts, marker_words)}
+    return len(frames) > 1
+
+
+@dataclass
+class DeskewOutcome:
+    state: int
+    retries: int
+    error: int
+
+
+def deskew(attempt_errors, retry_limit=DESKEW_RETRY_LIMIT):
+    """DESKEW over its attempts. attempt_errors[i] is the mask of channels with
+    a data-lane error in attempt i before ch_rd_go, 0 when the attempt reached
+    ch_rd_go. An error clears DESKEW and writes it again, retry_limit times at
+    most, and the next error ends training in FAILED."""
+    for retries, error in enumerate(attempt_errors):
+        if not error:
+            return DeskewOutcome(EOT_WAIT, retries, 0)
+        if retries == retry_limit:
+            return DeskewOutcome(FAILED, retries, error)
+    raise ValueError("the attempts end before DESKEW does")
+
+
+def eot_wait(error):
+    """An error after ch_rd_go ends training in FAILED. The partner may have
+    left the training pattern once DESKEWED was set, so no retry is made."""
+    return FAILED if error else LINK_UP

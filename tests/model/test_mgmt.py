@@ -14,7 +14,7 @@ from d2drx_model.mgmt import (ADDR_CTRL, ADDR_EYE, ADDR_ID, ADDR_LOOP, ADDR_MARG
                               ADDR_STATUS, CTRL_MAP_ACK, CTRL_SCAN, CTRL_TRAIN, OP_READ,
                               OP_WRITE, BlockState, decode_request, decode_response,
                               encode_request, respond_to, serve)
-from d2drx_model.training import ALIGN, FAILED, IDLE, LINK_UP, MAP_WAIT, SETTLE
+from d2drx_model.training import ALIGN, DESKEW, FAILED, IDLE, LINK_UP, MAP_WAIT, SCAN, SETTLE
 
 
 def read(state, address, length=1, tag=3):
@@ -72,6 +72,29 @@ def test_status_word_fields():
     state = BlockState(state=LINK_UP, link_up=True, deskewed=True, exhausted=0b0100,
                        error=0b0010, rounds=2)
     assert read(state, ADDR_STATUS)[1] == 8 | 1 << 4 | 1 << 5 | 0b0100 << 8 | 0b0010 << 12 | 2 << 16
+
+
+def test_status_word_deskew_retries():
+    state = BlockState(state=LINK_UP, link_up=True, deskewed=True, rounds=1, deskew_retries=3)
+    assert read(state, ADDR_STATUS)[1] == 8 | 1 << 4 | 1 << 5 | 1 << 16 | 3 << 18
+    state.start_training()
+    assert read(state, ADDR_STATUS)[1] >> 18 & 0x3 == 0
+
+
+def test_channel_reset_in_scan_drops_the_results():
+    state = BlockState(state=SCAN, scan_running=True)
+    state.eye[1][4] = 1 << 17 | 0x1234
+    state.channel_reset()
+    assert read(state, ADDR_STATUS)[1] & 0xF == SETTLE
+    assert read(state, ADDR_EYE + 32 + 4)[1:] == [0]
+
+
+def test_channel_reset_in_deskew_keeps_the_results():
+    state = BlockState(state=DESKEW, rounds=1)
+    state.eye[2][0] = 1 << 17 | 0x0456
+    state.channel_reset()
+    assert read(state, ADDR_STATUS)[1] & 0xF == SETTLE
+    assert read(state, ADDR_EYE + 64)[1:] == [1 << 17 | 0x0456]
 
 
 # ----------------------------------------------------------------------------

@@ -9,8 +9,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 from d2drx_model.eyescan import EyeResult
 from d2drx_model.repair import mask_of
-from d2drx_model.training import (DESKEW, FAILED, alignment_rounds, dead_wire_timeouts,
-                                  retire_decision, train)
+from d2drx_model.training import (DESKEW, EOT_WAIT, FAILED, LINK_UP, alignment_rounds,
+                                  dead_wire_timeouts, deskew, eot_wait, frames_apart,
+                                  lane_starts, retire_decision, train)
 
 GOOD   = EyeResult(15, 12, 8, False, False)
 NARROW = EyeResult(15, 5, 8, False, False)
@@ -118,3 +119,46 @@ def test_exhausted_at_retire_skips_alignment():
     assert outcome.state == FAILED
     assert outcome.exhausted == [True, False, False, False]
     assert outcome.rounds == 0
+
+
+# ----------------------------------------------------------------------------
+# Deskew retries
+# ----------------------------------------------------------------------------
+
+def test_arming_across_a_marker_splits_the_frames():
+    markers = [100, 100]
+    starts = lane_starts([99, 101], markers)
+    assert starts == [100, 2148]
+    assert frames_apart(starts, markers)
+
+
+def test_arming_between_markers_keeps_one_frame():
+    markers = [100, 102]
+    starts = lane_starts([140, 145], markers)
+    assert starts == [2148, 2150]
+    assert not frames_apart(starts, markers)
+
+
+def test_clean_deskew_needs_no_retry():
+    assert deskew([0]) == deskew([0, 0b0001])
+    assert deskew([0]).state == EOT_WAIT
+    assert deskew([0]).retries == 0
+
+
+def test_overflow_is_retried():
+    outcome = deskew([0b0001, 0])
+    assert (outcome.state, outcome.retries, outcome.error) == (EOT_WAIT, 1, 0)
+
+
+def test_fourth_overflow_fails():
+    outcome = deskew([0b0001, 0b0011, 0b0001, 0b1000])
+    assert (outcome.state, outcome.retries, outcome.error) == (FAILED, 3, 0b1000)
+
+
+def test_three_retries_can_still_succeed():
+    assert deskew([1, 1, 1, 0]).state == EOT_WAIT
+
+
+def test_error_after_read_start_fails():
+    assert eot_wait(0b0100) == FAILED
+    assert eot_wait(0) == LINK_UP
