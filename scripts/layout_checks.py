@@ -420,15 +420,14 @@ def check_ir(level, chan_report, top_report):
 
 
 # ============================================================================
-# Top drop without the partitions' single nodes
+# Top drop over the top's own cells
 # ============================================================================
 
-# The sign-off's ir check loads each hardened partition as one node at its
-# centre that draws the partition's whole current, while the partition draws
-# it over all of its M6 supply pins; its drop there says little about the
-# top's grid. This stand-in reads the same analysis (NET.voltage.csv, one
-# row a supply terminal) and takes the worst drop over the top's own cells
-# and SRAMs, with the partitions' rows left out, against the top's share.
+# The sign-off's ir check reports each hardened partition as one row, the
+# node where its M6 pins meet, and the worst drop of the level may lie there.
+# This check reads the same analysis (NET.voltage.csv, one row a supply
+# terminal) and takes the worst drop over the top's own cells and SRAMs,
+# with the partitions' rows left out, against the top's share.
 # D2DRX Specification, section 11: 0.70 V at the typical corner.
 def check_top_cells_ir(block, ir_dir):
     limit = ir_limit("top")

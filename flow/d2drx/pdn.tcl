@@ -17,9 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # M6 and M8 run the same way, so the stack between them needs M7 straps.
-# They go in the middle of the free gaps between the M7 reservation
-# blockages, VDD and VSS four gaps apart, so that no strap takes a
-# reserved track.
+# One strap stands in the middle of every free gap between the M7 reservation
+# blockages, VSS and VDD in turn, so that no strap takes a reserved track.
+# pdngen places a strap's centre at its offset, and drops without a message a
+# strap that overlaps a blockage.
 set reserved {}
 foreach obstruction [[ord::get_db_block] getObstructions] {
     set box [$obstruction getBBox]
@@ -36,10 +37,10 @@ lassign [lindex $reserved 1] second_left second_right
 set cycle      [ord::dbu_to_microns [expr {$second_left - $first_left}]]
 set gap_middle [ord::dbu_to_microns [expr {($first_right + $second_left) / 2}]]
 
-set m7_width   0.16
-set m7_offset  [expr {$gap_middle + $cycle - $m7_width / 2}]
-set m7_spacing [expr {4 * $cycle - $m7_width}]
-set m7_pitch   [expr {14 * $cycle}]
+set m7_width   0.416
+set m7_offset  $gap_middle
+set m7_spacing [expr {2 * $cycle - $m7_width}]
+set m7_pitch   [expr {4 * $cycle}]
 
 # ============================================================================
 # Top region grid and block mesh
@@ -57,8 +58,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018     -pitch 0.54                 
 add_pdn_stripe -grid top -layer M5 -width 0.12      -pitch 5.4       -spacing 0.072         -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288     -pitch 5.4       -spacing 0.096         -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -spacing $m7_spacing   -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6       -pitch 10.8      -spacing 3.8           -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6       -pitch 10.8      -spacing 3.8           -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6       -pitch 5.4       -spacing 1.1           -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6       -pitch 5.4       -spacing 1.1           -offset 1.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
