@@ -11,7 +11,8 @@ work=build/flow/d2drx_chan
 results=$work/results/asap7/d2drx_chan/base
 
 # CI_PLACED and CI_SDC_DIR point the checks at other inputs and skip the
-# flow, the early sign-off and the floorplan check.
+# flow, the early sign-off and the floorplan check. CI_BUILT=1 skips the flow
+# alone, for a caller that has built the placed database itself.
 placed=${CI_PLACED:-$results/3_3_place_gp.odb}
 sdc_dir=${CI_SDC_DIR:-constraints}
 checks=${CI_CHECKS:-$work/ci}
@@ -22,7 +23,7 @@ mkdir -p "$checks"
 # ============================================================================
 
 # Stage reports are not read here, so their metrics are skipped
-if [ -z "${CI_PLACED:-}" ]; then
+if [ -z "${CI_PLACED:-}" ] && [ -z "${CI_BUILT:-}" ]; then
     make chan-gpl CHAN_CORES="$cores" SKIP_REPORT_METRICS=1
 fi
 
