@@ -48,9 +48,14 @@ D2DRX Specification. The findings are listed in the next table.
         registered ready stays high to edge k+1, where a              decoder's synchronized reset, which is
         word is taken and lost.                                       asserted asynchronously with the pin. (3.2)
    R9   At depth 6 with lanes two words apart, word 7       high      The range is derived from the depth, both pointer     bench run ``skew``: 2 words of skew in
-        overwrites word 1 before it is read. A one-cycle              crossings, the read-start pipeline and the cadence    channel 0 over 4 phases, 3 words over
-        ``sync2`` slip fails one word.                                spread, less one word found by the bench (F2).        16 phases. Synchronizer slips are not
-                                                                      ``EB_DEPTH`` is 11. (2.1, 6.5)                        randomized.
+        overwrites word 1 before it is read. A one-cycle              crossings, the read-start pipeline and the cadence    channel 0 over 4 phases, 3 words over 16
+        ``sync2`` slip fails one word.                                spread, less one word found by the bench (F2).        phases. ``make bench-slip`` runs
+                                                                      ``EB_DEPTH`` is 11. (2.1, 6.5)                        ``skew``, ``workload`` and ``resets``
+                                                                                                                            with random slips, and sweeps word
+                                                                                                                            clocks 1.6, 2.6 and 3.6 ns apart across
+                                                                                                                            channels. 2.6 ns never overflows. With
+                                                                                                                            every crossing slipped, 2 words and
+                                                                                                                            1.6 ns fail at some phases. Open.
    R10  An SRAM clock advance of 60 ps at SS is about 35    high      SRAM clock pins advanced about 80 ps at SS (46 ps at  top clock tree, schedule table,
         ps at FF, against 55 ps of derated hold, so most              FF), within 110 ps. (10.3)                            hold-area script, flat timing at FF
         of 640 SRAM inputs get a delay cell.
@@ -67,9 +72,10 @@ and 32% on the derived partition core height of 85.05 um.
 2. Second review
 ================
 
-A second review of the plan found two protocol faults. Each holds for the
-plan as written and is fixed in the D2DRX Interface Reference (sections 4.3,
-6.1 and 6.2). They are listed in the next table.
+A second review of the plan listed five cases. S1 and S2 are protocol
+faults of the plan as written, fixed in the D2DRX Interface Reference
+(sections 4.3, 6.1 and 6.2). S3 to S5 are hazards in the RTL, fixed by RTL
+changes after the freeze. They are listed in the next table.
 
 .. table:: Second review
 
@@ -87,6 +93,20 @@ plan as written and is fixed in the D2DRX Interface Reference (sections 4.3,
         begin. ``fa_valid`` is the cadence ANDed with link            ``EOT_WORD`` on all lanes in one word, and link up
         up, and the partner has no event at which to                  and ``fa_valid`` start with the word after it. (6.4)
         switch.
+   S3   The DESKEW write reaches channel 0 just before      high      A data-lane error in DESKEW clears DESKEW and writes  bench run ``deskew_straddle``, also run
+        marker k and channel 1 just after it. Channel 1               it again, up to three times, and ``ch_rd_go`` waits   at the end of ``skew``. From the ports
+        starts a frame (2,048 words) later, channel 0                 for every ``ch_error`` to clear. (6.2, 6.4)           the write always follows a lock by a few
+        overflows, and at depth 11 the pointers no longer                                                                   tens of cycles, so a burst error on the
+        meet the same words.                                                                                                late channels makes the split instead.
+   S4   A channel reset falls just before a core edge. Its  high      The synchronizer output passes a ``sync2`` before     bench runs ``chan_reset_edge`` and
+        synchronizer asserts asynchronously into the logic            any core register, so both flags fall together at     ``resets``, with each reset 1 fs to
+        that drops the link, so ``fa_link_up`` and                    the third core edge, or the fourth when the first     150 ps before an edge. Zero-delay
+        ``fa_valid`` can differ at that edge or go                    stage resolves late. (3.2)                            simulation shows the edge of each flag,
+        metastable while the flit adapter is not in reset.                                                                  not metastability.
+   S5   A channel reset pulses in the eye scan and again    high      A channel reset holds training at SETTLE, discards a  bench run ``train_reset``, also run at
+        in DESKEW. The scan goes on with missing or stale             training scan with every result, and updates no       the end of ``retrain``. The restarted
+        counts and retires wires from them, or training               mask. Training runs from SETTLE after the release.    training skips its scan.
+        goes on from the aborted step.                                (6.2)
    ===  ==================================================  ========  ====================================================  ========================================
 
 3. Findings from the implementation
@@ -101,13 +121,18 @@ in the fix column are those of the D2DRX Specification.
    ===  ==================================================  ========  ====================================================  ========================================
    No.  Failing case                                        Severity  Fix                                                   Covered by
    ===  ==================================================  ========  ====================================================  ========================================
-   F1   The partition synthesizes to 49,696 cells at        high      Open. The cells come from QN-only scan flops with     synthesis of the partition at depths 10
-        depth 11 against the plan's 25,000, and the top's             inverters, run-time gain products and two saturated   and 11 and of the top (run records
-        own logic to 20,766 against 11,400. Four                      18-bit sums per loop, an 11-to-1 read mux and         2026-12-20-chan-place and
-        partitions and the top forecast about 225,000                 Gray-to-index conversions per buffer, and 16 window   2026-12-20-top-place)
-        placed cells against 117,000, and the partition               compares, a two-stage barrel shift and an unrolled
-        lies 304 cells below its sign-off limit of                    16-step generator per aligner. ``EB_DEPTH`` is set
-        50,000.                                                       by the deskew range. (2.1)
+   F1   The partition synthesizes to 49,696 cells at depth  high      Open. Of the partition's cells, the elastic buffers   synthesis of the partition at depths 10
+        11 against the plan's 25,000, and the top's own               take 19,544, the wire loops 15,750 and the aligners   and 11 and of the top (run records
+        logic to 20,826 against 11,400. The layout has                9,935, and the eye scan takes about half of the       2026-12-20-chan-place and
+        244,814 placed cells (4 x 53,731 + 29,890) against            top's. The cells come from QN-only scan flops with    2026-12-20-top-place), ``make
+        117,000, and the partition lies 304 cells below               6,675 inverters, run-time gain products and two       size-table``, ``make signoff`` (run
+        its sign-off limit of 50,000.                                 saturated 18-bit sums per loop, an 11-to-1 read mux   record 2026-12-20-signoff-all)
+                                                                      and Gray-to-index conversions per buffer, and 16
+                                                                      window compares, a two-stage barrel shift and an
+                                                                      unrolled 16-step generator per aligner. Layout adds
+                                                                      4,035 cells a partition and 9,064 at the top, mostly
+                                                                      port and hold buffers. ``EB_DEPTH`` is set by the
+                                                                      deskew range. (2.1)
    F2   The deskew budget gives two words within a          high      The range is taken one word below the budget: D - 9   bench run ``skew`` with 16 phases at
         channel at depth 10. With lane 11 of channel 0                words within a channel, D - 9.4 ns between channel    depths 10 and 11
         two words behind lane 3, the 16-phase sweep                   starts. ``EB_DEPTH`` is 11, where two words train at

@@ -7,23 +7,20 @@
 D2DRX Integration Notes
 ########################
 
-1. Block outline
-================
+1. Block
+========
 
-D2DRX is a hard block with its long side on the die edge (west). The four
-channel partitions stand in a column along the west side, channel 0 at the
-south, and the shared logic and the eight histogram SRAMs lie east of them.
-At the elastic buffer depth of 11 the outline is 192.284 x 384.568 um. It is
-derived from the partition's synthesized area (D2DRX Specification, section
-9.1), so it follows the RTL until RTL freeze, and figures from layout follow
-from the routed database.
+D2DRX is a hard block of 192.284 x 384.568 um that is placed with its long
+side on the die edge (west). It receives one die-to-die link of 64 lanes on
+four channels from the analog front end (AFE) west of it and delivers a
+1,024-bit flit stream on its east edge. The four channel partitions
+(``u_chan0`` to ``u_chan3``, 148.284 x 87.210 um each) stand in a column
+along the west side, channel 0 at the south, at x = 3.996 um and
+y = 1.920, 99.648, 197.568 and 295.296 um. The shared logic and the eight
+histogram SRAMs lie in the 40 um region east of them. Channel N's band is the
+height of partition N.
 
-Channel N's band is the height of partition N (87.21 um). The bands start
-2 um above the south edge and repeat every 97.786 um, one partition and one
-10.576 um channel, each rounded down to the 0.192 um grid of the M4 and M6
-tracks. The top floorplan at depth 11 therefore places the partitions at
-x = 3.996 um and y = 1.920, 99.648, 197.568 and 295.296 um. The pins are
-placed by side as given in the next table.
+The ports are placed by side as given in the next table.
 
 .. table:: Pin sides
 
@@ -38,38 +35,47 @@ placed by side as given in the next table.
    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  east  north end
    ===================================================================  ====  ==============================
 
-Signal pins are on M4 and M6. The block routes up to M7 and leaves a third of
-the M7 tracks free, in a regular pattern, for the neighbouring link's
-bump-field routes (1,000 of 3,004 tracks in the top floorplan at depth 11).
-M8 and M9 carry the block's power mesh.
+Signal pins are on M4 and M6. The partitions route on M1 to M6 and the top up
+to M7. M8 and M9 carry the block's power mesh. Port names, widths and
+functions are given in the D2DRX Interface Reference, section 2.
 
 2. Clocks
 =========
 
-The block takes the clocks listed in the next table.
+The block takes the clocks listed in the next table. Insertion is measured
+from the block pin for ``core_clk`` and from the partition pin for the word
+clocks, at SS on the routed databases of ``make signoff`` of 2026-12-20
+(``make flat-timing``).
 
 .. table:: Clocks
 
-   ==============  ==========  =============================================================
-   Clock           Frequency   Relation
-   ==============  ==========  =============================================================
-   core_clk        1.125 GHz   from the die PLL
-   rx_wclk0..3     1.0 GHz     from the AFE of each channel, exactly 8/9 of core_clk
-   scan_clk        100 MHz     scan shift only
-   ==============  ==========  =============================================================
+   ============  =========  ===========================  ===============================  ==============
+   Clock         Frequency  Entry                        Source                           Insertion (SS)
+   ============  =========  ===========================  ===============================  ==============
+   core_clk      1.125 GHz  east edge, middle            die PLL                          337.2 ps
+   rx_wclk0..3   1.0 GHz    west edge, middle of band N  AFE of channel N (``rx_wclk``)   272.8 ps
+   scan_clk      100 MHz    east edge, north end         tester, shift mode only          not measured
+   ============  =========  ===========================  ===============================  ==============
 
 The link partner's PLL must share the package reference with the die PLL, so
 that every word clock runs at exactly 8/9 of ``core_clk``. The phases are
-unknown and may wander slowly, within the range left after deskew (D2DRX
-Specification, section 6.5). No frequency offset is supported. For timing,
-the four word clocks are asynchronous to ``core_clk`` and to each other.
+unknown and may wander slowly within the range left after deskew (D2DRX
+Specification, section 6.5). No frequency offset is supported. For timing
+the four word clocks are asynchronous to ``core_clk`` and to each other, and
+the chip's constraints create each word clock on the AFE's ``rx_wclk`` pin.
+
+Inside the block ``core_clk`` runs from the east pin through the top's own
+tree and two trunks, one to the four partitions' ``core_clk`` pins and one
+to the SRAM clock pins. The SRAM pins are clocked early on purpose. The
+schedule and the paths that it serves are given in the D2DRX Specification,
+section 10.3, and are rewritten by ``make schedule``.
 
 3. Resets
 =========
 
 Each reset is active low, asserted asynchronously and released inside the
-block through a synchronizer in its own domain. The release therefore needs
-its clock running. The recommended sequence is as follows:
+block through a synchronizer in its own domain, so the release needs its
+clock running. The recommended sequence is as follows:
 
 1. Hold ``core_rst_n`` and ``rx_wrst0_n`` to ``rx_wrst3_n`` low while the
    clocks start.
@@ -77,20 +83,73 @@ its clock running. The recommended sequence is as follows:
    divider are stable.
 3. Release ``core_rst_n`` last, so that training runs once.
 
-A word-clock reset may be asserted alone at any time. It takes the link down
-within one core cycle, keeps it down while asserted, leaves the other
-channels' state intact, and restarts training when it is released.
-``core_rst_n`` alone resets the whole block. ``fa_valid``, ``fa_link_up`` and
-``mgmt_req_ready`` fall as soon as ``core_rst_n`` is asserted, without a
-clock edge, and ``mgmt_req_ready`` stays low for a few cycles after it ends.
+The effect of each reset asserted alone is given in the next table
+(D2DRX Interface Reference, section 6.3).
 
-4. Front-end hookup
+.. table:: Reset of one domain alone
+
+   ==============  ===========================================================================
+   Reset           Effect
+   ==============  ===========================================================================
+   core_rst_n      Every register of the block returns to its reset value. ``fa_valid``,
+                   ``fa_link_up`` and ``mgmt_req_ready`` fall when the pin is asserted,
+                   without a clock edge, and no request word is accepted at that edge.
+                   ``mgmt_req_ready`` stays low for a few cycles after release. Training
+                   starts after release.
+   rx_wrstN_n      Channel N's capture, loops and aligners restart and its buffer writes
+                   stop. ``fa_valid`` and ``fa_link_up`` fall at the third core edge after
+                   the assertion (the fourth when the synchronizer's first stage resolves
+                   late) and stay low while it is asserted. The other channels keep their
+                   state. Training runs again after release.
+   ==============  ===========================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``fa_retrain`` is ignored while the core is in reset. The training sequence
+that the link partner and the management host follow is given in the D2DRX
+Interface Reference, section 6.
+
+4. Port budgets
+===============
+
+The budgets of the block's ports are given in the next table. The sign-off
+holds them in the functional mode at SS, TT and FF.
+
+.. table:: Port budgets
+
+   ===================================  ============================  ======================================
+   Ports                                Budget outside the block      Counted from
+   ===================================  ============================  ======================================
+   sample words (``afeN_data``,         valid 350 ps after the edge   ``rx_wclkN`` at the block pin
+   ``afeN_edge``, ``afeN_mon``)
+   codes and offsets (``afeN_pi_code``  required 350 ps before the    ``rx_wclkN`` at the block pin
+   and ``afeN_mon_*``)                  next edge
+   ``fa_*``                             440 ps in and out             mean ``core_clk`` arrival at the
+                                                                      port registers
+   ``mgmt_*``                           490 ps in and out             the same
+   ``scan_in``, ``scan_out``            100 ps in functional mode     ``rx_wclkN`` at the block pin, or the
+                                                                      mean ``core_clk`` arrival, by chain
+   every port in shift mode             3.0 ns                        ``scan_clk``
+   ===================================  ============================  ======================================
+
+The AFE budgets are held at the block pin, so the chip routes must keep the
+delay of ``rx_wclkN`` and that of the sample and code nets alike between
+the AFE and the block. The other budgets count from the mean ``core_clk``
+arrival at the block's port registers. The hand-off SDC names that point as
+a reference pin on the register nearest the mean (``-reference_pin``), so
+the chip's timing of these ports needs the block's own clock tree. Every
+input is driven by a ``BUFx4`` and every output loaded with 5 fF in the
+block's constraints.
+
+5. Front-end hookup
 ===================
 
-Each channel's front end is one instance of ``d2drx_afe``. It is placed west
-of the block with its east edge facing channel N's band. Its ports carry the
-partition's names, and they connect to the block's ports as given in the
-next table.
+Each channel's front end is one instance of ``d2drx_afe``, 40.000 x 87.210 um.
+It is placed west of the block with its south edge at the south edge of
+channel N's band and its east edge against the block's west edge. Each AFE
+pin then lies on the layer and track of the block port that it faces, so the
+two meet by abutment, or by straight wires on M4 and M6 across a gap. The pin
+order and pitch are given in the D2DRX Interface Reference, section 3.3. The
+AFE's ports connect to the block's ports as given in the next table.
 
 .. table:: AFE connections for channel N
 
@@ -107,132 +166,156 @@ next table.
    ======================  =======================  ===
 
 Direction is seen from the AFE. ``rx_wrstN_n`` comes from the chip's reset
-logic, not from the AFE. The pin order along the AFE's east edge, wire by wire
-from south to north, is given in the D2DRX Interface Reference, section 3.3.
-The block's west ports of channel N follow the same order, with ``rx_wclkN``
-at the middle of the band, but they are spread over the 87.21 um band on M4
-and M6. The AFE's pins span 61.2 um on M4 at the track pitch, so the chip
-routes fan each channel's nets out between the AFE and the block.
-
-The block's front-end budgets are held at its own pins. Sample words must be
-valid 350 ps after ``rx_wclkN`` at the block pin, and codes are required
-350 ps before the next edge there. The chip routes must therefore keep the
-delay of ``rx_wclkN`` and of the sample and code nets alike between the AFE
-and the block.
-
-The front-end views are listed in the next table.
-
-.. table:: AFE views
-
-   ==========================  ======================================================================
-   File                        Content
-   ==========================  ======================================================================
-   ``views/d2drx_afe.v``       ports only
-   ``views/d2drx_afe.lef``     CLASS BLOCK, 40.000 x 62.000 um, signal pins on M4 along the east edge
-                               OBS on M1 to M4, VDD and VSS as four M5 straps each
-   ``views/d2drx_afe_ss.lib``  SS, 0.63 V, 100 C
-   ``views/d2drx_afe_tt.lib``  TT, 0.70 V, 25 C
-   ``views/d2drx_afe_ff.lib``  FF, 0.77 V, 0 C
-   ==========================  ======================================================================
-
-The size is a placeholder. Its 62 um height is that of the first-cut
-partition, not of the present band. Each Liberty file has the same arcs at
-every corner. The sample words have a 350 ps ``rising_edge`` arc from
-``rx_wclk``, and the inputs a 350 ps setup and a 0 ps hold check against it.
-Input pins are 1 fF. ``rx_wclk`` is declared inout in the Liberty files,
-because OpenSTA drops timing groups whose related pin is an output. The chip's
-constraints create each word clock on the AFE's ``rx_wclk`` pin.
-
-5. Link training
-================
-
-Training starts after reset and on every retrain. The partner and the
-management host must take the following steps:
-
-1. From the start of training, the partner sends lane pattern l on the wire
-   that carries lane l, and patterns 16 and 17 on the wires that carry none,
-   with each frame restarted on all wires in the same word. Before any map is
-   confirmed, lanes 0 to 15 use wires 0 to 15.
-2. The host polls STATUS (0x0003) until the state is MAP_WAIT (4). It reads
-   RETIRE[c] (0x0010 + c) for every channel and passes the masks to the
-   partner. The partner moves its lanes to the new map.
-3. Once the partner has applied the map, the host writes MAP_ACK (bit 1 of
-   CTRL, 0x0001). Training aligns the lanes. If a lane fails to align,
-   training returns to MAP_WAIT with a larger mask, and steps 2 and 3 repeat,
-   at most three times in all.
-4. The host polls STATUS until DESKEWED (bit 5) is set, and tells the
-   partner to end training.
-5. The partner sends ``EOT_WORD`` (``16'hFFFF``) once on all 64 lanes in the
-   same word, and flits from the next word on. ``fa_link_up`` rises with or
-   before the first ``fa_valid``.
-
-If the state reaches FAILED (9), STATUS gives EXHAUSTED and ERROR per channel,
-and LOCK[c] and the EYE results show which wires failed. All channels share
-one read start, so lane skew beyond the deskew range in one channel can set
-ERROR for all four. A write of TRAIN starts again. Masks that the host writes
-to RETIRE[c] are used only by a training with SKIP_SCAN set, because a
-training scan replaces them. After a retrain the partner keeps the last
-confirmed map until a new one is confirmed. The host learns of a retrain that
-the block starts itself (``fa_retrain``, an error, a reset) from STATUS, and
-must bring the partner back to step 1.
+logic, and its track on the AFE's edge is left free. The AFE views in
+``views/`` are black boxes. The LEF has OBS on M1 to M4 and VDD and VSS as
+four M5 straps each. Each Liberty file has the same arcs at every corner: a
+350 ps ``rising_edge`` arc from ``rx_wclk`` to the sample words, and a 350 ps
+setup and a 0 ps hold check on the inputs, which are 1 fF. ``rx_wclk`` is
+declared inout in the Liberty files, because OpenSTA drops timing groups
+whose related pin is an output.
 
 6. Power
 ========
 
 The block has one supply, VDD, and one ground, VSS. The top's M8 and M9 mesh
-covers the whole outline and is the block's supply connection. The block's
-static drop is analysed from feed points on M9, taken as a 36 um square bump
-array with the rails on alternate sites (D2DRX Specification, section 11). The
-chip's bump map replaces this assumption. Within the block the drop is held to
-3% of the supply per rail, 2.0% in the top mesh and 1.0% inside each
-partition. The drop in the package and above M9 is outside that figure. The
-power figure comes from the workload run on the final netlist, with each SRAM
-taken at 2 mW.
+covers the whole outline and is the block's supply connection. The static
+drop is analysed from feed points on M9, taken as a 36 um square bump array
+from the block's south-west corner with the rails on alternate sites: VDD
+at (18 + 72i, 18 + 72j) um and VSS at (54 + 72i, 54 + 72j) um, 18 VDD and
+10 VSS sites (D2DRX Specification, section 11). The chip's bump map replaces
+this assumption.
 
-7. Scan
+The drop limit of 3% per rail (21 mV at 0.70 V) is shared between the
+levels, because a partition's own drop adds to the drop at its pins. The
+figures of ``make signoff`` of 2026-12-20, with the top after
+``make top-eco``, are given in the next table.
+
+.. table:: Power and static drop at TT
+
+   ==========  ============  ========================================  ==================
+   Level       Drop limit    Measured drop                             Power
+   ==========  ============  ========================================  ==================
+   partition   1.0% (7 mV)   0.49% (3.4 mV)                            31.2 mW each
+   top         2.0% (14 mV)  own cells VDD 3.91%, VSS 6.72% (not met)  153.7 mW, block
+   ==========  ============  ========================================  ==================
+
+The block's power includes the four partitions and each SRAM at 2 mW. Both
+figures come from the workload run on the final netlist. The drop in the package and above M9
+is outside these figures.
+
+7. M7 reservation
+=================
+
+A third of the M7 tracks is kept free for the neighbouring link's bump-field
+routes. M7 runs north to south, and routing blockages over the whole height
+of the block take 8 of every 24 tracks, 1,000 of the 3,004 tracks in 125
+runs. ``make layout-checks`` found no wire in them on the routed top of
+``make signoff`` of 2026-12-20, which has 630 nets on M7. The free tracks
+between the runs carry the block's M7 power straps and its own M7 routes.
+
+8. Scan
 =======
 
 The scan ports are on the east edge at the north end. In shift mode
-``test_mode`` and ``scan_en`` are 1, and every clock tree of the block runs
+``test_mode`` and ``scan_en`` are 1 and every clock tree of the block runs
 from ``scan_clk`` at 100 MHz. Shift is the only timed test mode. The chains
-are given in the next table.
+are given in the next table, with the lengths that ``make scan-shift``
+measured on the first routed databases (D2DRX Specification, section 12).
+On the databases of ``make signoff`` of 2026-12-20 all 44 chains shifted.
 
 .. table:: Scan chains
 
-   ===================  ======================  ==============================================
-   Bits                 Chain                   Content
-   ===================  ======================  ==============================================
-   ``scan_in[8c]``      partition c, 0          capture registers, falling edge of ``rx_wclkc``
-   ``scan_in[8c+k]``    partition c, 1 to 6     other ``rx_wclkc`` registers, rising edge
-   ``scan_in[8c+7]``    partition c, 7          the partition's ``core_clk`` registers
-   ``scan_in[32+k]``    top, 0 to 3             top registers, ``core_clk``
-   ===================  ======================  ==============================================
+   =================  ===================  ===============================================  ==========
+   Bits               Chain                Content                                               Flops
+   =================  ===================  ===============================================  ==========
+   ``scan_in[8c]``    partition c, 0       capture registers, falling edge of ``rx_wclkc``         864
+   ``scan_in[8c+k]``  partition c, 1 to 6  other ``rx_wclkc`` registers, rising edge        1,063 each
+   ``scan_in[8c+7]``  partition c, 7       the partition's ``core_clk`` registers                  879
+   ``scan_in[32+k]``  top, 0 to 2          top registers, ``core_clk``                      1,138 each
+   ``scan_in[35]``    top, 3               top registers, ``core_clk``                           1,135
+   =================  ===================  ===============================================  ==========
 
 ``scan_out`` is numbered as ``scan_in``. Each chain holds registers of one
-clock domain and one edge only, at most 1,200 flops (D2DRX Specification,
-section 12). Reset synchronizers and the first stage of each synchronizer are
-not in any chain. In functional mode ``test_mode`` and ``scan_en`` must be 0.
+clock domain and one edge only. Reset synchronizers and the first stage of
+each synchronizer are in no chain. In functional mode ``test_mode`` and
+``scan_en`` must be 0.
 
-8. Hand-off views
+9. Hand-off views
 =================
 
-The Makefile builds the views listed in the next table, for each level
-(``d2drx_chan`` and ``d2drx``), from the routed database.
+``make views`` writes the views of both levels into ``build/handoff`` from the
+signed-off databases, checks each view against its database and writes a
+manifest of the files with their sizes and SHA-256 sums. The views are given
+in the next table.
 
-.. table:: Hand-off views
+.. table:: Hand-off views of each level (``d2drx_chan`` and ``d2drx``)
 
-   =========  ==================================================================
-   View       Content
-   =========  ==================================================================
-   GDS        final layout, with the partitions placed in the top
-   LEF        abstract with pins, supply straps and obstructions
-   Liberty    timing model at SS, TT and FF, one corner per file
-   Netlist    final Verilog netlist
-   SPEF       extracted parasitics at each corner
-   SDC        constraints of the ``func`` and ``shift`` modes
-   =========  ==================================================================
+   ==========================  ====================================================================
+   File                        Content
+   ==========================  ====================================================================
+   ``LEVEL.gds``               final layout, the top with its partitions and SRAMs
+   ``LEVEL.lef``               abstract with pins, supply straps and obstructions
+   ``LEVEL_ss.lib``            timing model at SS, and ``_tt`` and ``_ff`` at TT and FF
+   ``LEVEL.v``                 final netlist without fill, tap and decap cells
+   ``LEVEL_ss.spef``           extracted parasitics of the sign-off, and ``_tt`` and ``_ff``
+   ``LEVEL.func.sdc``          functional constraints, written with the mean-arrival references
+   ``LEVEL.shift.sdc``         shift-mode constraints
+   ``d2drx_afe/*``             the AFE views of section 5
+   ==========================  ====================================================================
 
-Timing through the Liberty model leaves out paths inside the block, so the
-block is signed off on its own, and the top is checked flat across the
-hierarchy by the project's own script. Figures that rest on the typical-only
-SRAM view are estimates.
+Each Liberty file is written in its own session with one corner loaded, from
+the functional SDC without the driving cell on the clock ports, which the
+timing model would otherwise add to every arc. The SDC files are written by
+the timer from the constraints of each mode, with each port budget's
+reference pin resolved, so they need no script of the project. Times are in
+ps and capacitances in fF, the units of the kit's libraries. The ASAP7
+kit has one extraction rule set, so the three SPEF files of a level hold the
+same parasitics.
+
+The check (``scripts/check_views.py``) holds each view to the database that
+it came from, as given in the next table. On the databases of
+``make signoff`` of 2026-12-20, with the top after ``make top-eco``, all 60
+items passed.
+
+.. table:: View check
+
+   ================  ===========================================================================
+   View              Held to
+   ================  ===========================================================================
+   LEF               macro name, size against the die, pin names, directions and shapes
+   Liberty           cell name, signal pins and directions, nominal voltage of its corner
+   Netlist           module name, ports, instances besides fill, tap and decap cells
+   SPEF              design name, every net of two or more pins and no other
+   SDC               ports that it names, clocks, case analysis of its mode
+   GDS               top cell, outline, placed partitions and SRAMs
+   Sign-off record   the database file named in the sign-off's report (SHA-256)
+   AFE views         the partition's west pins: names, opposite directions, layer, track, height
+   Block west ports  the partition pins that they feed, within 0.096 um
+   ================  ===========================================================================
+
+``make views-case`` breaks eight views and the sign-off record and passes
+only if the check reports each fault.
+
+The timing models leave out the paths inside the block. The partition is
+signed off on its own, and the top is timed flat across the hierarchy by the
+project's own script.
+
+10. Open items
+==============
+
+The items below are open at this hand-off.
+
+* The top is not signed off. Its sign-off after ``make top-eco`` reads
+  SIGNOFF OPEN: the static drop check is listed as a fault of the tool,
+  because it loads each partition as one node, and the project's own
+  measure over the top's cells exceeds the top's 2.0% (section 6).
+* Flat timing of the top after the ECO, with the flow's parasitics, reads
+  -11.0 ps of setup at SS on four paths from ``mgmt_req_valid`` to the
+  management decoder's clock-gate enables, which the sign-off passes at
+  +1.2 ps.
+* The block has 244,814 placed cells against about 117,000 in the
+  requirements.
+* ``make signoff`` does not yet run the ECO stage, so the top's hand-off
+  views come from the flow variant ``eco`` of its build.
+* The AFE views are black boxes written from the budgets. The front end's
+  own views replace them.

@@ -203,45 +203,54 @@ number above 17 selects no wire, and its count is 0.
 3.3 AFE pin order
 -----------------
 
-The front end of one channel (module ``d2drx_afe``, 40.000 x 62.000 um) has
-all of its signal pins on M4 along its east edge, which faces the
-partition's west edge. The pins are grouped wire by wire from south to
-north, one pin per M4 track (0.048 um pitch, tracks at y = 0.012 +
-0.048 n). Within a wire the order is the 16 data bits, the 16 edge bits,
-the 16 monitor bits and the 7 code bits, each from bit 0 upward. The clock
-and the monitor offsets sit between wires 8 and 9, with two free tracks on
-each side of ``rx_wclk``. The pin order is given in the next table.
+The front end of one channel (module ``d2drx_afe``, 40.000 x 87.210 um, the
+height of a partition band) has all of its signal pins along its east edge,
+which faces the partition's west edge. Each AFE pin lies on the layer and at
+the y span of the partition pin that it faces, so that the AFE placed beside
+channel N's band meets the band's pins one for one. The pins are grouped
+wire by wire from south to north. Within a wire the order is the 16 data
+bits, the 16 edge bits, the 16 monitor bits and the 7 code bits, each from
+bit 0 upward. ``afe_mon_phase`` follows wire 8, then ``rx_wclk`` at the
+middle of the band, one free position for the partition's ``rx_wrst_n``,
+which has no AFE pin, and ``afe_mon_volt`` before wire 9.
 
-.. table:: AFE east-edge pin order (y in um from the AFE south edge)
+The 1,001 positions are spread evenly over the free M4 and M6 tracks
+between 1.08 and 86.13 um, the partition core's height. M4 tracks lie at
+y = 0.012 + 0.048 n and M6 tracks at y = 0.016 + 0.064 n, and M6 tracks under
+the partition's M6 supply straps are skipped. Adjacent pins are therefore
+0.048 to 0.144 um apart, 0.085 um on average, and a pin is 0.024 um wide on
+M4 and 0.032 um on M6. The groups are given in the next table.
 
-   =======  ============================================================================  ============  ======  ======
-   Group    Pins, from south to north                                                        M4 tracks   South   North
-   =======  ============================================================================  ============  ======  ======
-   wire 0   afe_data[0:15], afe_edge[0:15], afe_mon[0:15], afe_pi_code[0:6]                   15 to 69   0.720   3.336
-   wire 1   afe_data[16:31], afe_edge[16:31], afe_mon[16:31], afe_pi_code[7:13]              85 to 139   4.080   6.696
-   wire 2   afe_data[32:47], afe_edge[32:47], afe_mon[32:47], afe_pi_code[14:20]            155 to 209   7.440  10.056
-   wire 3   afe_data[48:63], afe_edge[48:63], afe_mon[48:63], afe_pi_code[21:27]            225 to 279  10.800  13.416
-   wire 4   afe_data[64:79], afe_edge[64:79], afe_mon[64:79], afe_pi_code[28:34]            295 to 349  14.160  16.776
-   wire 5   afe_data[80:95], afe_edge[80:95], afe_mon[80:95], afe_pi_code[35:41]            365 to 419  17.520  20.136
-   wire 6   afe_data[96:111], afe_edge[96:111], afe_mon[96:111], afe_pi_code[42:48]         435 to 489  20.880  23.496
-   wire 7   afe_data[112:127], afe_edge[112:127], afe_mon[112:127], afe_pi_code[49:55]      505 to 559  24.240  26.856
-   wire 8   afe_data[128:143], afe_edge[128:143], afe_mon[128:143], afe_pi_code[56:62]      575 to 629  27.600  30.216
-   middle   afe_mon_phase[0:4], rx_wclk, afe_mon_volt[0:3]                                  639 to 652  30.672  31.320
-   wire 9   afe_data[144:159], afe_edge[144:159], afe_mon[144:159], afe_pi_code[63:69]      661 to 715  31.728  34.344
-   wire 10  afe_data[160:175], afe_edge[160:175], afe_mon[160:175], afe_pi_code[70:76]      731 to 785  35.088  37.704
-   wire 11  afe_data[176:191], afe_edge[176:191], afe_mon[176:191], afe_pi_code[77:83]      801 to 855  38.448  41.064
-   wire 12  afe_data[192:207], afe_edge[192:207], afe_mon[192:207], afe_pi_code[84:90]      871 to 925  41.808  44.424
-   wire 13  afe_data[208:223], afe_edge[208:223], afe_mon[208:223], afe_pi_code[91:97]      941 to 995  45.168  47.784
-   wire 14  afe_data[224:239], afe_edge[224:239], afe_mon[224:239], afe_pi_code[98:104]   1011 to 1065  48.528  51.144
-   wire 15  afe_data[240:255], afe_edge[240:255], afe_mon[240:255], afe_pi_code[105:111]  1081 to 1135  51.888  54.504
-   wire 16  afe_data[256:271], afe_edge[256:271], afe_mon[256:271], afe_pi_code[112:118]  1151 to 1205  55.248  57.864
-   wire 17  afe_data[272:287], afe_edge[272:287], afe_mon[272:287], afe_pi_code[119:125]  1221 to 1275  58.608  61.224
-   =======  ============================================================================  ============  ======  ======
+.. table:: AFE east-edge pin groups (y in um from the AFE south edge)
 
-The partition's west-edge pins, and the block's west ports beside them,
-follow the same order from south to north, with ``rx_wrst_n`` just north of
-``rx_wclk``. They are spread evenly over the partition's core height on the
-M4 and M6 tracks, so they do not keep the AFE's pitch.
+   =======  ============================================================================  ==  ==  ======  ======
+   Group    Pins, from south to north                                                     M4  M6   South   North
+   =======  ============================================================================  ==  ==  ======  ======
+   wire 0   afe_data[0:15], afe_edge[0:15], afe_mon[0:15], afe_pi_code[0:6]               34  21   1.104   5.784
+   wire 1   afe_data[16:31], afe_edge[16:31], afe_mon[16:31], afe_pi_code[7:13]           32  23   5.824  10.488
+   wire 2   afe_data[32:47], afe_edge[32:47], afe_mon[32:47], afe_pi_code[14:20]          35  20  10.560  15.240
+   wire 3   afe_data[48:63], afe_edge[48:63], afe_mon[48:63], afe_pi_code[21:27]          34  21  15.264  19.944
+   wire 4   afe_data[64:79], afe_edge[64:79], afe_mon[64:79], afe_pi_code[28:34]          35  20  20.016  24.672
+   wire 5   afe_data[80:95], afe_edge[80:95], afe_mon[80:95], afe_pi_code[35:41]          36  19  24.720  29.400
+   wire 6   afe_data[96:111], afe_edge[96:111], afe_mon[96:111], afe_pi_code[42:48]       31  24  29.440  33.720
+   wire 7   afe_data[112:127], afe_edge[112:127], afe_mon[112:127], afe_pi_code[49:55]    35  20  33.792  38.472
+   wire 8   afe_data[128:143], afe_edge[128:143], afe_mon[128:143], afe_pi_code[56:62]    35  20  38.496  43.176
+   middle   afe_mon_phase[0:4], rx_wclk, free (rx_wrst_n), afe_mon_volt[0:3]               7   3  43.248  43.992
+   wire 9   afe_data[144:159], afe_edge[144:159], afe_mon[144:159], afe_pi_code[63:69]    34  21  44.032  48.736
+   wire 10  afe_data[160:175], afe_edge[160:175], afe_mon[160:175], afe_pi_code[70:76]    36  19  48.768  53.448
+   wire 11  afe_data[176:191], afe_edge[176:191], afe_mon[176:191], afe_pi_code[77:83]    34  21  53.504  58.152
+   wire 12  afe_data[192:207], afe_edge[192:207], afe_mon[192:207], afe_pi_code[84:90]    32  23  58.224  62.880
+   wire 13  afe_data[208:223], afe_edge[208:223], afe_mon[208:223], afe_pi_code[91:97]    34  21  62.928  67.608
+   wire 14  afe_data[224:239], afe_edge[224:239], afe_mon[224:239], afe_pi_code[98:104]   30  25  67.648  72.168
+   wire 15  afe_data[240:255], afe_edge[240:255], afe_mon[240:255], afe_pi_code[105:111]  33  22  72.240  76.680
+   wire 16  afe_data[256:271], afe_edge[256:271], afe_mon[256:271], afe_pi_code[112:118]  36  19  76.736  81.384
+   wire 17  afe_data[272:287], afe_edge[272:287], afe_mon[272:287], afe_pi_code[119:125]  33  22  81.456  86.112
+   =======  ============================================================================  ==  ==  ======  ======
+
+The exact position and layer of every pin are those of the partition's
+abstract, from which the AFE abstract is written (``scripts/afe_lef.py``).
+The block's west ports of channel N lie at the same positions, offset by the
+y of partition N's south edge.
 
 4. Front-end data path
 ======================
@@ -355,7 +364,8 @@ is derived in the D2DRX Specification, section 6.5.
 Training is run by the top. It starts after ``core_rst_n`` is released, after
 any ``rx_wrstN_n`` is released, on the TRAIN bit of CTRL, on ``fa_retrain``,
 and after a data-lane error while the link is up. A start while training is
-running restarts it from step 1. ``fa_link_up`` and ``fa_valid`` are low from
+running restarts it from step 1. While any ``rx_wrstN_n`` is asserted, training
+is held at SETTLE. ``fa_link_up`` and ``fa_valid`` are low from
 the first cycle of training. The states are listed in the next table.
 
 .. table:: Training states
@@ -371,11 +381,12 @@ the first cycle of training. The states are listed in the next table.
    4      MAP_WAIT    RETIRE written to the partitions, then a wait for MAP_ACK
    5      ALIGN       ALIGN_EN cleared and set, then a wait until every lane is
                       aligned or has timed out
-   6      DESKEW      DESKEW set, then a wait until every channel's ``ch_ready`` is high
+   6      DESKEW      DESKEW set, then a wait until every channel's ``ch_ready`` is high;
+                      on a data-lane error DESKEW is cleared and set again
    7      EOT_WAIT    data lanes read until a beat holds ``EOT_WORD`` on all 64 lanes
    8      LINK_UP     flits delivered
-   9      FAILED      a channel has more failed wires than spares, alignment failed, or
-                      a data lane overflowed or underflowed
+   9      FAILED      a channel has more failed wires than spares, alignment failed, a
+                      data lane failed in EOT_WAIT, or the deskew failed four times
    =====  ==========  ==================================================================
 
 LOOP, TARGET and SKIP_SCAN are taken when training starts. A later write to
@@ -396,10 +407,15 @@ After the third ALIGN that ends with a timed-out lane, or when a mask would
 exceed two wires, training ends in FAILED with EXHAUSTED set for each channel
 concerned, and the masks are left unchanged.
 
-A data-lane overflow or underflow ends training in FAILED with ERROR set for
-its channel when it occurs in EOT_WAIT, or in DESKEW after every channel has
-acknowledged the DESKEW write. Flags raised before that write are stale, and
-the write clears them. In LINK_UP the same error drops the link at once and
+A data-lane overflow or underflow in DESKEW, once every channel has
+acknowledged the DESKEW write, starts the deskew again. The top writes CTRL
+with DESKEW clear, waits 32 cycles after every channel has acknowledged it,
+and writes DESKEW again. Flags raised before a DESKEW write are stale, and the
+write clears them. Three such retries are made, and DESKEW_RETRIES in STATUS
+counts them. The fourth error ends training in FAILED with ERROR set for the
+channels concerned. An overflow or underflow in EOT_WAIT ends training in
+FAILED with ERROR set at once, because the partner may have left the training
+pattern after DESKEWED was set. In LINK_UP the same error drops the link at once and
 restarts training, and ERROR keeps the bits of the channels concerned through
 that training. All 64 lanes share one read start, so a late lane in one
 channel adds latency to the early lanes of every channel. Skew beyond the
@@ -409,10 +425,13 @@ deskew range in one channel can therefore set ERROR for all four.
 ----------------------
 
 In DESKEW each data lane starts writing at the next frame marker of its
-aligned aligner, so the first word written is word 0 of a frame. The count
+aligned aligner, so the first word written is word 0 of a frame. A DESKEW
+write that reaches two channels on either side of a marker starts them a frame
+apart. The early channel then overflows within about 11 words, and the retry
+of section 6.1 starts every lane on one marker. The count
 lane starts writing when COUNT_EN rises and is read once its synchronized
 fill reaches TARGET. When every
-channel's ``ch_ready`` is high, ``ch_rd_go`` rises for all four partitions in
+channel's ``ch_ready`` is high and no ``ch_error`` is set, ``ch_rd_go`` rises for all four partitions in
 the same cycle, so all 64 lanes are read together from frame word 0, and
 STATUS.DESKEWED is set.
 
@@ -439,11 +458,16 @@ the reset arrives. After release, training starts.
 
 ``rx_wrstN_n`` restarts channel N's loops, aligners and capture, and stops its
 buffer writes. Its write pointers and core-side registers keep their values,
-and the word-clock copy of CTRL is cleared (section 3.2). It also clears
-``fa_valid`` and ``fa_link_up`` at the first core edge after it is asserted,
-before any word written after the reset can be read, and holds them low
-while it is asserted. The other channels keep their state. After release,
-training starts.
+and the word-clock copy of CTRL is cleared (section 3.2). Its core-domain
+synchronizer asserts asynchronously and is followed by a ``sync2``, so
+``fa_valid`` and ``fa_link_up`` fall together at the third core edge after
+the assertion (the fourth when the first stage resolves late) and stay low
+while it is asserted. Every beat marked valid until then holds a word written
+before the reset. From the same edge on, training is held at SETTLE. A
+training scan in progress is stopped and its results are discarded: every
+EYE word reads 0 until a later scan writes it. No
+wire is retired from that scan. The other channels keep their state. After
+release, training runs from SETTLE.
 
 7. Management
 =============
@@ -515,7 +539,7 @@ The management registers are listed in the next table.
    0x0002           CONFIG        RW   [0] SKIP_SCAN (0), [7:4] SCAN_CHANNELS (4'hF)
    0x0003           STATUS        RO   [3:0] state, [4] link up, [5] DESKEWED, [6] scan running,
                                        [11:8] EXHAUSTED per channel, [15:12] ERROR per channel,
-                                       [17:16] alignment rounds
+                                       [17:16] alignment rounds, [19:18] DESKEW_RETRIES
    0x0004           SCAN_TIMING   RW   [7:0] SETTLE core cycles (24), [23:8] DWELL tagged words (64)
    0x0005           MARGIN        RW   [5:0] eye-width floor in phases (8)
    0x0006           TARGET        RW   [3:0] target fill (1)
@@ -533,8 +557,10 @@ management scan only, and a training scan covers all four.
 
 ERROR[c] is set by a data-lane overflow or underflow in channel c and cleared
 when training starts, except at a start that the error itself causes in
-LINK_UP (section 6.1). DESKEWED stays set until training starts again, so an
-error in EOT_WAIT leaves FAILED with DESKEWED set. LOCK[c] holds the values
+LINK_UP (section 6.1). A deskew retry does not set ERROR. DESKEWED stays set
+until training starts again, so an error in EOT_WAIT leaves FAILED with
+DESKEWED set. DESKEW_RETRIES counts the deskew retries of the current
+training and is cleared when training starts. LOCK[c] holds the values
 read at the end of the last ALIGN.
 
 7.3 Requests that meet
@@ -543,7 +569,8 @@ read at the end of the last ALIGN.
 The outcome is defined wherever two requests can meet on one resource.
 
 * A TRAIN, ``fa_retrain`` or error restart during training restarts it from
-  step 1. Requests in the same cycle count once.
+  step 1. Requests in the same cycle count once. A word-clock reset holds
+  training at step 1 until its release, whatever else is requested.
 * A MAP_ACK outside MAP_WAIT is ignored and answered with STATUS 0.
 * A write to CTRL with both SCAN and TRAIN set is answered with STATUS 4, and
   none of its bits takes effect.
@@ -557,7 +584,9 @@ The outcome is defined wherever two requests can meet on one resource.
   4 and changes nothing. A training start during a management scan stops the
   scan once its MON write in progress, if any, is acknowledged. The points
   in flight are dropped, and the results of the wires not finished keep
-  their previous values.
+  their previous values. STATUS.scan running falls two cycles after the
+  start, even when that write waits for the release of a word-clock reset,
+  and a scan started meanwhile begins once the write is acknowledged.
 * A read of EYE[c][w] in the cycle in which its result is written returns the
   whole old or the whole new result; which one is not defined.
 

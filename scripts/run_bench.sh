@@ -78,7 +78,7 @@ EOF
 RTL=(rtl/d2drx_pkg.sv $(ls rtl/*.sv | grep -v '_pkg\.sv$') models/*.sv "$CELLS")
 TB=(tb/d2drx_tb_pkg.sv tb/clock_source.sv tb/link_model.sv tb/mgmt_host.sv tb/d2drx_tb.sv)
 
-verilator --binary --timing -j 4 -Wno-fatal \
+verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal \
   --top-module d2drx_tb -Mdir "$BUILD/obj" \
   "${RTL[@]}" "${TB[@]}" > "$LOGS/build.log" 2>&1
 if [ $? -ne 0 ]; then

@@ -31,8 +31,25 @@ module clock_source
       slip_fs[n] = 0;
   end
 
+  // +wclk_offset_ps=A,B,C,D delays each word clock further, to put the
+  // channels out of phase. The delay is taken as slips after the first edge,
+  // so that every domain sees edges during the power-on reset.
+  longint offset_fs [CHANNELS] = '{CHANNELS{0}};
+
   task automatic start(input longint phases [CHANNELS]);
+    string offsets;
+    int    offset_ps [CHANNELS];
     phase_fs = phases;
+    if ($value$plusargs("wclk_offset_ps=%s", offsets)) begin
+      if ($sscanf(offsets, "%d,%d,%d,%d", offset_ps[0], offset_ps[1], offset_ps[2],
+                  offset_ps[3]) != CHANNELS)
+        $fatal(1, "clock_source: +wclk_offset_ps=%s is not %0d offsets", offsets, CHANNELS);
+      for (int n = 0; n < CHANNELS; n++) begin
+        if (offset_ps[n] < 0)
+          $fatal(1, "clock_source: negative word clock offset %0d ps", offset_ps[n]);
+        offset_fs[n] = 1000 * longint'(offset_ps[n]);
+      end
+    end
     running  = 1'b1;
   endtask
 
@@ -64,6 +81,7 @@ module clock_source
       rx_wclk[n] = 1'b0;
       wait (running);
       #(phase_fs[n]);
+      slip_fs[n] += offset_fs[n];
       // A slip is taken before the low phase starts, so one asked for during
       // a low phase is not lost. Each low phase grows by 250 ps at most.
       forever begin

@@ -29,6 +29,13 @@ module d2drx_tb;
   localparam longint WATCHDOG_NS     = 120_000;
   localparam longint SCAN_WATCHDOG_NS = 500_000;
 
+  // A channel reset reaches the flit flags through its core reset_sync and a
+  // sync2, so they fall at the third core edge, or the fourth when the first
+  // stage resolves late.
+  localparam int      CHANNEL_DROP_EDGE = 3;
+  localparam int      CHANNEL_DROP_LATE = 4;
+  localparam realtime POST_EDGE         = 1ps;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -302,6 +309,21 @@ module d2drx_tb;
     end
   end
 
+  // ==========================================================================
+  // Flag timing
+  // ==========================================================================
+  // fa_valid and fa_link_up are registered, so they change only at a clock
+  // edge. Only core_rst_n clears them at once.
+  realtime edge_time = 0.0;
+
+  always @(posedge core_clk or posedge scan_clk)
+    edge_time = $realtime;
+
+  always @(fa_valid or fa_link_up)
+    if (reset_edges >= 2 && core_rst_n === 1'b1 && $realtime != edge_time)
+      report_error($sformatf("fa_valid %b fa_link_up %b changed between clock edges", fa_valid,
+                             fa_link_up));
+
   task automatic wait_beats(input int beats, input int limit_cycles = 40000);
     longint target;
     longint deadline;
@@ -378,9 +400,11 @@ module d2drx_tb;
   // Follows STATUS to LINK_UP, FAILED or the limit, answers MAP_WAIT with the
   // masks and sends EOT once DESKEWED is seen. Returns the last state, or -1.
   // LINK_UP counts only after this call sent EOT, because STATUS can still
-  // show the old link for a few cycles after a reset or fa_retrain.
+  // show the old link for a few cycles after a reset or fa_retrain. A
+  // stop_state returns as soon as STATUS shows it.
   task automatic train(input bit follow_map, input int eot_delay_cycles, input int limit_cycles,
-                       output int final_state);
+                       output int final_state, input int stop_state = -1,
+                       input int poll_cycles = POLL_CYCLES);
     longint      deadline;
     bit          eot_sent;
     logic [31:0] status;
@@ -405,6 +429,11 @@ module d2drx_tb;
         $display("%0d: STATUS %08h", core_cycles, status);
       last_status = status;
       status_seen = status;
+
+      if (state == stop_state) begin
+        final_state = state;
+        return;
+      end
 
       if (state == ST_MAP_WAIT) begin
         host.read(REG_RETIRE, 4, response, masks);
@@ -432,7 +461,7 @@ module d2drx_tb;
         return;
       end
 
-      wait_cycles(POLL_CYCLES);
+      wait_cycles(poll_cycles);
     end
   endtask
 
@@ -475,13 +504,12 @@ module d2drx_tb;
     expect_link_up("bring-up", skip_scan ? 60000 : 400000);
   endtask
 
-  // both flit outputs low after the first core edge that follows a reset
-  task automatic expect_drop(input string step);
-    @(posedge core_clk);
-    @(posedge core_clk);
-    if (fa_valid || fa_link_up)
-      report_error($sformatf("%s: fa_valid %b fa_link_up %b after the first core edge",
-                             step, fa_valid, fa_link_up));
+  // core_rst_n clears both flit flags and the request ready without an edge
+  task automatic expect_core_drop(input string step);
+    #(POST_EDGE);
+    if (fa_valid !== 1'b0 || fa_link_up !== 1'b0 || mgmt_req_ready !== 1'b0)
+      report_error($sformatf("%s: fa_valid %b fa_link_up %b mgmt_req_ready %b at the assertion",
+                             step, fa_valid, fa_link_up, mgmt_req_ready));
   endtask
 
   // ==========================================================================
@@ -629,73 +657,26 @@ module d2drx_tb;
   // ==========================================================================
   // Run: resets
   // ==========================================================================
+  // +reset=0 to 3 asserts rx_wrstN_n alone and +reset=4 core_rst_n alone.
+  // Without it the five resets follow each other.
   task automatic run_resets();
-    logic [31:0] values [$];
-    logic [3:0]  status;
-    logic [31:0] data [$];
-    logic [31:0] value;
+    int which;
 
     default_wires();
     bring_up(1'b1, FAST_SETTLE);
-    wait_beats(500);
-
-    // each word-clock reset alone
-    for (int n = 0; n < CHANNELS; n++) begin
-      wait_cycles(random_range(50, 400));
-      #(random_range(1000, 880000) * 1fs);
-      rx_wrst_n[n] = 1'b0;
-      expect_drop($sformatf("rx_wrst%0d_n", n));
-      wait_cycles(random_range(5, 40));
-      check_reset_ports(4'(1 << n), 1'b1, $sformatf("rx_wrst%0d_n", n));
-      #(random_range(1000, 990000) * 1fs);
-      rx_wrst_n[n] = 1'b1;
-      expect_link_up($sformatf("after rx_wrst%0d_n", n));
-      wait_beats(500);
+    if ($value$plusargs("reset=%d", which)) begin
+      reset_alone(which);
+    end else begin
+      for (int r = 0; r <= CORE_RESET; r++)
+        reset_alone(r);
     end
+  endtask
 
-    // core reset inside a write packet
-    values = '{32'h0000_3008, 32'h0000_0009, 32'h0000_0002};
-    host.post_write(REG_SCAN_TIMING, values);
-    while (mgmt_req_valid !== 1'b1 || mgmt_req_ready !== 1'b1)
-      @(posedge core_clk);
-    #(random_range(1000, 880000) * 1fs);
-    core_rst_n = 1'b0;
-    expect_drop("core_rst_n");
-    host.forget();
-    eot_armed = 1'b0;
-
-    // requests wait through reset and go in the first cycle after it
-    host.post_write(REG_CONFIG, '{32'h0000_00F1});
-    host.post_read(REG_ID, 1);
-    host.post_read(REG_SCAN_TIMING, 4);
-    wait_cycles(random_range(6, 20));
-    check_reset_ports(4'hF, 1'b1, "core_rst_n");
-    #(random_range(1000, 880000) * 1fs);
-    core_rst_n = 1'b1;
-    @(posedge core_clk);
-    if (mgmt_req_valid !== 1'b1)
-      report_error("no request presented in the first cycle after core reset");
-    host.wait_idle();
-    host.take(status, data);
-    if (status != RSP_DONE)
-      report_error($sformatf("CONFIG write after core reset: STATUS %0d", status));
-    host.take(status, data);
-    if (status != RSP_DONE || data.size() != 1 || data[0] != BLOCK_ID)
-      report_error("ID read after core reset");
-    host.take(status, data);
-    if (status != RSP_DONE || data.size() != 4
-        || data[0] != 32'h0000_4018 || data[1] != 32'h8 || data[2] != 32'h1
-        || data[3] != 32'h0004_0084)
-      report_error("SCAN_TIMING to LOOP after core reset not at reset values");
-
-    // retrain from the core reset
-    host.write1(REG_LOOP, {8'h00, 16'(FAST_SETTLE), 4'd8, 4'd4});
-    start_training();
-    expect_link_up("after core_rst_n");
-    wait_beats(500);
-    host.read1(REG_CONFIG, value);
-    if (value != 32'h0000_00F1)
-      report_error($sformatf("CONFIG %08h after the write at reset release", value));
+  task automatic run_chan_reset_edge();
+    default_wires();
+    bring_up(1'b1, FAST_SETTLE);
+    for (int n = 0; n < CHANNELS; n++)
+      reset_alone(n);
   endtask
 
   // ==========================================================================
@@ -854,6 +835,9 @@ module d2drx_tb;
     if (overflows == 0)
       report_error($sformatf("no overflow in %0d phases with one word of skew beyond the range",
                              beyond_phases));
+
+    set_wire(0, 11, random_range(0, DEFAULT_DELAY), 0, 16, 4, FAULT_NONE);
+    deskew_straddle();
   endtask
 
   task automatic slip_word_clocks(input longint delay_fs);
@@ -915,6 +899,8 @@ module d2drx_tb;
       expect_link_up($sformatf("retrain %0d", round));
       wait_beats(1000);
     end
+
+    train_reset();
   endtask
 
   // ==========================================================================
@@ -1292,6 +1278,385 @@ module d2drx_tb;
   endtask
 
   // ==========================================================================
+  // Lanes a frame apart in DESKEW
+  // ==========================================================================
+  // The DESKEW write leaves a few tens of cycles after the last lane locks,
+  // just after a marker, so it never reaches two channels on either side of
+  // the next one. The same split start is made by a burst error on the late
+  // channels once DESKEW is written. Their aligners lose lock, miss the marker
+  // and start a frame or more after the early channels.
+  localparam int     STRADDLE_BURST = 2;
+  localparam longint STRADDLE_PHASE_FS [CHANNELS] = '{0, 900_000, 300_000, 600_000};
+
+  task automatic burst(input int channel, input int words);
+    case (channel)
+      0:       link[0].u_model.burst_words = words;
+      1:       link[1].u_model.burst_words = words;
+      2:       link[2].u_model.burst_words = words;
+      default: link[3].u_model.burst_words = words;
+    endcase
+  endtask
+
+  function automatic longint word_count_of(input int channel);
+    case (channel)
+      0:       return link[0].u_model.word_count;
+      1:       return link[1].u_model.word_count;
+      2:       return link[2].u_model.word_count;
+      default: return link[3].u_model.word_count;
+    endcase
+  endfunction
+
+  task automatic run_deskew_straddle();
+    default_wires();
+    bring_up(1'b1, FAST_SETTLE);
+    wait_beats(300);
+    deskew_straddle();
+  endtask
+
+  task automatic deskew_straddle();
+    logic [31:0] status;
+    logic [3:0]  late;
+    int          state;
+
+    // word clocks out of phase, channel 1 last
+    start_training();
+    for (int n = 0; n < CHANNELS; n++)
+      clocks.slip(n, STRADDLE_PHASE_FS[n]);
+    expect_link_up("deskew_straddle: word clocks out of phase");
+    wait_beats(300);
+
+    // channel 1 late, then channels 0, 2 and 3 late
+    for (int round = 0; round < 2; round++) begin
+      late = (round == 0) ? 4'b0010 : 4'b1101;
+      start_training();
+      train(1'b1, 0, 30000, state, ST_DESKEW, 10);
+      if (state != ST_DESKEW)
+        report_error($sformatf("deskew_straddle %0d: training ended in state %0d before DESKEW",
+                               round, state));
+      $display("deskew_straddle %0d: DESKEW seen at frame word %0d of channel 0", round,
+               word_count_of(0) % FRAME_WORDS);
+      for (int c = 0; c < CHANNELS; c++)
+        if (late[c])
+          burst(c, STRADDLE_BURST);
+
+      expect_link_up($sformatf("deskew_straddle %0d", round));
+      host.read1(REG_STATUS, status);
+      $display("deskew_straddle %0d: STATUS %08h, %0d deskew retries", round, status,
+               status[19:18]);
+      if (status[15:12] != 4'h0)
+        report_error($sformatf("deskew_straddle %0d: STATUS %08h, ERROR set", round, status));
+      wait_beats(1000);
+    end
+  endtask
+
+  // ==========================================================================
+  // Each reset alone
+  // ==========================================================================
+  // A channel reset falls a small offset before a core edge, and both flit
+  // flags are sampled after each of the next six edges. Zero-delay simulation
+  // shows the edge at which each flag falls and that neither changes between
+  // edges, but not a metastable synchronizer. Every port that takes transfers
+  // is used in the first core cycle after the release.
+  localparam int     CORE_RESET = CHANNELS;
+  localparam longint EDGE_OFFSET_FS [CHANNELS] = '{1, 2_000, 20_000, 150_000};
+
+  task automatic reset_alone(input int which);
+    string       name;
+    bit          core;
+    logic [31:0] margin;
+    logic [31:0] values [$];
+    logic [31:0] value;
+    logic [3:0]  response;
+    logic [31:0] data [$];
+    logic [3:0]  moving;
+
+    core   = (which == CORE_RESET);
+    name   = core ? "core_rst_n" : $sformatf("rx_wrst%0d_n", which);
+    margin = 32'(random_range(9, 40));
+    host.write1(REG_MARGIN, margin);
+    wait_beats(random_range(200, 600));
+
+    // channels whose loops have left code 64
+    for (int c = 0; c < channel_count; c++) begin
+      moving[c] = 1'b0;
+      for (int w = 0; w < wire_count; w++)
+        moving[c] |= (afe_pi_code[c][7*w +: 7] !== 7'd64);
+    end
+
+    // assertion in mid-traffic, core_rst_n inside a write packet
+    if (core) begin
+      values = '{32'h0000_3008, 32'h0000_0009, 32'h0000_0002};
+      host.post_write(REG_SCAN_TIMING, values);
+      while (mgmt_req_valid !== 1'b1 || mgmt_req_ready !== 1'b1)
+        @(posedge core_clk);
+      #(random_range(1000, 880000) * 1fs);
+      core_rst_n = 1'b0;
+      expect_core_drop(name);
+      host.forget();
+      eot_armed = 1'b0;
+      host.post_write(REG_CONFIG, '{32'h0000_00F1});
+      host.post_read(REG_ID, 1);
+      host.post_read(REG_SCAN_TIMING, 4);
+    end else begin
+      channel_reset_at_edge(which, name);
+    end
+
+    // nothing taken or delivered while asserted
+    repeat (random_range(8, 40)) begin
+      @(posedge core_clk);
+      #(POST_EDGE);
+      if (fa_valid !== 1'b0 || fa_link_up !== 1'b0)
+        report_error($sformatf("%s: fa_valid %b fa_link_up %b while asserted", name, fa_valid,
+                               fa_link_up));
+      if (core && mgmt_req_ready !== 1'b0)
+        report_error($sformatf("%s: mgmt_req_ready %b while asserted", name, mgmt_req_ready));
+    end
+    if (core) begin
+      check_reset_ports(4'hF, 1'b1, name);
+    end else begin
+      check_reset_ports(4'(1 << which), 1'b1, name);
+      for (int c = 0; c < channel_count; c++)
+        if (c != which && moving[c] && afe_pi_code[c] === {WIRES{7'd64}})
+          report_error($sformatf("%s: loops of channel %0d back at code 64", name, c));
+      host.read1(REG_STATUS, value);
+      if (value[3:0] != 4'(ST_SETTLE) || value[4])
+        report_error($sformatf("%s: STATUS %08h while asserted, expected SETTLE", name, value));
+      host.read1(REG_MARGIN, value);
+      if (value != margin)
+        report_error($sformatf("%s: MARGIN %08h while asserted, expected %08h", name, value,
+                               margin));
+    end
+
+    // release, then requests, fa_retrain and front-end words in the first cycle
+    random_phase();
+    if (core) begin
+      core_rst_n = 1'b1;
+    end else begin
+      rx_wrst_n[which] = 1'b1;
+      host.post_read(REG_ID, 1);
+      host.post_write(REG_MARGIN, '{margin + 32'd1});
+      host.post_read(REG_MARGIN, 1);
+      fork
+        first_codes(which, name);
+      join_none
+    end
+    @(posedge core_clk);
+    #(POST_EDGE);
+    if (core && mgmt_req_ready !== 1'b0)
+      report_error($sformatf("%s: mgmt_req_ready high at the first edge after release", name));
+    #(DRIVE_DELAY);
+    fa_retrain = 1'b1;
+    if (mgmt_req_valid !== 1'b1)
+      report_error($sformatf("%s: no request in the first cycle after release", name));
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    fa_retrain = 1'b0;
+    if (fa_valid !== 1'b0 || fa_link_up !== 1'b0)
+      report_error($sformatf("%s: fa_valid %b fa_link_up %b after release", name, fa_valid,
+                             fa_link_up));
+
+    // requests served normally
+    host.wait_idle();
+    if (core) begin
+      host.take(response, data);
+      if (response != RSP_DONE)
+        report_error($sformatf("%s: CONFIG write after release: STATUS %0d", name, response));
+      host.take(response, data);
+      if (response != RSP_DONE || data.size() != 1 || data[0] != BLOCK_ID)
+        report_error($sformatf("%s: ID read after release", name));
+      host.take(response, data);
+      if (response != RSP_DONE || data.size() != 4 || data[0] != 32'h0000_4018 || data[1] != 32'h8
+          || data[2] != 32'h1 || data[3] != 32'h0004_0084)
+        report_error($sformatf("%s: SCAN_TIMING to LOOP not at reset values", name));
+      host.read(REG_RETIRE, 8, response, data);
+      foreach (data[i])
+        if (data[i] != 32'h0)
+          report_error($sformatf("%s: RETIRE or LOCK word %0d is %08h", name, i, data[i]));
+      host.read1(REG_STATUS, value);
+      if (value[3:0] == 4'(ST_IDLE))
+        report_error($sformatf("%s: STATUS %08h, no training after release", name, value));
+    end else begin
+      host.take(response, data);
+      if (response != RSP_DONE || data.size() != 1 || data[0] != BLOCK_ID)
+        report_error($sformatf("%s: ID read after release", name));
+      host.take(response, data);
+      if (response != RSP_DONE)
+        report_error($sformatf("%s: MARGIN write after release: STATUS %0d", name, response));
+      host.take(response, data);
+      if (response != RSP_DONE || data.size() != 1 || data[0] != margin + 32'd1)
+        report_error($sformatf("%s: MARGIN read after release", name));
+      host.read(REG_CONFIG, 1, response, data);
+      if (response != RSP_DONE || data.size() != 1 || data[0] != 32'h0000_00F1)
+        report_error($sformatf("%s: CONFIG changed by the reset", name));
+    end
+
+    // training after the release
+    if (core) begin
+      host.write1(REG_LOOP, {8'h00, 16'(FAST_SETTLE), 4'd8, 4'd4});
+      start_training();
+    end
+    expect_link_up($sformatf("after %s", name));
+    wait_beats(500);
+    if (core) begin
+      host.read1(REG_CONFIG, value);
+      if (value != 32'h0000_00F1)
+        report_error($sformatf("%s: CONFIG %08h after the write at release", name, value));
+    end
+  endtask
+
+  // Nine core periods are exactly one clock-source frame, so the reset lands
+  // its offset before the ninth edge after the cadence samples.
+  task automatic channel_reset_at_edge(input int channel, input string name);
+    logic [8:0] cadence;
+    logic [5:0] valid_after;
+    logic [5:0] link_after;
+    int         link_fall;
+
+    for (int k = 0; k < 9; k++) begin
+      @(posedge core_clk);
+      #(POST_EDGE);
+      cadence[k] = fa_valid;
+      if (fa_link_up !== 1'b1)
+        report_error($sformatf("%s: link down before the reset", name));
+    end
+    #(clocks.frame_fs * 1fs - EDGE_OFFSET_FS[channel] * 1fs - POST_EDGE);
+    rx_wrst_n[channel] = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      @(posedge core_clk);
+      #(POST_EDGE);
+      valid_after[k] = fa_valid;
+      link_after[k]  = fa_link_up;
+    end
+
+    // both flags fall on one edge, fa_valid on its cadence until then
+    link_fall = -1;
+    for (int k = 5; k >= 0; k--)
+      if (link_after[k] !== 1'b1)
+        link_fall = k;
+    if ($isunknown({valid_after, link_after}))
+      report_error($sformatf("%s: unknown flit flag after the reset", name));
+    if (link_fall < 0) begin
+      report_error($sformatf("%s: fa_link_up high six core edges after the reset", name));
+    end else begin
+      $display("%s %0d fs before a core edge: fa_link_up low from core edge %0d", name,
+               EDGE_OFFSET_FS[channel], link_fall + 1);
+      if (link_fall + 1 != CHANNEL_DROP_EDGE && link_fall + 1 != CHANNEL_DROP_LATE)
+        report_error($sformatf("%s: fa_link_up fell at core edge %0d, expected %0d or %0d", name,
+                               link_fall + 1, CHANNEL_DROP_EDGE, CHANNEL_DROP_LATE));
+      for (int k = 0; k < 6; k++) begin
+        if (k < link_fall && valid_after[k] !== cadence[(8 + k) % 9])
+          report_error($sformatf("%s: fa_valid %b at core edge %0d, before fa_link_up fell", name,
+                                 valid_after[k], k + 1));
+        if (k >= link_fall && (valid_after[k] !== 1'b0 || link_after[k] !== 1'b0))
+          report_error($sformatf("%s: fa_valid %b fa_link_up %b at core edge %0d", name,
+                                 valid_after[k], link_after[k], k + 1));
+      end
+    end
+  endtask
+
+  // loops from code 64 in the first word-clock cycle after release
+  task automatic first_codes(input int channel, input string name);
+    case (channel)
+      0:       @(posedge rx_wclk[0]);
+      1:       @(posedge rx_wclk[1]);
+      2:       @(posedge rx_wclk[2]);
+      default: @(posedge rx_wclk[3]);
+    endcase
+    #(POST_EDGE);
+    if (afe_pi_code[channel] !== {WIRES{7'd64}})
+      report_error($sformatf("%s: afe%0d_pi_code not 64 in the first word-clock cycle", name,
+                             channel));
+  endtask
+
+  // ==========================================================================
+  // Channel resets during training
+  // ==========================================================================
+  task automatic run_train_reset();
+    default_wires();
+    power_on();
+    train_reset();
+  endtask
+
+  // A reset in the eye scan and one in DESKEW. The scan's results must be
+  // discarded, and SKIP_SCAN keeps the restarted training short.
+  task automatic train_reset();
+    logic [31:0] value;
+    bit          first_done;
+    longint      deadline;
+    int          state;
+
+    configure(1'b0, SCAN_LOOP);
+    start_training();
+
+    // into the eye scan, past its first wire
+    deadline = core_cycles + 30000;
+    do begin
+      wait_cycles(300);
+      first_done = 1'b1;
+      for (int c = 0; c < channel_count; c++) begin
+        host.read1(REG_EYE + 16'(32 * c), value);
+        first_done &= value[31];
+      end
+    end while (!first_done && core_cycles < deadline);
+    if (!first_done)
+      report_error("train_reset: no eye result before the reset in the scan");
+
+    host.write1(REG_CONFIG, 32'h0000_00F1);
+    wait_cycles(random_range(100, 2000));
+    host.read1(REG_STATUS, value);
+    if (value[3:0] != 4'(ST_SCAN) || !value[6])
+      report_error($sformatf("train_reset: STATUS %08h before the reset, expected a scan", value));
+    pulse_in_training(2, "train_reset: rx_wrst2_n in the eye scan");
+    check_eyes_cleared("train_reset: after the reset in the eye scan");
+
+    // to DESKEW, then the second pulse
+    train(1'b1, 0, 30000, state, ST_DESKEW, 10);
+    if (state != ST_DESKEW)
+      report_error($sformatf("train_reset: training ended in state %0d before DESKEW", state));
+    wait_cycles(random_range(0, 400));
+    pulse_in_training(1, "train_reset: rx_wrst1_n in DESKEW");
+
+    expect_link_up("train_reset: after the reset in DESKEW");
+    for (int c = 0; c < CHANNELS; c++)
+      if (map_seen[c] !== 18'h0)
+        report_error($sformatf("train_reset: RETIRE[%0d] %05h in MAP_WAIT", c, map_seen[c]));
+    check_eyes_cleared("train_reset: after link up");
+    wait_beats(1000);
+  endtask
+
+  // training held at SETTLE through the pulse and run from SETTLE after it
+  task automatic pulse_in_training(input int channel, input string step);
+    logic [31:0] status;
+
+    #(random_range(1000, 880000) * 1fs);
+    rx_wrst_n[channel] = 1'b0;
+    wait_cycles(CHANNEL_DROP_LATE + 2);
+    host.read1(REG_STATUS, status);
+    if (status[3:0] != 4'(ST_SETTLE) || status[4] || status[6])
+      report_error($sformatf("%s: STATUS %08h, expected SETTLE with no scan running", step,
+                             status));
+    wait_cycles(random_range(20, 200));
+    check_reset_ports(4'(1 << channel), 1'b0, step);
+    random_phase();
+    rx_wrst_n[channel] = 1'b1;
+    wait_cycles(CHANNEL_DROP_LATE + 2);
+    host.read1(REG_STATUS, status);
+    if (status[3:0] != 4'(ST_SETTLE))
+      report_error($sformatf("%s: STATUS %08h after the release, expected SETTLE", step, status));
+  endtask
+
+  // a discarded scan leaves every EYE word at 0
+  task automatic check_eyes_cleared(input string step);
+    logic [31:0] eyes [$];
+    for (int c = 0; c < channel_count; c++) begin
+      read_eyes(c, eyes);
+      foreach (eyes[w])
+        if (eyes[w] !== 32'h0)
+          report_error($sformatf("%s: EYE[%0d][%0d] %08h, expected 0", step, c, w, eyes[w]));
+    end
+  endtask
+
+  // ==========================================================================
   // Partner patterns against the model's first words
   // ==========================================================================
   logic [15:0] first_words [2 * PATTERNS];
@@ -1337,19 +1702,22 @@ module d2drx_tb;
     check_patterns();
 
     case (test_name)
-      "workload":    run_workload();
-      "resets":      run_resets();
-      "stuck":       run_stuck();
-      "closed":      run_closed();
-      "skew":        run_skew();
-      "offsets":     run_offsets();
-      "retrain":     run_retrain();
-      "mgmt":        run_mgmt();
-      "loop":        run_loop();
-      "partner_map": run_partner_map();
-      "eot":         run_eot();
-      "scan_clock":  run_scan_clock();
-      default:       report_error($sformatf("unknown test %s", test_name));
+      "workload":        run_workload();
+      "resets":          run_resets();
+      "stuck":           run_stuck();
+      "closed":          run_closed();
+      "skew":            run_skew();
+      "offsets":         run_offsets();
+      "retrain":         run_retrain();
+      "mgmt":            run_mgmt();
+      "loop":            run_loop();
+      "partner_map":     run_partner_map();
+      "eot":             run_eot();
+      "scan_clock":      run_scan_clock();
+      "deskew_straddle": run_deskew_straddle();
+      "chan_reset_edge": run_chan_reset_edge();
+      "train_reset":     run_train_reset();
+      default:           report_error($sformatf("unknown test %s", test_name));
     endcase
 
     $display("FIGURE cycles %0d", core_cycles);

@@ -138,7 +138,9 @@ module link_model
   // ==========================================================================
   // Sampling, one word per wire at each rising edge
   // ==========================================================================
-  longint      word_count = 0;
+  // A burst sends the next burst_words partner words inverted on every wire.
+  longint      word_count  = 0;
+  int          burst_words = 0;
   logic [15:0] sent_last     [WIRES];
   logic [15:0] received_now  [WIRES];
   logic [15:0] received_last [WIRES];
@@ -176,6 +178,8 @@ module link_model
 
       // received serial stream, one word ahead
       sent          = partner_word(w, word_count + 1 - longint'(bit_delay[w] >> 4));
+      if (burst_words > 0)
+        sent = ~sent;
       received_next = 16'({sent, sent_last[w]} >> (16 - (bit_delay[w] & 15)));
       sent_last[w]  = sent;
       window        = {received_next, received_now[w], received_last[w]};
@@ -226,6 +230,8 @@ module link_model
 
     if (loop_active)
       loop_index++;
+    if (burst_words > 0)
+      burst_words--;
     word_count++;
 
     afe_data <= data_bus;

@@ -68,7 +68,7 @@ library (d2drx_afe_ff) {
   }
 
   cell (d2drx_afe) {
-    area : 2480 ;
+    area : 3488.4 ;
     dont_touch : true ;
     dont_use : true ;
     interface_timing : true ;
