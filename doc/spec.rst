@@ -603,10 +603,14 @@ between channels (section 2.1). Phase wander
 after deskew is taken from the same range, so a link with arrival skew s
 keeps (D - 10.4 - s) ns for wander.
 
-The testbench keeps the four word clocks in phase, so the two columns across
-channels are derived, not simulated. Its synchronizers never resolve late,
-because Verilator flops have no metastability, so the one-cycle slips in the
-budget are not exercised.
+The main testbench keeps the four word clocks in phase, and its
+synchronizers never resolve late, because Verilator flops have no
+metastability. The slip testbench (``make bench-slip``, section 16) replaces
+the synchronizers with models that resolve late at random and offsets the
+word clocks between channels. Its results are given in section 16. They
+leave this range open (review finding R9), because with random slips 2.6 ns
+between channels never overflows and with every change slipped the stated
+edges fail at some phases.
 
 The reference model gives an independent bound (``python3
 model/gen_vectors.py --deskew``). It sweeps two lanes over every position
@@ -1294,12 +1298,13 @@ time of its first stage, so its model delays a release in the window by one
 edge in the same way. Assertion stays asynchronous. The seed, the share of late
 changes (50% by default) and the window are set by ``+slip_seed``,
 ``+slip_percent`` and ``+slip_window_ps``, and ``+reset_slip_percent`` sets
-the share for ``reset_sync`` alone. At 100% and a window of 0, the
-latest change before every edge is one edge late, which comes closest to the
-assumption of the deskew budget in section 6.5 that every crossing may slip. Before the runs, a Gray counter at 889 ps and 400 reset releases
-are driven into a 1 ns clock through the models, and the share of late
-changes in the window must lie within 10 points of the setting. The same check
-fails on the plain cells (0 of 2,496 changes late).
+the share for ``reset_sync`` alone. At 100% and no window, the latest change
+before every edge is one edge late, which comes closest to the assumption of
+the deskew budget in section 6.5 that every crossing may slip. Before the
+runs, a Gray counter stepping every 889 ps and 400 reset releases are driven
+into a 1 ns clock through the models, and the share of late changes in the
+window must lie within 10 points of the setting. The same check fails on the
+plain cells (0 of 2,496 changes late).
 
 The word clocks are put out of phase by ``+wclk_offset_ps`` of the clock
 source, which delays each word clock, and with it the partner's words, after
@@ -1307,36 +1312,36 @@ its first edges. These runs are ``workload`` runs with ``+delay=0``, so every
 lane of a channel starts in the same word and the start spread between
 channels equals the offset. In the ``late`` sets channel 0 lags the other three
 channels, and in the ``early`` sets it leads them. Each set moves all four
-clocks together over 9 ns against ``core_clk`` in 16 steps, or 8 steps with
-every crossing late. One word beyond the range, a run passes if it either
-trains to FAILED with ERROR set (overflow) or delivers every flit correctly,
-and the set must overflow at least once. The results are given in the next
-table.
+clocks together over 9 ns against ``core_clk`` in 16 steps, or 8 steps at
+100%. One word beyond the range, a run passes if it either trains to FAILED
+with ERROR set (overflow) or delivers every flit correctly, and the set must
+overflow at least once. The results are given in the next table.
 
 .. table:: Runs of make bench-slip at depth 11
 
-   ==========================================  ============  ======  ==============================================
-   Runs                                        Slips         Phases  Result
-   ==========================================  ============  ======  ==============================================
-   ``workload_s1`` to ``s3``                   50%, 111 ps   random  pass, 1024 Gb/s
-   ``resets_s1`` to ``s3``                     50%, 111 ps   random  pass
-   ``skew_s1`` to ``s3``                       50%, 111 ps   4, 16   pass, 3 words overflow at 2, 3 and 2 of 16
-   ``skew_every``                              every         4, 16   fail, 2 words overflow at 2 of 4 phases
-   ``late_1600``, ``early_1600``               50%, 111 ps   16      pass at every phase
-   ``spread_1600`` (0, 0.53, 1.07 and 1.6 ns)  50%, 111 ps   16      pass at every phase
-   ``late_1600_every``, ``early_1600_every``   every         8       fail at 2 of 8 phases each
-   ``late_2600``, ``early_2600``               50%, 111 ps   16      link up at every phase, no overflow (miss)
-   ``late_3600``, ``early_3600``               50%, 111 ps   16      overflow at 9 of 16 phases each
-   ==========================================  ============  ======  ==============================================
+   ==========================================  ===============  ======  ==========================================
+   Runs                                        Slips            Phases  Result
+   ==========================================  ===============  ======  ==========================================
+   ``workload_s1`` to ``s3``                   50%, 111 ps      random  pass, 1024 Gb/s
+   ``resets_s1`` to ``s3``                     50%, 111 ps      random  pass
+   ``skew_s1`` to ``s3``                       50%, 111 ps      4, 16   pass, 3 words overflow at 2, 3 and 2 of 16
+   ``skew_every``                              100%, no window  4, 16   fail, 2 words overflow at 2 of 4 phases
+   ``late_1600``, ``early_1600``               50%, 111 ps      16      pass at every phase
+   ``spread_1600`` (0, 0.53, 1.07 and 1.6 ns)  50%, 111 ps      16      pass at every phase
+   ``late_1600_every``, ``early_1600_every``   100%, no window  8       fail at 2 of 8 phases each
+   ``late_2600``, ``early_2600``               50%, 111 ps      16      link up at every phase, no overflow (miss)
+   ``late_3600``, ``early_3600``               50%, 111 ps      16      overflow at 9 of 16 phases each
+   ==========================================  ===============  ======  ==========================================
 
 With slips in the window, both stated edges hold, 2 words within a channel
 and 1.6 ns between channels. Across channels the range is wider than stated.
 At 2.6 ns every phase trains with every flit correct, so the set one word
 beyond sees no overflow and fails as a miss, and overflow appears at 3.6 ns.
-With every crossing late, both edges fail at some phases. ``skew_every``
+At 100% with no window, both edges fail at some phases. ``skew_every``
 ends its first training with STATUS 0001f029, and the failing cross-channel
 runs with 0001e029 (channel 0 late) and 00011029 (channel 0 early), which is
 in line with the reference model's bound of 1.78 words when every crossing may
-slip. No run brought the link up with a wrong flit. The target took 1,995 s
-with two jobs, of which 1,813 s were the Verilator build and 182 s the 138
-runs. These runs are not among the bench runs of the sign-off.
+slip. No run brought the link up with a wrong flit. On the RTL and testbench
+of commit 36da4a3 the target took 1,936 s with two jobs, of which 1,735 s were
+the Verilator build and 200 s the model check and the 138 runs. These runs are
+not among the bench runs of the sign-off.
