@@ -142,8 +142,8 @@ not counted (4 d2drx_chan, 8 fakeregfile_128x64).
    Output stage                   1   2,540  1,118      1,038       491.7   12.3%
    Clock muxes, resets, glue             11      2          1         1.4    0.1%
    Total                             20,701  4,611      3,539     3,110.5  100.0%
-   Flow synthesis                    20,826                       3,101.2
-   Difference                          -125                          +9.3
+   Flow synthesis                    20,701                       3,110.5
+   Difference                             0                           0.0
    =========================  =====  ======  =====  =========  ==========  ======
 
 The growth from synthesis to the placed layout is given in the next table, by
@@ -154,16 +154,16 @@ the flow's own cell types.
    =============================  ================  ================  ======  ==========  ==========  ======
    Cell type                      Partition synth.  Partition layout  Growth  Top synth.  Top layout  Growth
    =============================  ================  ================  ======  ==========  ==========  ======
-   Flops                                     8,382             8,365     -17       4,559       4,559       0
+   Flops                                     8,382             8,365     -17       4,611       4,611       0
    Clock gates                                 221               221       0          92          92       0
-   Multi-input gates                        31,353            31,335     -18      10,613      10,613       0
-   Inverters                                 6,675             6,657     -18       3,594       3,594       0
-   Clock inverters                               0               284    +284           0         149    +149
-   Other buffers                             2,951                16  -2,935       1,941          20  -1,921
-   Repair, port and hold buffers                 0             5,329  +5,329           0       9,632  +9,632
-   Clock tree buffers                            0             1,514  +1,514           0         671    +671
-   Tie cells                                   114                10    -104          27         560    +533
-   Total                                    49,696            53,731  +4,035      20,826      29,890  +9,064
+   Multi-input gates                        31,353            31,335     -18      10,607      10,609      +2
+   Inverters                                 6,675             6,657     -18       3,539       3,539       0
+   Clock inverters                               0               284    +284           0         147    +147
+   Other buffers                             2,951                16  -2,935       1,824          22  -1,802
+   Repair, port and hold buffers                 0             5,329  +5,329           0       9,807  +9,807
+   Clock tree buffers                            0             1,514  +1,514           0         672    +672
+   Tie cells                                   114                10    -104          28         560    +532
+   Total                                    49,696            53,731  +4,035      20,701      30,059  +9,358
    =============================  ================  ================  ======  ==========  ==========  ======
 
 .. End of generated tables.

@@ -38,6 +38,11 @@ set before [snapshot $block]
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 
+# Wires that routing made longer than global routing had them can break the
+# slew limit at sign-off (0.34 ns into u_eyescan/place8092 against 0.32 on
+# the first ECO database), so design repair runs first, with a margin.
+repair_design -slew_margin 10 -cap_margin 10
+
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
