@@ -178,30 +178,32 @@ whose related pin is an output.
 ========
 
 The block has one supply, VDD, and one ground, VSS. The top's M8 and M9 mesh
-covers the whole outline and is the block's supply connection. The static
-drop is analysed from feed points on M9, taken as a 36 um square bump array
-from the block's south-west corner with the rails on alternate sites: VDD
-at (18 + 72i, 18 + 72j) um and VSS at (54 + 72i, 54 + 72j) um, 18 VDD and
-10 VSS sites (D2DRX Specification, section 11). The chip's bump map replaces
-this assumption.
+(1.6 um straps at 5.4 um a net) covers the whole outline and is the block's
+supply connection. The static drop is analysed from an assumed array of
+micro-bumps at a pitch of 32.047 um, 6 x 12 sites over the outline, with
+VDD and VSS on a checkerboard, 36 sites each. Every corner has a bump
+22.7 um away, and each bump feeds the M8 and M9 crossings of its net under a
+16 um pad (D2DRX Specification, section 11). The chip's bump map replaces
+this assumption, and its pitch must stay within 32 um or the drop must be
+analysed again.
 
 The drop limit of 3% per rail (21 mV at 0.70 V) is shared between the
 levels, because a partition's own drop adds to the drop at its pins. The
-figures of ``make signoff`` of 2026-12-20, with the top after
-``make top-eco``, are given in the next table.
+figures of the closure run (run record 2026-12-21-signoff-all) are given in
+the next table.
 
 .. table:: Power and static drop at TT
 
-   ==========  ============  ========================================  ==================
-   Level       Drop limit    Measured drop                             Power
-   ==========  ============  ========================================  ==================
-   partition   1.0% (7 mV)   0.49% (3.4 mV)                            31.2 mW each
-   top         2.0% (14 mV)  own cells VDD 3.91%, VSS 6.72% (not met)  153.7 mW, block
-   ==========  ============  ========================================  ==================
+   ==========  ============  ============================================  ================
+   Level       Drop limit    Measured drop                                 Power
+   ==========  ============  ============================================  ================
+   partition   1.0% (7 mV)   0.49% (3.4 mV)                                31.2 mW each
+   top         2.0% (14 mV)  VDD 1.16% (8.1 mV), VSS 1.54% (10.7 mV)       153.8 mW, block
+   ==========  ============  ============================================  ================
 
 The block's power includes the four partitions and each SRAM at 2 mW. Both
-figures come from the workload run on the final netlist. The drop in the package and above M9
-is outside these figures.
+figures come from the workload run on the final netlist. The drop in the
+package and above M9 is outside these figures.
 
 7. M7 reservation
 =================
@@ -274,8 +276,8 @@ same parasitics.
 
 The check (``scripts/check_views.py``) holds each view to the database that
 it came from, as given in the next table. On the databases of
-``make signoff`` of 2026-12-20, with the top after ``make top-eco``, all 60
-items passed.
+the closure run (run record 2026-12-21-signoff-all), with the top after its
+ECO stage, all 60 items passed.
 
 .. table:: View check
 
@@ -303,19 +305,22 @@ project's own script.
 10. Open items
 ==============
 
-The items below are open at this hand-off.
+The items below are open at this hand-off. Figures are those of the closure
+run (run record 2026-12-21-signoff-all).
 
-* The top is not signed off. Its sign-off after ``make top-eco`` reads
-  SIGNOFF OPEN: the static drop check is listed as a fault of the tool,
-  because it loads each partition as one node, and the project's own
-  measure over the top's cells exceeds the top's 2.0% (section 6).
-* Flat timing of the top after the ECO, with the flow's parasitics, reads
-  -11.0 ps of setup at SS on four paths from ``mgmt_req_valid`` to the
-  management decoder's clock-gate enables, which the sign-off passes at
-  +1.2 ps.
-* The block has 244,814 placed cells against about 117,000 in the
-  requirements.
-* ``make signoff`` does not yet run the ECO stage, so the top's hand-off
-  views come from the flow variant ``eco`` of its build.
+* Flat timing in shift mode misses hold by 11.6 ps at SS on two endpoints
+  and by 4.1 ps at FF on one, from a partition's ``u_count_buf/rd_valid`` to
+  the eye scan's ``count_valid_q`` and from its ``ch_error`` to the training
+  controller's ``error_q``. ``scan_clk`` reaches the partition's
+  ``core_clk`` branch about 140 ps before the top's own ``core_clk``
+  registers. Each level passes its own sign-off, whose partition views are
+  written in the functional mode.
+* The cross-channel deskew range is open (review finding R9). With random
+  synchronizer slips, 2.6 ns between channels never overflows, so the
+  overflow one word beyond the stated range is not seen. With every change
+  slipped, the stated edges fail at some phases (``make bench-slip``).
+* The block has 244,993 placed cells against the estimate of about 117,000
+  in the requirements (D2DRX Specification, section 2.1).
+* The testbench takes 40.1 s alone against an aim of under 40 s.
 * The AFE views are black boxes written from the budgets. The front end's
   own views replace them.

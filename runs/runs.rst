@@ -33,6 +33,9 @@ chan   e296903     11      route    +51.9 ps  0          +5.5 ps   0         0  
 top    4605a60     11      cts      failed    n.r.       n.r.      n.r.      n.r.   n.r.       2026-12-20-signoff-all 2
 top    2c1f938     11      route    -11.0 ps  -26.3 ps   -5.7 ps   0         0      29,470     2026-12-20-signoff-all 4
 top    93a0e12     11      eco      +1.2 ps   0          +3.5 ps   n.r.      0      29,890     2026-12-20-signoff-all 7
+top    5e990e2     11      route    -9.7 ps   -92.0 ps   -6.6 ps   0         0      29,516     2026-12-21-signoff-all 4
+top    36da4a3     11      eco      +5.9 ps   0          +6.1 ps   n.r.      0      30,059     2026-12-21-signoff-all 5
+top    04cea33     11      eco      +7.5 ps   0          +7.5 ps   n.r.      0      30,069     2026-12-21-signoff-all 5
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 
 Cells are placed standard cells besides taps; at the top they exclude the
@@ -45,6 +48,10 @@ routing fixes of commit cfa6264. The rows of 2026-12-20-signoff-all are
 ``make signoff`` from a clean checkout, with figures from its sign-off runs:
 the partition's hold is the worst of both modes at FF, the top's hold at FF
 (-28.9 ps at SS in func).
+The rows of 2026-12-21-signoff-all take the top's figures from its sign-off
+runs: the routed row from a run of the slack check on the routed database
+before the ECO, the ECO rows from the full sign-off, with hold the worst of
+both modes at FF.
 
 The sign-off verdicts of the routed databases are given in the next table.
 
@@ -56,6 +63,9 @@ top    top-route    SIGNOFF FAIL, 21 passed      slack, electrical, crossings, m
 chan   signoff-all  SIGNOFF PASS, 26 passed      none
 top    signoff-all  SIGNOFF FAIL, 21 passed      slack (setup -11.0 ps, hold -28.9 ps); ir open (tool); six checks on stale pending rows
 top    top-eco      SIGNOFF OPEN, 28 passed      none; ir open (tool)
+chan   closure      SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
+top    closure      SIGNOFF FAIL, 28 passed      electrical (slew, 3 pins), first ECO database
+top    closure      SIGNOFF PASS, 29 passed      none, second ECO database
 =====  ===========  ===========================  ==============================================
 
 The partition's placed area at depth 11 is 7,010.2 um2 at 56.4% utilization,

@@ -466,7 +466,7 @@ def check_top_cells_ir(block, ir_dir):
             continue
         partition_text = "none" if partition_worst is None else f"{partition_worst:.2f}%"
         record(name, worst, f"<= {limit:.1f}%", worst <= limit, "%",
-               f"at {where}; the partitions' single nodes, left out: {partition_text}")
+               f"at {where}; the partitions' pin nodes, left out: {partition_text}")
 
 
 # ============================================================================

@@ -211,7 +211,7 @@ write_report(os.path.join(OUT, "top_report_early.json"), "d2drx", 0.0, early=Tru
 write_report(os.path.join(OUT, "top_report_no_figure.json"), "d2drx", None)
 
 # Supply voltages as the sign-off's ir check writes them: the partitions'
-# single nodes drop far, the top's cells little; in the broken copy one cell
+# pin nodes drop far, the top's cells little; in the broken copy one cell
 # of the top drops 3% on VDD.
 def write_voltages(folder, cell_volts):
     os.makedirs(folder, exist_ok=True)
