@@ -69,7 +69,7 @@ are unchanged since), the top built at 5e990e2 and its ECO stage at 04cea33.
 | Skew, partition domains | at most 80 ps | rx_wclk 34.2 ps, core_clk 9.8 ps at SS | closure run, `make flat-timing` |
 | Skew, core_clk through the hierarchy | at most 100 ps | 79.5 ps at SS, 54.9 ps at FF over 8,743 registers | closure run, `make flat-timing` |
 | Scheduled offsets | each within 110 ps | SRAM pins -61.6 to -46.9 ps at SS, -43.7 to -30.3 ps at FF; partition core_clk registers +3.5 to +18.0 ps at SS | closure run, `make schedule` |
-| Hold-buffer area | under 8% of cell area per level | partition 2.74%, top 6.54% (3,424 cells, 551 of them from the ECO stage's delay cells) | closure run, `make layout-checks` |
+| Hold-buffer area | under 8% of cell area per level | partition 2.74%, top 6.54% (3,424 cells, 551 of them delay cells of the ECO stage) | closure run, `make layout-checks` |
 | M7 reservation | a third of the tracks free | 1,000 of 3,004 tracks blocked, no wire inside | closure run, `make layout-checks` |
 | Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.49% (3.4 mV); top VDD 1.16% (8.1 mV), VSS 1.54% (10.7 mV); 2.02% in all | closure run: sign-off, `make layout-checks` |
 | Scan chains | every chain shifts | 44 chains of both levels | closure run, `make scan-shift` |
@@ -82,7 +82,8 @@ are unchanged since), the top built at 5e990e2 and its ECO stage at 04cea33.
 
 ## Open items
 
-Each unmet item stands in `signoff/pending` with its figure.
+The testbench time stands in `signoff/pending` with its figures. The other
+items are misses of the project's own checks or open review findings.
 
 * Flat timing, shift mode: hold misses by 11.6 ps at SS on two endpoints
   and by 4.1 ps at FF on one, from a partition's `u_count_buf/rd_valid` to
@@ -92,7 +93,7 @@ Each unmet item stands in `signoff/pending` with its figure.
   passes, because the partition's views are written in the functional mode.
 * Cross-channel deskew range (review finding R9): with random synchronizer
   slips (`make bench-slip`), 2.6 ns between channels never overflows, so the
-  overflow one word beyond the stated range is not seen; with every change
+  overflow one word beyond the stated range is not seen. With every change
   slipped, the stated edges fail at some phases. Second-review case 3 is
   covered with a burst error that delays the late channels, because from the
   ports the DESKEW write always lands a few tens of cycles after a marker.
