@@ -78,7 +78,7 @@ are unchanged since), the top built at 5e990e2 and its ECO stage at 04cea33.
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90.0%; top 90.0%, control 85.0% | closure run, sign-off |
 | Size | about 117,000 placed cells (an estimate) | 4 x 53,731 + 30,069 = 244,993; 219,485 synthesized (D2DRX Specification, section 2.1) | closure run, sign-off |
 | Testbench time | under 40 s | 40.1 s alone; 46.5 s (partition) and 40.0 s (top) in the sign-off runs on a loaded machine (miss) | 36da4a3, `scripts/run_bench.sh`; closure run, sign-off |
-| CI time | aim of 20 minutes | 1,165 s (19.4 min) at 8d867f9 on a loaded machine; 947 s and 988 s pinned to 6 CPUs | CI dry runs in clean clones |
+| CI time | aim of 20 minutes | 846 s (14.1 min) at 7138b3b; 1,165 s at 8d867f9 beside the closure run | CI dry runs in clean clones with an empty HOME |
 
 ## Open items
 
@@ -145,7 +145,7 @@ synthesis and early sign-off, and the failing cases that need no placed
 partition. The partition's CI checks and early sign-off
 (`scripts/ci_flow.sh`) and the remaining cases then run side by side. Logs
 and step times are in `build/test/`. In a clean clone with an empty HOME it
-took 1,165 s at commit 8d867f9, with the closure run using the other cores.
+took 846 s at commit 7138b3b.
 
 `make signoff THREADS=8` builds both levels to GDS (`chan-abstract`,
 `top-final`, `top-eco`), runs `signoff run --record` on the partition beside
