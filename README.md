@@ -82,8 +82,8 @@ are unchanged since), the top built at 5e990e2 and its ECO stage at 04cea33.
 
 ## Open items
 
-The testbench time stands in `signoff/pending` with its figures. The other
-items are misses of the project's own checks or open review findings.
+Each open miss stands in `signoff/pending` with its figures: flat timing,
+the slip testbench and the testbench time. Size is not a target.
 
 * Flat timing, shift mode: hold misses by 11.6 ps at SS on two endpoints
   and by 4.1 ps at FF on one, from a partition's `u_count_buf/rd_valid` to
