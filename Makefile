@@ -4,6 +4,10 @@
 
 SHELL   := /bin/bash
 THREADS ?= 4
+# The partition's layout thread count (make signoff), and RELEASE=1 for the
+# release bars
+CHAN_THREADS ?= $(THREADS)
+RELEASE ?= 0
 
 .PHONY: all test lint bench model vectors pictures
 
@@ -54,7 +58,7 @@ TOP_FINAL  := build/flow_top/results/asap7/d2drx/eco/6_final.odb
 
 # Both levels to GDS, the sign-off command at each level, then the checks below
 signoff:
-	THREADS=$(THREADS) bash scripts/signoff_all.sh
+	THREADS=$(THREADS) CHAN_THREADS=$(CHAN_THREADS) RELEASE=$(RELEASE) bash scripts/signoff_all.sh
 
 # Every scan chain of both levels
 scan-shift:

@@ -7,6 +7,16 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+# The partition's layout is pinned to its own thread count, since a run
+# repeats exactly only at a fixed count.
+chan_threads=${CHAN_THREADS:-$threads}
+# RELEASE=1 runs the sign-off at each level with --release, whose record
+# check compares the run's figures with runs/signoff.csv before --record
+# writes them again.
+release_flag=
+if [ "${RELEASE:-0}" = 1 ]; then
+    release_flag=--release
+fi
 logs=build/signoff_all
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -20,9 +30,9 @@ source scripts/steps.sh
 # The partition's sign-off runs beside the top's build, on the other half of
 # the cores; the top's sign-off waits for both, since --record rewrites one
 # file.
-step build_chan make --no-print-directory chan-abstract CHAN_CORES="$threads"
+step build_chan make --no-print-directory chan-abstract CHAN_CORES="$chan_threads"
 step signoff_chan signoff run signoff/d2drx_chan.toml -j "$threads" \
-    --out build/signoff/d2drx_chan --record &
+    --out build/signoff/d2drx_chan --record $release_flag &
 chan_signoff=$!
 step build_top make --no-print-directory top-final TOP_CORES="$threads"
 step top_eco make --no-print-directory top-eco TOP_CORES="$threads"
@@ -33,7 +43,7 @@ wait "$chan_signoff"
 # ============================================================================
 
 step sram_view make --no-print-directory sram-view
-step signoff_top signoff run signoff/d2drx.toml -j "$threads" --out build/signoff/d2drx --record
+step signoff_top signoff run signoff/d2drx.toml -j "$threads" --out build/signoff/d2drx --record $release_flag
 
 # ============================================================================
 # The project's own checks
