@@ -67,8 +67,13 @@ chan-final: chan-route
 # One session a corner, so that the slow corner's clock-to-output stays out
 # of the fast view. The views read a copy of the SDC without the driving cell
 # on the clock ports, which write_timing_model would otherwise add to every
-# arc, and with the functional mode's case analysis, which the flow's SDC
-# leaves out; the clock latency is measured with the functional SDC. CHAN_VIEW_STAGE = 3_place gives early views from the placed partition,
+# arc, with scan_en held at 0 and test_mode left free. scan_clk then reaches
+# the registers through the clock muxes beside core_clk and rx_wclk, and the
+# views carry its arcs too: the top times the partitions' boundary in shift
+# mode with them, where scan_clk reaches the partitions' core_clk registers
+# about 140 ps before the top's. On the partition of the closure run, the
+# core_clk and rx_wclk arcs were at most 0.3 ps shorter with test_mode held
+# at 0. The clock latency is measured with the functional SDC. CHAN_VIEW_STAGE = 3_place gives early views from the placed partition,
 # whose unbuffered clock nets write_timing_model would time as a tree (757 to
 # 1120 ps on core_clk at SS); ideal_clock_views.py drops those arcs there.
 CHAN_CLOCK_PORTS := rx_wclk core_clk scan_clk
@@ -88,7 +93,7 @@ $(CHAN_LATENCY): $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).odb flow/d2drx_chan/clock_la
 		cp $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).spef $(CHAN_VIEWS).spef; fi
 	grep -v -E 'set_driving_cell .*\[get_ports \{($(subst $(eval) ,|,$(CHAN_CLOCK_PORTS)))\}\]' \
 		$(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).sdc > $(CHAN_VIEWS).sdc
-	printf 'set_case_analysis 0 [get_ports %s]\n' test_mode scan_en >> $(CHAN_VIEWS).sdc
+	printf 'set_case_analysis 0 [get_ports %s]\n' scan_en >> $(CHAN_VIEWS).sdc
 	$(foreach corner,slow fast typ,$(CHAN_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(notdir $(CHAN_VIEWS)) \
 		CORNERS=$(corner) LAYER_PARASITICS_FILE=flow/common/view_rc.tcl &&) true
 ifeq ($(CHAN_VIEW_STAGE),3_place)
