@@ -306,8 +306,16 @@ functional clocks. ``scan_en`` is then buffered like any other net, and
 hold is repaired on the shift paths as well. The partition's crossing
 exceptions name the functional clocks, so that hold into the synchronizers'
 first stages is repaired for ``scan_clk``, which clocks both trees in shift
-mode. The partition's timing views are written with the functional case
-analysis.
+mode.
+
+The partition's timing views for the top are written with ``scan_en`` held
+at 0 and ``test_mode`` free, so that they carry the arcs of ``scan_clk``
+beside those of ``core_clk`` and ``rx_wclk``. In shift mode ``scan_clk``
+reaches the partition's ``core_clk`` registers about 140 ps before the top's
+own registers, and the top's flow and sign-off time that boundary from these
+arcs. Views written with ``test_mode`` held at 0 had no ``scan_clk`` arc,
+and only flat timing saw the resulting hold misses (-11.6 ps at SS). Their
+functional arcs differ by at most 0.3 ps from those of the held views.
 
 4. Data path and latencies
 ==========================

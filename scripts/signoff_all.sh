@@ -10,13 +10,10 @@ threads=${THREADS:-8}
 # The partition's layout is pinned to its own thread count, since a run
 # repeats exactly only at a fixed count.
 chan_threads=${CHAN_THREADS:-$threads}
-# RELEASE=1 runs the sign-off at each level with --release, whose record
-# check compares the run's figures with runs/signoff.csv before --record
-# writes them again.
-release_flag=
-if [ "${RELEASE:-0}" = 1 ]; then
-    release_flag=--release
-fi
+# RELEASE=1 runs the sign-off at each level once more with --release, after
+# the recorded run, since the release's record check compares the figures
+# with the runs/signoff.csv that --record has just written.
+release=${RELEASE:-0}
 logs=build/signoff_all
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -31,8 +28,15 @@ source scripts/steps.sh
 # the cores; the top's sign-off waits for both, since --record rewrites one
 # file.
 step build_chan make --no-print-directory chan-abstract CHAN_CORES="$chan_threads"
-step signoff_chan signoff run signoff/d2drx_chan.toml -j "$threads" \
-    --out build/signoff/d2drx_chan --record $release_flag &
+chan_signoff() {
+    step signoff_chan signoff run signoff/d2drx_chan.toml -j "$threads" \
+        --out build/signoff/d2drx_chan --record
+    if [ "$release" = 1 ]; then
+        step release_chan signoff run signoff/d2drx_chan.toml -j "$threads" \
+            --out build/signoff/d2drx_chan_release --release
+    fi
+}
+chan_signoff &
 chan_signoff=$!
 step build_top make --no-print-directory top-final TOP_CORES="$threads"
 step top_eco make --no-print-directory top-eco TOP_CORES="$threads"
@@ -43,21 +47,28 @@ wait "$chan_signoff"
 # ============================================================================
 
 step sram_view make --no-print-directory sram-view
-step signoff_top signoff run signoff/d2drx.toml -j "$threads" --out build/signoff/d2drx --record $release_flag
+step signoff_top signoff run signoff/d2drx.toml -j "$threads" --out build/signoff/d2drx --record
 
 # ============================================================================
 # The project's own checks
 # ============================================================================
 
+# The release run of the top goes beside them.
+if [ "$release" = 1 ]; then
+    step release_top signoff run signoff/d2drx.toml -j "$threads" \
+        --out build/signoff/d2drx_release --release &
+fi
+
 # Each reads the signed-off databases and writes a folder of its own, so they
 # run side by side; the cases follow the checks that they break.
-step scan_shift make --no-print-directory scan-shift &
-step xsim make --no-print-directory xsim &
-step flat_timing make --no-print-directory flat-timing &
-step layout_checks make --no-print-directory layout-checks &
-step views make --no-print-directory views &
-step schedule make --no-print-directory schedule &
-wait
+checks=()
+step scan_shift make --no-print-directory scan-shift & checks+=($!)
+step xsim make --no-print-directory xsim & checks+=($!)
+step flat_timing make --no-print-directory flat-timing & checks+=($!)
+step layout_checks make --no-print-directory layout-checks & checks+=($!)
+step views make --no-print-directory views & checks+=($!)
+step schedule make --no-print-directory schedule & checks+=($!)
+wait "${checks[@]}"
 step flat_timing_case make --no-print-directory flat-timing-case &
 step views_case make --no-print-directory views-case &
 step schedule_case make --no-print-directory schedule-case &
