@@ -29,11 +29,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ============================================================================
 
 # Scan clock deselected and chains closed in functional mode. The flow's
-# SDC (d2drx.flow.sdc) leaves both ports free, so that scan_en is buffered
-# and shift paths get hold repair.
+# SDC (d2drx.flow.sdc) leaves these ports free, so that scan_en is buffered
+# and shift paths get hold repair. scan_clk is held low as the shift SDC
+# holds the functional clocks: the partitions' timing views carry its arcs,
+# and their own clock muxes, which test_mode deselects, are not seen here.
 if {![info exists ::scan_ports_free] || !$::scan_ports_free} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_clk]
 }
 
 # ============================================================================

@@ -240,7 +240,8 @@ On the databases of ``make signoff`` of 2026-12-20 all 44 chains shifted.
 ``scan_out`` is numbered as ``scan_in``. Each chain holds registers of one
 clock domain and one edge only. Reset synchronizers and the first stage of
 each synchronizer are in no chain. In functional mode ``test_mode`` and
-``scan_en`` must be 0.
+``scan_en`` must be 0, and ``scan_clk`` must be held low, as the functional
+SDC holds it.
 
 9. Hand-off views
 =================
@@ -306,15 +307,18 @@ project's own script.
 ==============
 
 The items below are open at this hand-off. Figures are those of the closure
-run (run record 2026-12-21-signoff-all).
+run (run record 2026-12-21-signoff-all) unless another run is named.
 
-* Flat timing in shift mode misses hold by 11.6 ps at SS on two endpoints
-  and by 4.1 ps at FF on one, from a partition's ``u_count_buf/rd_valid`` to
-  the eye scan's ``count_valid_q`` and from its ``ch_error`` to the training
-  controller's ``error_q``. ``scan_clk`` reaches the partition's
-  ``core_clk`` branch about 140 ps before the top's own ``core_clk``
-  registers. Each level passes its own sign-off, whose partition views are
-  written in the functional mode.
+* The partition's timing views carry the arcs of ``scan_clk``, so that the
+  top's sign-off times the partitions' boundary in shift mode, where
+  ``scan_clk`` reaches the partitions' ``core_clk`` registers about 140 ps
+  before the top's own. In the last full run (run record
+  2026-12-21-signoff-views) the top's sign-off failed on one such path,
+  ``u_chan2/ch_error`` into ``u_repair_ctrl/error_q[2]`` (-7.1 ps at SS),
+  and on ``scan_clk`` unconstrained in the functional mode. The ECO stage
+  now reads the flow's SDC and the functional SDC holds ``scan_clk`` at 0,
+  and no full run has had these fixes yet. Flat timing in that run also
+  missed setup by 2.7 ps at SS on two functional endpoints.
 * The cross-channel deskew range is open (review finding R9). With random
   synchronizer slips, 2.6 ns between channels never overflows, so the
   overflow one word beyond the stated range is not seen. With every change

@@ -36,6 +36,8 @@ top    93a0e12     11      eco      +1.2 ps   0          +3.5 ps   n.r.      0  
 top    5e990e2     11      route    -9.7 ps   -92.0 ps   -6.6 ps   0         0      29,516     2026-12-21-signoff-all 4
 top    36da4a3     11      eco      +5.9 ps   0          +6.1 ps   n.r.      0      30,059     2026-12-21-signoff-all 5
 top    04cea33     11      eco      +7.5 ps   0          +7.5 ps   n.r.      0      30,069     2026-12-21-signoff-all 5
+chan   77be970     11      route    +52.3 ps  0          +5.0 ps   0         0      53,731     2026-12-21-signoff-views 3
+top    70486de     11      eco      +2.0 ps   0          -5.0 ps   n.r.      0      30,577     2026-12-21-signoff-views 4
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 
 Cells are placed standard cells besides taps; at the top they exclude the
@@ -51,7 +53,10 @@ the partition's hold is the worst of both modes at FF, the top's hold at FF
 The rows of 2026-12-21-signoff-all take the top's figures from its sign-off
 runs: the routed row from a run of the slack check on the routed database
 before the ECO, the ECO rows from the full sign-off, with hold the worst of
-both modes at FF.
+both modes at FF. The rows of 2026-12-21-signoff-views are ``make signoff``
+from a clean clone with the partition's views carrying ``scan_clk``; their
+figures come from its sign-off runs, and the top's hold is shift mode at FF
+(-7.1 ps at SS, func +5.7 ps at FF).
 
 The sign-off verdicts of the routed databases are given in the next table.
 
@@ -66,6 +71,8 @@ top    top-eco      SIGNOFF OPEN, 28 passed      none; ir open (tool)
 chan   closure      SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
 top    closure      SIGNOFF FAIL, 28 passed      electrical (slew, 3 pins), first ECO database
 top    closure      SIGNOFF PASS, 29 passed      none, second ECO database
+chan   views        SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
+top    views        SIGNOFF FAIL, 27 passed      slack (shift hold, 1 endpoint), constrained (``scan_clk`` in func)
 =====  ===========  ===========================  ==============================================
 
 The partition's placed area at depth 11 is 7,010.2 um2 at 56.4% utilization,

@@ -3,17 +3,20 @@
 # ============================================================================
 
 # Run through the flow's 'run' target (make top-eco). It reads the routed
-# database with its SPEF and the functional SDC of sign-off, repairs hold and
-# then setup with the flow's margins, places the new and resized cells,
-# reroutes the nets whose pins changed, fills and writes 6_1_fill.odb and
-# its SDC under ECO_DIR, for the final stage of the ECO variant.
+# database with its SPEF and the flow's SDC, repairs hold and then setup with
+# the flow's margins, places the new and resized cells, reroutes the nets
+# whose pins changed, fills and writes 6_1_fill.odb and its SDC under
+# ECO_DIR, for the final stage of the ECO variant. The flow's SDC leaves
+# test_mode free and adds scan_clk, so that shift-mode paths are repaired
+# too: with the functional SDC alone, a partition's ch_error into the
+# training controller kept -7.3 ps of hold in shift mode at SS.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common load_database.tcl]
 load_database 6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set ::clock_tree_built 1
-source $::env(FUNC_SDC_FILE)
+source $::env(MODE_SDC_FILE)
 
 set block [ord::get_db_block]
 

@@ -27,19 +27,23 @@ output registers at the east edge (red).
 
 ## Status
 
-Both levels are **signed off**. In the closure run (run record
-2026-12-21-signoff-all) the partition `d2drx_chan` gives SIGNOFF PASS with
-27 checks (28 with `--release`), and the top `d2drx` SIGNOFF PASS with 29
-checks, on the routed top after its ECO stage. The project's own checks pass
-except flat timing in shift mode, which misses hold on two endpoints (Open
-items), so the block is not closed. The run spans commits: the top's layout
-was built at 5e990e2, the partition's sign-off ran at 36da4a3, and the top's
-ECO stage, sign-off and the checks at 04cea33. These commits differ from
-5e990e2 only in the testbench, the ECO stage and documents (run record,
-section 2). Runs are listed in
-`runs/runs.rst`.
+The block is **not signed off**. The last run with SIGNOFF PASS at both
+levels is the closure run (run record 2026-12-21-signoff-all): the partition
+`d2drx_chan` with 27 checks (28 with `--release`) and the top `d2drx` with
+29, on the top after its ECO stage. Its layouts come from commits 2c1f938
+(partition), 5e990e2 (top) and 04cea33 (ECO stage), and flat timing missed
+hold in shift mode on two endpoints there, which neither sign-off saw.
 
-Release 1.0 is not made, because the items under Open items remain.
+The partition's timing views now carry the arcs of `scan_clk` (commit
+77be970), so that the top's flow and sign-off time the partitions' boundary
+in shift mode. `make signoff` with them (run record 2026-12-21-signoff-views,
+commit 70486de) gave SIGNOFF PASS on the partition, also with `--release`,
+and SIGNOFF FAIL on the top: one shift-mode hold path (-7.1 ps at SS) that
+the ECO stage did not repair because it read the functional SDC, and
+`scan_clk` unconstrained in the functional mode. The ECO stage now reads the
+flow's SDC and the functional SDC holds `scan_clk` at 0, and no full run
+has had these two fixes yet. Release 1.0 is not made. Runs are listed in
+`runs/runs.rst`.
 
 **RTL freeze.** The RTL was frozen at commit ecc43b1. Two changes followed.
 `mgmt_req_ready` is gated by the decoder's synchronized reset (commit
@@ -51,15 +55,14 @@ of the second review of the plan and the flat-timing miss on
 reason from a report, a review or a failing test.
 
 The targets of the requirements are listed below against the measured
-results. "closure run" is the run of record 2026-12-21-signoff-all:
-`make signoff` with the partition's layout of commit 2c1f938 (its inputs
-are unchanged since), the top built at 5e990e2 and its ECO stage at 04cea33.
+results. "closure run" is the run of record 2026-12-21-signoff-all, and
+"views run" that of record 2026-12-21-signoff-views (commit 70486de).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS | 1.125 GHz met | partition +51.9 ps; top +7.5 ps; flat +3.3 ps | closure run: sign-off, `make flat-timing` |
+| Core clock setup, SS | 1.125 GHz met | closure run: partition +51.9 ps, top +7.5 ps, flat +3.3 ps; views run: partition +52.3 ps, top +2.0 ps, flat -2.7 ps on 2 endpoints (miss, own check) | sign-off, `make flat-timing` |
 | Word clock setup, SS | 1.0 GHz met | partition +51.9 ps, worst of both clocks | closure run, partition sign-off |
-| Hold, SS and FF | met in every mode | partition +5.5 ps at FF; top +7.5 ps at FF, +25.5 ps at SS; flat func +4.6 ps at FF, flat shift -11.6 ps at SS (2 endpoints) and -4.1 ps at FF (1 endpoint) (miss, own check) | closure run: sign-off, `make flat-timing` |
+| Hold, SS and FF | met in every mode | closure run: partition +5.5 ps at FF, top +7.5 ps at FF, flat shift -11.6 ps at SS (2 endpoints, miss); views run: partition +5.0 ps at FF, top func +5.7 ps at FF, top shift -7.1 ps at SS on 1 endpoint (miss, sign-off), flat shift -7.3 ps at SS and -4.8 ps at FF on the same endpoint | sign-off, `make flat-timing` |
 | Stream rate | `bench_stream_gbps` at least 1023.5 | 1024.000 Gb/s | closure run, bench |
 | Partition utilization | 57% at the start | 57.0% at floorplan, 61.1% routed | closure run, `make layout-checks` |
 | Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | closure run, `make layout-checks` |
@@ -69,7 +72,7 @@ are unchanged since), the top built at 5e990e2 and its ECO stage at 04cea33.
 | Skew, partition domains | at most 80 ps | rx_wclk 34.2 ps, core_clk 9.8 ps at SS | closure run, `make flat-timing` |
 | Skew, core_clk through the hierarchy | at most 100 ps | 79.5 ps at SS, 54.9 ps at FF over 8,743 registers | closure run, `make flat-timing` |
 | Scheduled offsets | each within 110 ps | SRAM pins -61.6 to -46.9 ps at SS, -43.7 to -30.3 ps at FF; partition core_clk registers +3.5 to +18.0 ps at SS | closure run, `make schedule` |
-| Hold-buffer area | under 8% of cell area per level | partition 2.74%, top 6.54% (3,424 cells, 551 of them delay cells of the ECO stage) | closure run, `make layout-checks` |
+| Hold-buffer area | under 8% of cell area per level | partition 2.74%; top 6.54% (closure run, 3,424 cells) and 7.31% (views run, 3,911 cells, 476 of them from the ECO stage) | `make layout-checks` |
 | M7 reservation | a third of the tracks free | 1,000 of 3,004 tracks blocked, no wire inside | closure run, `make layout-checks` |
 | Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.49% (3.4 mV); top VDD 1.16% (8.1 mV), VSS 1.54% (10.7 mV); 2.02% in all | closure run: sign-off, `make layout-checks` |
 | Scan chains | every chain shifts | 44 chains of both levels | closure run, `make scan-shift` |
@@ -77,20 +80,25 @@ are unchanged since), the top built at 5e990e2 and its ECO stage at 04cea33.
 | Coverage | 90% of lines and branches | partition 99.2% / 98.0%, top 98.2% / 96.3% | closure run, sign-off; CI |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90.0%; top 90.0%, control 85.0% | closure run, sign-off |
 | Size | about 117,000 placed cells (an estimate) | 4 x 53,731 + 30,069 = 244,993; 219,485 synthesized (D2DRX Specification, section 2.1) | closure run, sign-off |
-| Testbench time | under 40 s | 40.1 s alone; 46.5 s (partition) and 40.0 s (top) in the sign-off runs on a loaded machine (miss) | 36da4a3, `scripts/run_bench.sh`; closure run, sign-off |
-| CI time | aim of 20 minutes | 846 s (14.1 min) at 7138b3b; 1,165 s at 8d867f9 beside the closure run | CI dry runs in clean clones with an empty HOME |
+| Testbench time | under 40 s | 40.1 s alone at 36da4a3; in the views run's sign-off runs 54.9 s (partition) and 52.2 s (top), beside other runs (miss) | `scripts/run_bench.sh`; sign-off |
+| CI time | aim of 20 minutes | 793 s (13.2 min) at 70486de beside the views run; 846 s at 7138b3b | CI dry runs in clean clones with an empty HOME |
 
 ## Open items
 
-Each open miss stands in `signoff/pending` with its figures: flat timing,
-the slip testbench and the testbench time. Size is not a target.
+Each open miss stands in `signoff/pending` with its figures.
 
-* Flat timing, shift mode: hold misses by 11.6 ps at SS on two endpoints
-  and by 4.1 ps at FF on one, from a partition's `u_count_buf/rd_valid` to
-  the eye scan's `count_valid_q` and from its `ch_error` to the training
-  controller's `error_q`. `scan_clk` reaches the partition's `core_clk`
-  branch about 140 ps before the top's own registers. Sign-off of each level
-  passes, because the partition's views are written in the functional mode.
+* The top's sign-off in the views run: shift-mode hold of -7.1 ps at SS on
+  `u_chan2/ch_error` into `u_repair_ctrl/error_q[2]`, and `scan_clk`
+  without a constraint in the functional mode. Both fixes are committed
+  (the ECO stage reads the flow's SDC, the functional SDC holds `scan_clk`
+  at 0), and a full `make signoff` with them has not run.
+* Flat timing in the views run: the same shift-mode endpoint (-7.3 ps at SS,
+  -4.8 ps at FF), and setup -2.7 ps at SS on two endpoints in the
+  functional mode, from the port `mgmt_rsp_ready` and from
+  `u_stream_out/ch_rd_en` into a partition, where the top's sign-off read
+  +2.0 ps.
+* One clean run: no single `make signoff` at one commit has yet given
+  SIGNOFF PASS at both levels with every own check passing.
 * Cross-channel deskew range (review finding R9): with random synchronizer
   slips (`make bench-slip`), 2.6 ns between channels never overflows, so the
   overflow one word beyond the stated range is not seen. With every change
@@ -99,10 +107,10 @@ the slip testbench and the testbench time. Size is not a target.
   ports the DESKEW write always lands a few tens of cycles after a marker.
 * Size: 244,993 placed cells against the estimate of about 117,000 (review
   finding F1, D2DRX Specification, section 2.1). This is not a target, and
-  the specification now gives the measured size by unit.
-* Testbench time: 40.1 s alone, 40.0 s and 46.5 s inside the sign-off runs,
-  against 40 s.
-* Release 1.0 and `signoff run --release` at the top were not run.
+  the specification gives the measured size by unit.
+* Testbench time: 40.1 s alone, and over 50 s inside sign-off runs beside
+  other runs, against 40 s.
+* Release 1.0 is not made.
 
 ## Repository
 
@@ -145,17 +153,20 @@ synthesis and early sign-off, and the failing cases that need no placed
 partition. The partition's CI checks and early sign-off
 (`scripts/ci_flow.sh`) and the remaining cases then run side by side. Logs
 and step times are in `build/test/`. In a clean clone with an empty HOME it
-took 846 s at commit 7138b3b.
+took 793 s at commit 70486de.
 
-`make signoff THREADS=8` builds both levels to GDS (`chan-abstract`,
-`top-final`, `top-eco`), runs `signoff run --record` on the partition beside
-the top's build and then on the top, and then the project's own checks side
-by side: `scan-shift`, `xsim`, `flat-timing`, `layout-checks`, `views` (the
-hand-off views and their check), `schedule` (the scheduled clock offsets),
-and the failing cases of flat timing, the views and the schedule. A stage is
+`make signoff THREADS=8 CHAN_THREADS=7` builds both levels to GDS
+(`chan-abstract`, `top-final`, `top-eco`), runs `signoff run --record` on
+the partition beside the top's build and then on the top, and then the
+project's own checks side by side: `scan-shift`, `xsim`, `flat-timing`,
+`layout-checks`, `views` (the hand-off views and their check), `schedule`
+(the scheduled clock offsets), and the failing cases of flat timing, the
+views and the schedule. `CHAN_THREADS` pins the partition's layout to the
+thread count that it was built with, and `RELEASE=1` runs each level's
+sign-off once more with `--release` after its recorded run. A stage is
 redone only when its database or its scripts are newer, so a run whose
 layout inputs are unchanged redoes the sign-off and the checks alone. From a
-clean checkout it takes about 4 hours and runs outside CI. `make bench-slip`
-(about 32 minutes) runs the testbench with synchronizer slips, and
+clean checkout it takes about 4 hours and 45 minutes and runs outside CI.
+`make bench-slip` (about 32 minutes) runs the testbench with synchronizer slips, and
 `make size-table` the per-unit size tables. Results go under `build/` (a link
 to a folder outside the checkout is fine).
