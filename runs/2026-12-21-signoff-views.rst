@@ -97,6 +97,9 @@ Two changes follow (commit of this record). The ECO stage reads the flow's
 SDC, which leaves ``test_mode`` free and adds ``scan_clk``, so that it
 repairs both modes. The functional SDC holds ``scan_clk`` at 0, as the
 shift SDC holds the functional clocks. The flow's SDC still leaves it free.
+With the new functional SDC, ``signoff run --only constrained`` on this
+run's ECO database passed (19 of 19 items). The ECO stage with the flow's
+SDC has not been run to sign-off.
 
 The top's other figures were: setup +2.0 ps, hold +5.7 ps at FF in func,
 30,577 placed cells, 154.1 mW at TT, and a drop of VDD 1.16% and VSS 1.54%.

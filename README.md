@@ -41,8 +41,9 @@ commit 70486de) gave SIGNOFF PASS on the partition, also with `--release`,
 and SIGNOFF FAIL on the top: one shift-mode hold path (-7.1 ps at SS) that
 the ECO stage did not repair because it read the functional SDC, and
 `scan_clk` unconstrained in the functional mode. The ECO stage now reads the
-flow's SDC and the functional SDC holds `scan_clk` at 0, and no full run
-has had these two fixes yet. Release 1.0 is not made. Runs are listed in
+flow's SDC and the functional SDC holds `scan_clk` at 0. With the latter,
+`signoff run --only constrained` passed on that run's top; no full run has
+had these two fixes yet. Release 1.0 is not made. Runs are listed in
 `runs/runs.rst`.
 
 **RTL freeze.** The RTL was frozen at commit ecc43b1. Two changes followed.
@@ -81,7 +82,7 @@ results. "closure run" is the run of record 2026-12-21-signoff-all, and
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90.0%; top 90.0%, control 85.0% | closure run, sign-off |
 | Size | about 117,000 placed cells (an estimate) | 4 x 53,731 + 30,069 = 244,993; 219,485 synthesized (D2DRX Specification, section 2.1) | closure run, sign-off |
 | Testbench time | under 40 s | 40.1 s alone at 36da4a3; in the views run's sign-off runs 54.9 s (partition) and 52.2 s (top), beside other runs (miss) | `scripts/run_bench.sh`; sign-off |
-| CI time | aim of 20 minutes | 793 s (13.2 min) at 70486de beside the views run; 846 s at 7138b3b | CI dry runs in clean clones with an empty HOME |
+| CI time | aim of 20 minutes | 844 s (14.1 min) at af1cbf2 and 793 s at 70486de, both beside other runs | CI dry runs in clean clones with an empty HOME |
 
 ## Open items
 
@@ -153,7 +154,7 @@ synthesis and early sign-off, and the failing cases that need no placed
 partition. The partition's CI checks and early sign-off
 (`scripts/ci_flow.sh`) and the remaining cases then run side by side. Logs
 and step times are in `build/test/`. In a clean clone with an empty HOME it
-took 793 s at commit 70486de.
+took 844 s at commit af1cbf2.
 
 `make signoff THREADS=8 CHAN_THREADS=7` builds both levels to GDS
 (`chan-abstract`, `top-final`, `top-eco`), runs `signoff run --record` on
