@@ -140,7 +140,11 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)clock_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 5
+# Flat timing reads the paths into a partition and from the management ports
+# about 5 ps worse than the top's sign-off with the partition's views (run
+# record 2026-12-21-signoff-views: +2.0 ps at sign-off, -2.7 ps flat), so the
+# top repairs setup to 10 ps, at the tree, at global route and in the ECO.
+export SETUP_SLACK_MARGIN     = 10
 export CHAN_LATENCY_FILE
 
 # ============================================================================
