@@ -318,7 +318,10 @@ run (run record 2026-12-21-signoff-all) unless another run is named.
   and on ``scan_clk`` unconstrained in the functional mode. The ECO stage
   now reads the flow's SDC and the functional SDC holds ``scan_clk`` at 0,
   and no full run has had these fixes yet. Flat timing in that run also
-  missed setup by 2.7 ps at SS on two functional endpoints.
+  missed setup by 2.7 ps at SS on two functional endpoints. The next run
+  (run record 2026-12-21-signoff-rerun) was stopped in the top's ECO stage.
+  Its routed top read -0.1 ps of setup and -4.2 ps of hold at FF in
+  sign-off before the ECO.
 * The cross-channel deskew range is open (review finding R9). With random
   synchronizer slips, 2.6 ns between channels never overflows, so the
   overflow one word beyond the stated range is not seen. With every change

@@ -38,6 +38,8 @@ top    36da4a3     11      eco      +5.9 ps   0          +6.1 ps   n.r.      0  
 top    04cea33     11      eco      +7.5 ps   0          +7.5 ps   n.r.      0      30,069     2026-12-21-signoff-all 5
 chan   77be970     11      route    +52.3 ps  0          +5.0 ps   0         0      53,731     2026-12-21-signoff-views 3
 top    70486de     11      eco      +2.0 ps   0          -5.0 ps   n.r.      0      30,577     2026-12-21-signoff-views 4
+chan   3d5215e     11      route    +52.9 ps  0          +5.1 ps   0         0      53,731     2026-12-21-signoff-rerun 3
+top    3d5215e     11      route    -0.1 ps   -0.1 ps    -4.2 ps   0         0      30,135     2026-12-21-signoff-rerun 4
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 
 Cells are placed standard cells besides taps; at the top they exclude the
@@ -57,6 +59,10 @@ both modes at FF. The rows of 2026-12-21-signoff-views are ``make signoff``
 from a clean clone with the partition's views carrying ``scan_clk``; their
 figures come from its sign-off runs, and the top's hold is shift mode at FF
 (-7.1 ps at SS, func +5.7 ps at FF).
+The rows of 2026-12-21-signoff-rerun are ``make signoff`` from a clean clone
+at commit 3d5215e. The partition's figures come from its sign-off run, the
+top's from a run of the slack check on the routed database before the ECO,
+since the run was stopped in the ECO stage.
 
 The sign-off verdicts of the routed databases are given in the next table.
 
@@ -73,6 +79,7 @@ top    closure      SIGNOFF FAIL, 28 passed      electrical (slew, 3 pins), firs
 top    closure      SIGNOFF PASS, 29 passed      none, second ECO database
 chan   views        SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
 top    views        SIGNOFF FAIL, 27 passed      slack (shift hold, 1 endpoint), constrained (``scan_clk`` in func)
+chan   rerun        SIGNOFF PASS, 27 passed      none
 =====  ===========  ===========================  ==============================================
 
 The partition's placed area at depth 11 is 7,010.2 um2 at 56.4% utilization,

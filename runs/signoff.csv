@@ -25,11 +25,11 @@ d2drx_chan,core_area_um2,12427.8
 d2drx_chan,die_area_um2,12931.8
 d2drx_chan,excepted_endpoints,1116
 d2drx_chan,exceptions,16
-d2drx_chan,hold_slack_ns,0.005467
+d2drx_chan,hold_slack_ns,0.005128
 d2drx_chan,max_delays_ns,11.8889
 d2drx_chan,period_ns,0.888889
-d2drx_chan,power_mw,31.1664
-d2drx_chan,setup_slack_ns,0.051894
+d2drx_chan,power_mw,31.1586
+d2drx_chan,setup_slack_ns,0.052886
 d2drx_chan,synth_cells,49696
 d2drx_chan,timed_endpoints,34274
-d2drx_chan,wire_length_um,213880
+d2drx_chan,wire_length_um,213812

@@ -42,8 +42,12 @@ and SIGNOFF FAIL on the top: one shift-mode hold path (-7.1 ps at SS) that
 the ECO stage did not repair because it read the functional SDC, and
 `scan_clk` unconstrained in the functional mode. The ECO stage now reads the
 flow's SDC and the functional SDC holds `scan_clk` at 0. With the latter,
-`signoff run --only constrained` passed on that run's top; no full run has
-had these two fixes yet. Release 1.0 is not made. Runs are listed in
+`signoff run --only constrained` passed on that run's top. A third
+`make signoff` with both fixes and a top setup margin of 10 ps (run record
+2026-12-21-signoff-rerun, commit 3d5215e) gave SIGNOFF PASS on the
+partition again. Its host took 3 hours 15 minutes for the partition's
+layout, and the run was stopped before the top's sign-off, so no full run
+has judged these fixes yet. Release 1.0 is not made. Runs are listed in
 `runs/runs.rst`.
 
 **RTL freeze.** The RTL was frozen at commit ecc43b1. Two changes followed.
@@ -56,14 +60,15 @@ of the second review of the plan and the flat-timing miss on
 reason from a report, a review or a failing test.
 
 The targets of the requirements are listed below against the measured
-results. "closure run" is the run of record 2026-12-21-signoff-all, and
-"views run" that of record 2026-12-21-signoff-views (commit 70486de).
+results. "closure run" is the run of record 2026-12-21-signoff-all,
+"views run" that of record 2026-12-21-signoff-views (commit 70486de), and
+"rerun" that of record 2026-12-21-signoff-rerun (commit 3d5215e).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS | 1.125 GHz met | closure run: partition +51.9 ps, top +7.5 ps, flat +3.3 ps; views run: partition +52.3 ps, top +2.0 ps, flat -2.7 ps on 2 endpoints (miss, own check) | sign-off, `make flat-timing` |
+| Core clock setup, SS | 1.125 GHz met | closure run: partition +51.9 ps, top +7.5 ps, flat +3.3 ps; views run: partition +52.3 ps, top +2.0 ps, flat -2.7 ps on 2 endpoints (miss, own check); rerun: partition +52.9 ps, top -0.1 ps on 1 endpoint on the routed database before the ECO, which did not finish | sign-off, `make flat-timing` |
 | Word clock setup, SS | 1.0 GHz met | partition +51.9 ps, worst of both clocks | closure run, partition sign-off |
-| Hold, SS and FF | met in every mode | closure run: partition +5.5 ps at FF, top +7.5 ps at FF, flat shift -11.6 ps at SS (2 endpoints, miss); views run: partition +5.0 ps at FF, top func +5.7 ps at FF, top shift -7.1 ps at SS on 1 endpoint (miss, sign-off), flat shift -7.3 ps at SS and -4.8 ps at FF on the same endpoint | sign-off, `make flat-timing` |
+| Hold, SS and FF | met in every mode | closure run: partition +5.5 ps at FF, top +7.5 ps at FF, flat shift -11.6 ps at SS (2 endpoints, miss); views run: partition +5.0 ps at FF, top func +5.7 ps at FF, top shift -7.1 ps at SS on 1 endpoint (miss, sign-off), flat shift -7.3 ps at SS and -4.8 ps at FF on the same endpoint; rerun: partition +5.1 ps at FF, top -4.2 ps at FF on 13 endpoints on the routed database before the ECO | sign-off, `make flat-timing` |
 | Stream rate | `bench_stream_gbps` at least 1023.5 | 1024.000 Gb/s | closure run, bench |
 | Partition utilization | 57% at the start | 57.0% at floorplan, 61.1% routed | closure run, `make layout-checks` |
 | Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | closure run, `make layout-checks` |
@@ -82,7 +87,7 @@ results. "closure run" is the run of record 2026-12-21-signoff-all, and
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90.0%; top 90.0%, control 85.0% | closure run, sign-off |
 | Size | about 117,000 placed cells (an estimate) | 4 x 53,731 + 30,069 = 244,993; 219,485 synthesized (D2DRX Specification, section 2.1) | closure run, sign-off |
 | Testbench time | under 40 s | 40.1 s alone at 36da4a3; in the views run's sign-off runs 54.9 s (partition) and 52.2 s (top), beside other runs (miss) | `scripts/run_bench.sh`; sign-off |
-| CI time | aim of 20 minutes | 844 s (14.1 min) at af1cbf2 and 793 s at 70486de, both beside other runs | CI dry runs in clean clones with an empty HOME |
+| CI time | aim of 20 minutes | 844 s (14.1 min) at af1cbf2 and 793 s at 70486de, both beside other runs; 1,501 s (25.0 min) at 3d5215e beside the rerun's partition layout on a slower host (miss) | CI dry runs in clean clones with an empty HOME |
 
 ## Open items
 
@@ -97,9 +102,13 @@ Each open miss stands in `signoff/pending` with its figures.
   -4.8 ps at FF), and setup -2.7 ps at SS on two endpoints in the
   functional mode, from the port `mgmt_rsp_ready` and from
   `u_stream_out/ch_rd_en` into a partition, where the top's sign-off read
-  +2.0 ps.
+  +2.0 ps. In the rerun, flat timing on the routed top before the ECO gave
+  setup -0.1 ps at SS on 1 endpoint and hold -4.7 ps at FF on 15, with
+  shift mode passing.
 * One clean run: no single `make signoff` at one commit has yet given
-  SIGNOFF PASS at both levels with every own check passing.
+  SIGNOFF PASS at both levels with every own check passing. The rerun
+  stopped before the top's sign-off, on a host where the partition's
+  layout took 3 hours 15 minutes at 7 threads (1 hour 45 minutes before).
 * Cross-channel deskew range (review finding R9): with random synchronizer
   slips (`make bench-slip`), 2.6 ns between channels never overflows, so the
   overflow one word beyond the stated range is not seen. With every change
@@ -167,7 +176,9 @@ thread count that it was built with, and `RELEASE=1` runs each level's
 sign-off once more with `--release` after its recorded run. A stage is
 redone only when its database or its scripts are newer, so a run whose
 layout inputs are unchanged redoes the sign-off and the checks alone. From a
-clean checkout it takes about 4 hours and 45 minutes and runs outside CI.
+clean checkout it took about 4 hours and 45 minutes in the views run and
+runs outside CI. On the host of the rerun, the partition's layout alone took
+3 hours 15 minutes at 7 threads, its detailed route 136 minutes.
 `make bench-slip` (about 32 minutes) runs the testbench with synchronizer slips, and
 `make size-table` the per-unit size tables. Results go under `build/` (a link
 to a folder outside the checkout is fine).
