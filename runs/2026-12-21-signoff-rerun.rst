@@ -70,7 +70,9 @@ Hold repair after the tree found 2,582 endpoints and ended at -42.8 ps on
 ``u_chan3/scan_in[1]``. Repair at global route found 6 setup and 176 hold
 endpoints and ended at +7.1 ps of setup (``u_repair_ctrl/settle_count[15]``
 short of the 10 ps margin) and +10.0 ps of hold, with 142 hold buffers and
-no overflow. The routed top has 30,135 placed cells.
+no overflow. The routed top has 30,135 placed cells. Its picture, before the ECO, is
+``runs/2026-12-21-signoff-rerun-top.png`` (``flow/d2drx/image.tcl`` on the
+base variant's ``6_final.odb``, reduced with ``convert``).
 
 The sign-off's slack check on the routed database, before the ECO, reads
 the following against the two runs before it:

@@ -97,7 +97,11 @@ Each open miss stands in `signoff/pending` with its figures.
   `u_chan2/ch_error` into `u_repair_ctrl/error_q[2]`, and `scan_clk`
   without a constraint in the functional mode. Both fixes are committed
   (the ECO stage reads the flow's SDC, the functional SDC holds `scan_clk`
-  at 0), and a full `make signoff` with them has not run.
+  at 0), and a full `make signoff` with them has not run. With the new
+  functional SDC, `signoff run --only constrained` passed on the views
+  run's top, so that check has no row in `signoff/pending`. In the rerun
+  the routed top read shift-mode hold of +4.2 ps at SS and -4.2 ps at FF
+  on 12 endpoints before the ECO, whose database was not finished.
 * Flat timing in the views run: the same shift-mode endpoint (-7.3 ps at SS,
   -4.8 ps at FF), and setup -2.7 ps at SS on two endpoints in the
   functional mode, from the port `mgmt_rsp_ready` and from
