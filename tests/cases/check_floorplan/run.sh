@@ -14,7 +14,9 @@ echo "$output" | grep -E "^(PASS|FAIL)|^check_floorplan"
 missing=0
 for check in "routing layers" "utilization" "keep-outs" "pin sides" "pin layers" "pin order" \
              "clock pins" "supply pins" "supplies" "scan enable" "scan chains"; do
-    if ! echo "$output" | grep -q "^FAIL  $check"; then
+    # A here-string, since under pipefail an early-exiting grep -q can end
+    # echo with SIGPIPE and fail the pipe though the line is there.
+    if ! grep -q "^FAIL  $check" <<< "$output"; then
         echo "check_floorplan case: '$check' did not fail"
         missing=1
     fi

@@ -67,14 +67,16 @@ expect() {
 chain_line() {
     grep -E "^d2drx_chan +chain +$1 " "$work/broken.log"
 }
+# Here-strings, since under pipefail an early-exiting grep -q can end the
+# writer with SIGPIPE and fail the pipe though the line is there.
 chain_fails() {
-    chain_line "$1" | grep -q "FAIL.*$2"
+    grep -q "FAIL.*$2" <<< "$(chain_line "$1")"
 }
 chain_passes() {
-    chain_line "$1" | grep -q " pass$"
+    grep -q " pass$" <<< "$(chain_line "$1")"
 }
 trace_intact() {
-    ! chain_line "$1" | grep -q "traced chain"
+    ! grep -q "traced chain" <<< "$(chain_line "$1")"
 }
 
 expect "broken netlist exits non-zero" test "$broken_rc" -ne 0
