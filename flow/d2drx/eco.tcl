@@ -4,8 +4,8 @@
 
 # Run through the flow's 'run' target (make top-eco). It reads the routed
 # database with its SPEF and the flow's SDC, repairs hold and then setup with
-# the flow's margins, places the new and resized cells, reroutes the nets
-# whose pins changed, fills and writes 6_1_fill.odb and its SDC under
+# the flow's margins, places the new and resized cells, routes every net
+# again, fills and writes 6_1_fill.odb and its SDC under
 # ECO_DIR, for the final stage of the ECO variant. The flow's SDC leaves
 # test_mode free and adds scan_clk, so that shift-mode paths are repaired
 # too: with the functional SDC alone, a partition's ch_error into the
@@ -82,6 +82,21 @@ dict for {name net} $touched {
 puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
 
 global_route -end_incremental -allow_congestion
+
+# Every other signal net is routed again on its kept guides too. With only
+# the touched nets cleared, the detailed route stopped in its third
+# iteration with DRT-1231 on an untouched scan input in u_eyescan/u_slice1,
+# after 64 minutes.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "eco: $cleared more nets to route again"
 
 # The detailed route stage's own arguments (detail_route.tcl)
 set arguments ""
