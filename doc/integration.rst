@@ -189,8 +189,8 @@ analysed again.
 
 The drop limit of 3% per rail (21 mV at 0.70 V) is shared between the
 levels, because a partition's own drop adds to the drop at its pins. The
-figures of the closure run (run record 2026-12-21-signoff-all) are given in
-the next table.
+figures of the release run (run record 2026-12-21-signoff-release) are
+given in the next table.
 
 .. table:: Power and static drop at TT
 
@@ -198,7 +198,7 @@ the next table.
    Level       Drop limit    Measured drop                                 Power
    ==========  ============  ============================================  ================
    partition   1.0% (7 mV)   0.49% (3.4 mV)                                31.2 mW each
-   top         2.0% (14 mV)  VDD 1.16% (8.1 mV), VSS 1.54% (10.7 mV)       153.8 mW, block
+   top         2.0% (14 mV)  VDD 1.16% (8.1 mV), VSS 1.54% (10.7 mV)       154.1 mW, block
    ==========  ============  ============================================  ================
 
 The block's power includes the four partitions and each SRAM at 2 mW. Both
@@ -277,8 +277,8 @@ same parasitics.
 
 The check (``scripts/check_views.py``) holds each view to the database that
 it came from, as given in the next table. On the databases of
-the closure run (run record 2026-12-21-signoff-all), with the top after its
-ECO stage, all 60 items passed.
+the release run (run record 2026-12-21-signoff-release), with the top after
+its ECO stage, all 60 items passed.
 
 .. table:: View check
 
@@ -306,28 +306,21 @@ project's own script.
 10. Open items
 ==============
 
-The items below are open at this hand-off. Figures are those of the closure
-run (run record 2026-12-21-signoff-all) unless another run is named.
+The items below are open at this hand-off. Both levels gave SIGNOFF PASS,
+also with ``--release``, in the release run (run record
+2026-12-21-signoff-release, commit 4312147), and the project's checks
+passed there.
 
-* The partition's timing views carry the arcs of ``scan_clk``, so that the
-  top's sign-off times the partitions' boundary in shift mode, where
-  ``scan_clk`` reaches the partitions' ``core_clk`` registers about 140 ps
-  before the top's own. In the last full run (run record
-  2026-12-21-signoff-views) the top's sign-off failed on one such path,
-  ``u_chan2/ch_error`` into ``u_repair_ctrl/error_q[2]`` (-7.1 ps at SS),
-  and on ``scan_clk`` unconstrained in the functional mode. The ECO stage
-  now reads the flow's SDC and the functional SDC holds ``scan_clk`` at 0,
-  and no full run has had these fixes yet. Flat timing in that run also
-  missed setup by 2.7 ps at SS on two functional endpoints. The next run
-  (run record 2026-12-21-signoff-rerun) was stopped in the top's ECO stage.
-  Its routed top read -0.1 ps of setup and -4.2 ps of hold at FF in
-  sign-off before the ECO.
+* The release run reused the layout databases of an earlier clone whose
+  stage inputs are the same. No ``make signoff`` has yet run from an empty
+  ``build/`` to SIGNOFF PASS at both levels.
 * The cross-channel deskew range is open (review finding R9). With random
   synchronizer slips, 2.6 ns between channels never overflows, so the
   overflow one word beyond the stated range is not seen. With every change
   slipped, the stated edges fail at some phases (``make bench-slip``).
-* The block has 244,993 placed cells against the estimate of about 117,000
+* The block has 245,715 placed cells against the estimate of about 117,000
   in the requirements (D2DRX Specification, section 2.1).
-* The testbench takes 40.1 s alone against an aim of under 40 s.
+* The testbench runs took 62 s and 65 s inside the release run's sign-off
+  runs, beside other runs, against an aim of under 40 s.
 * The AFE views are black boxes written from the budgets. The front end's
   own views replace them.

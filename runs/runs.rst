@@ -40,6 +40,8 @@ chan   77be970     11      route    +52.3 ps  0          +5.0 ps   0         0  
 top    70486de     11      eco      +2.0 ps   0          -5.0 ps   n.r.      0      30,577     2026-12-21-signoff-views 4
 chan   3d5215e     11      route    +52.9 ps  0          +5.1 ps   0         0      53,731     2026-12-21-signoff-rerun 3
 top    3d5215e     11      route    -0.1 ps   -0.1 ps    -4.2 ps   0         0      30,135     2026-12-21-signoff-rerun 4
+chan   4312147     11      route    +52.9 ps  0          +5.1 ps   0         0      53,731     2026-12-21-signoff-release 3
+top    4312147     11      eco      +2.3 ps   0          +6.2 ps   n.r.      0      30,791     2026-12-21-signoff-release 4
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 
 Cells are placed standard cells besides taps; at the top they exclude the
@@ -63,6 +65,11 @@ The rows of 2026-12-21-signoff-rerun are ``make signoff`` from a clean clone
 at commit 3d5215e. The partition's figures come from its sign-off run, the
 top's from a run of the slack check on the routed database before the ECO,
 since the run was stopped in the ECO stage.
+The rows of 2026-12-21-signoff-release are ``make signoff`` at commit
+4312147 in the clone of the rerun, whose layout stages were up to date; the
+ECO stage was built at e584f97, whose inputs are the same. Their figures
+come from the sign-off runs, with the top's hold the worst of both modes at
+FF.
 
 The sign-off verdicts of the routed databases are given in the next table.
 
@@ -80,6 +87,9 @@ top    closure      SIGNOFF PASS, 29 passed      none, second ECO database
 chan   views        SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
 top    views        SIGNOFF FAIL, 27 passed      slack (shift hold, 1 endpoint), constrained (``scan_clk`` in func)
 chan   rerun        SIGNOFF PASS, 27 passed      none
+top    release      stopped, slack failed        slack: a stale pending row, at commit e584f97
+chan   release      SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
+top    release      SIGNOFF PASS, 29 passed      none
 =====  ===========  ===========================  ==============================================
 
 The partition's placed area at depth 11 is 7,010.2 um2 at 56.4% utilization,

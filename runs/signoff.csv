@@ -3,19 +3,19 @@ d2drx,bench_cycles,16244
 d2drx,bench_stream_end_ns,14439.6
 d2drx,bench_stream_gbps,1024
 d2drx,bench_stream_start_ns,6439.56
-d2drx,cell_area_um2,4059.55
+d2drx,cell_area_um2,4115.99
 d2drx,core_area_um2,73808.6
 d2drx,die_area_um2,73946.3
-d2drx,excepted_endpoints,64
-d2drx,exceptions,9
-d2drx,hold_slack_ns,0.007545
+d2drx,excepted_endpoints,80
+d2drx,exceptions,10
+d2drx,hold_slack_ns,0.00618
 d2drx,max_delays_ns,10.8889
 d2drx,period_ns,0.888889
-d2drx,power_mw,153.769
-d2drx,setup_slack_ns,0.007487
+d2drx,power_mw,154.059
+d2drx,setup_slack_ns,0.002342
 d2drx,synth_cells,20701
-d2drx,timed_endpoints,25104
-d2drx,wire_length_um,213628
+d2drx,timed_endpoints,30364
+d2drx,wire_length_um,220726
 d2drx_chan,bench_cycles,16244
 d2drx_chan,bench_stream_end_ns,14439.6
 d2drx_chan,bench_stream_gbps,1024

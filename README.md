@@ -17,38 +17,30 @@ level holds an eye-scan engine with eight histogram SRAMs, the training and
 repair controller, a management decoder and the output stage. The channel is
 a hardened partition (`d2drx_chan`) placed four times in the top (`d2drx`).
 
-<img src="runs/2026-12-21-signoff-all-top.png" alt="Routed d2drx top with its four partitions" width="220">
+<img src="runs/2026-12-21-signoff-release-top.png" alt="Routed d2drx top with its four partitions" width="220">
 
-The picture shows the routed top of the closure run after its ECO stage: the
-four partitions in a column, the port buffers along the west edge (green),
-and in the strip to the east the eye scan (yellow) around the SRAM stacks,
-the training controller (cyan), the management decoder (magenta) and the
-output registers at the east edge (red).
+The picture shows the routed top of the release run after its ECO stage:
+the four partitions in a column, the port buffers along the west edge
+(green), and in the strip to the east the eye scan (yellow) around the SRAM
+stacks, the training controller (cyan), the management decoder (magenta)
+and the output registers at the east edge (red).
 
 ## Status
 
-The block is **not signed off**. The last run with SIGNOFF PASS at both
-levels is the closure run (run record 2026-12-21-signoff-all): the partition
-`d2drx_chan` with 27 checks (28 with `--release`) and the top `d2drx` with
-29, on the top after its ECO stage. Its layouts come from commits 2c1f938
-(partition), 5e990e2 (top) and 04cea33 (ECO stage), and flat timing missed
-hold in shift mode on two endpoints there, which neither sign-off saw.
-
-The partition's timing views now carry the arcs of `scan_clk` (commit
-77be970), so that the top's flow and sign-off time the partitions' boundary
-in shift mode. `make signoff` with them (run record 2026-12-21-signoff-views,
-commit 70486de) gave SIGNOFF PASS on the partition, also with `--release`,
-and SIGNOFF FAIL on the top: one shift-mode hold path (-7.1 ps at SS) that
-the ECO stage did not repair because it read the functional SDC, and
-`scan_clk` unconstrained in the functional mode. The ECO stage now reads the
-flow's SDC and the functional SDC holds `scan_clk` at 0. With the latter,
-`signoff run --only constrained` passed on that run's top. A third
-`make signoff` with both fixes and a top setup margin of 10 ps (run record
-2026-12-21-signoff-rerun, commit 3d5215e) gave SIGNOFF PASS on the
-partition again. Its host took 3 hours 15 minutes for the partition's
-layout, and the run was stopped before the top's sign-off, so no full run
-has judged these fixes yet. Release 1.0 is not made. Runs are listed in
-`runs/runs.rst`.
+The block is **not signed off**, because flat timing misses setup by
+4.6 ps. Release 1.0 is commit 4312147. `make signoff THREADS=14
+CHAN_THREADS=7 RELEASE=1` at that commit (run record
+2026-12-21-signoff-release) gave SIGNOFF PASS on the partition `d2drx_chan`
+(27 checks, 28 with `--release`) and on the top `d2drx` (29 checks; its
+`--release` run had not ended when this table was written). Scan shift, the four-state simulation, the
+layout checks, the views and the schedule table passed. Flat timing failed
+on 2 of 78 items: two paths from the port `mgmt_req_last` into
+`u_mgmt_decoder/index[3]` and `index[4]` miss setup at SS by 4.6 and 4.0 ps,
+where the top's sign-off reads at least +2.3 ps on every path. The run
+reused the layout databases of an earlier clone at commit 3d5215e, whose
+stage inputs are the same, and redid the top's ECO stage, both sign-offs
+and the checks. It did not start from an empty `build/`. Runs are listed
+in `runs/runs.rst`.
 
 **RTL freeze.** The RTL was frozen at commit ecc43b1. Two changes followed.
 `mgmt_req_ready` is gated by the decoder's synchronized reset (commit
@@ -60,71 +52,68 @@ of the second review of the plan and the flat-timing miss on
 reason from a report, a review or a failing test.
 
 The targets of the requirements are listed below against the measured
-results. "closure run" is the run of record 2026-12-21-signoff-all,
-"views run" that of record 2026-12-21-signoff-views (commit 70486de), and
-"rerun" that of record 2026-12-21-signoff-rerun (commit 3d5215e).
+results of the release run (run record 2026-12-21-signoff-release, commit
+4312147), unless a row names another run. Sign-off figures come from
+`signoff run --record`, the others from the project's checks in the same
+`make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS | 1.125 GHz met | closure run: partition +51.9 ps, top +7.5 ps, flat +3.3 ps; views run: partition +52.3 ps, top +2.0 ps, flat -2.7 ps on 2 endpoints (miss, own check); rerun: partition +52.9 ps, top -0.1 ps on 1 endpoint on the routed database before the ECO, which did not finish | sign-off, `make flat-timing` |
-| Word clock setup, SS | 1.0 GHz met | partition +51.9 ps, worst of both clocks | closure run, partition sign-off |
-| Hold, SS and FF | met in every mode | closure run: partition +5.5 ps at FF, top +7.5 ps at FF, flat shift -11.6 ps at SS (2 endpoints, miss); views run: partition +5.0 ps at FF, top func +5.7 ps at FF, top shift -7.1 ps at SS on 1 endpoint (miss, sign-off), flat shift -7.3 ps at SS and -4.8 ps at FF on the same endpoint; rerun: partition +5.1 ps at FF, top -4.2 ps at FF on 13 endpoints on the routed database before the ECO | sign-off, `make flat-timing` |
-| Stream rate | `bench_stream_gbps` at least 1023.5 | 1024.000 Gb/s | closure run, bench |
-| Partition utilization | 57% at the start | 57.0% at floorplan, 61.1% routed | closure run, `make layout-checks` |
-| Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | closure run, `make layout-checks` |
-| SLVT share | at most 32% of cells | partition 20.8%, top 10.8% | closure run, `make layout-checks` |
-| rx_wclk insertion | at most 350 ps from the partition pin | 303.5 ps max, 287.4 ps mean at SS; 272.9 ps flat | 2026-12-20-signoff-all, `make chan-summary`; closure run, `make flat-timing` |
-| core_clk insertion | at most 595 ps from the block pin | 344.6 ps at SS, flat | closure run, `make flat-timing` |
-| Skew, partition domains | at most 80 ps | rx_wclk 34.2 ps, core_clk 9.8 ps at SS | closure run, `make flat-timing` |
-| Skew, core_clk through the hierarchy | at most 100 ps | 79.5 ps at SS, 54.9 ps at FF over 8,743 registers | closure run, `make flat-timing` |
-| Scheduled offsets | each within 110 ps | SRAM pins -61.6 to -46.9 ps at SS, -43.7 to -30.3 ps at FF; partition core_clk registers +3.5 to +18.0 ps at SS | closure run, `make schedule` |
-| Hold-buffer area | under 8% of cell area per level | partition 2.74%; top 6.54% (closure run, 3,424 cells) and 7.31% (views run, 3,911 cells, 476 of them from the ECO stage) | `make layout-checks` |
-| M7 reservation | a third of the tracks free | 1,000 of 3,004 tracks blocked, no wire inside | closure run, `make layout-checks` |
-| Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.49% (3.4 mV); top VDD 1.16% (8.1 mV), VSS 1.54% (10.7 mV); 2.02% in all | closure run: sign-off, `make layout-checks` |
-| Scan chains | every chain shifts | 44 chains of both levels | closure run, `make scan-shift` |
-| No unknown control output after reset | four-state simulation | both levels pass | closure run, `make xsim` |
-| Coverage | 90% of lines and branches | partition 99.2% / 98.0%, top 98.2% / 96.3% | closure run, sign-off; CI |
-| Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90.0%; top 90.0%, control 85.0% | closure run, sign-off |
-| Size | about 117,000 placed cells (an estimate) | 4 x 53,731 + 30,069 = 244,993; 219,485 synthesized (D2DRX Specification, section 2.1) | closure run, sign-off |
-| Testbench time | under 40 s | 40.1 s alone at 36da4a3; in the views run's sign-off runs 54.9 s (partition) and 52.2 s (top), beside other runs (miss) | `scripts/run_bench.sh`; sign-off |
-| CI time | aim of 20 minutes | 844 s (14.1 min) at af1cbf2 and 793 s at 70486de, both beside other runs; 1,501 s (25.0 min) at 3d5215e beside the rerun's partition layout on a slower host (miss) | CI dry runs in clean clones with an empty HOME |
+| Core clock setup, SS | 1.125 GHz met | partition +52.9 ps, top +2.3 ps, flat -4.6 ps on 2 endpoints (miss, own check) | sign-off, `make flat-timing` |
+| Word clock setup, SS | 1.0 GHz met | partition +52.9 ps, worst of all its clocks | partition sign-off |
+| Hold, SS and FF | met in every mode | partition +5.1 ps at FF, top +6.2 ps at FF (both modes), flat +0.4 ps at FF in func, +5.9 ps at FF in shift | sign-off, `make flat-timing` |
+| Stream rate | `bench_stream_gbps` at least 1023.5 | 1024.000 Gb/s | bench, both levels |
+| Partition utilization | 57% at the start | 57.0% at floorplan, 61.1% routed | `make layout-checks` |
+| Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | `make layout-checks` |
+| SLVT share | at most 32% of cells | partition 20.8%, top 10.7% | `make layout-checks` |
+| rx_wclk insertion | at most 350 ps from the partition pin | 303.5 ps max, 287.4 ps mean at SS on the same partition layout; 273.0 ps flat | 2026-12-20-signoff-all, `make chan-summary`; `make flat-timing` |
+| core_clk insertion | at most 595 ps from the block pin | 355.6 ps at SS, flat | `make flat-timing` |
+| Skew, partition domains | at most 80 ps | rx_wclk 33.8 ps, core_clk 10.1 ps at SS | `make flat-timing` |
+| Skew, core_clk through the hierarchy | at most 100 ps | 84.5 ps at SS, 59.4 ps at FF over 8,743 registers | `make flat-timing` |
+| Scheduled offsets | each within 110 ps | SRAM pins -62.9 to -47.8 ps at SS, -44.9 to -31.2 ps at FF; partition core_clk registers +12.5 to +31.4 ps at SS | `make schedule` |
+| Hold-buffer area | under 8% of cell area per level | partition 2.74% (2,858 cells), top 7.79% (4,137 cells) | `make layout-checks` |
+| M7 reservation | a third of the tracks free | 1,000 of 3,004 tracks blocked, no wire inside | `make layout-checks` |
+| Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.49%; top VDD 1.16%, VSS 1.54% at the partitions' pin nodes (0.70% and 0.62% over the top's own cells); 2.02% in all | sign-off, `make layout-checks` |
+| Scan chains | every chain shifts | 44 chains of both levels; at the top, 37,081 scan flops on traced chains | `make scan-shift` |
+| No unknown control output after reset | four-state simulation | both levels pass | `make xsim` |
+| Coverage | 90% of lines and branches | partition 99.2% / 98.0%, top 98.2% / 96.3% | sign-off; CI |
+| Mutants | 85% of 30, 70% of 20 in control | partition 90.0%, control 90.0%; top 90.0%, control 85.0% | sign-off |
+| Size | about 117,000 placed cells (an estimate) | 4 x 53,731 + 30,791 = 245,715; 219,485 synthesized (D2DRX Specification, section 2.1) | sign-off, `make layout-checks` |
+| Testbench time | under 40 s | 65 s (partition) and 62 s (top) inside the sign-off runs, beside other runs; 40.1 s alone at 36da4a3 on an earlier host (miss) | sign-off; `scripts/run_bench.sh` |
+| CI time | aim of 20 minutes | 1,314 s (21.9 min) at 213fa61, failing on the floorplan case that commit fc4f24b mends; 1,501 s at 3d5215e beside a layout run (miss) | CI |
 
 ## Open items
 
-Each open miss stands in `signoff/pending` with its figures.
+The misses of the project's own checks stand in `signoff/pending` with
+their figures.
 
-* The top's sign-off in the views run: shift-mode hold of -7.1 ps at SS on
-  `u_chan2/ch_error` into `u_repair_ctrl/error_q[2]`, and `scan_clk`
-  without a constraint in the functional mode. Both fixes are committed
-  (the ECO stage reads the flow's SDC, the functional SDC holds `scan_clk`
-  at 0), and a full `make signoff` with them has not run. With the new
-  functional SDC, `signoff run --only constrained` passed on the views
-  run's top, so that check has no row in `signoff/pending`. In the rerun
-  the routed top read shift-mode hold of +4.2 ps at SS and -4.2 ps at FF
-  on 12 endpoints before the ECO, whose database was not finished.
-* Flat timing in the views run: the same shift-mode endpoint (-7.3 ps at SS,
-  -4.8 ps at FF), and setup -2.7 ps at SS on two endpoints in the
-  functional mode, from the port `mgmt_rsp_ready` and from
-  `u_stream_out/ch_rd_en` into a partition, where the top's sign-off read
-  +2.0 ps. In the rerun, flat timing on the routed top before the ECO gave
-  setup -0.1 ps at SS on 1 endpoint and hold -4.7 ps at FF on 15, with
-  shift mode passing.
-* One clean run: no single `make signoff` at one commit has yet given
-  SIGNOFF PASS at both levels with every own check passing. The rerun
-  stopped before the top's sign-off, on a host where the partition's
-  layout took 3 hours 15 minutes at 7 threads (1 hour 45 minutes before).
+* Flat timing: setup -4.6 ps and -4.0 ps at SS on the paths from
+  `mgmt_req_last` into the management decoder's `index[3]` and `index[4]`.
+  Each path holds a hold buffer (HB4xp67, 111 ps at SS) that the ECO
+  stage's hold repair added with the flow's SDC. The top's sign-off reads
+  these paths at +3.6 and +4.2 ps of setup and +30.6 ps of hold at FF, so a
+  smaller delay cell there is the next step.
+* One clean run: the release run reused the layout databases of an
+  earlier clone whose stage inputs are the same, so no `make signoff` has
+  yet run from an empty `build/` to SIGNOFF PASS at both levels. On the
+  host of the release run that takes about 8 hours 30 minutes (the
+  partition's layout 3 hours 15 minutes at 7 threads, the top's 2 hours 10
+  minutes, its ECO stage nearly 2 hours, the top's sign-off 1 hour and the
+  release run and checks about 1 hour more).
 * Cross-channel deskew range (review finding R9): with random synchronizer
   slips (`make bench-slip`), 2.6 ns between channels never overflows, so the
   overflow one word beyond the stated range is not seen. With every change
   slipped, the stated edges fail at some phases. Second-review case 3 is
   covered with a burst error that delays the late channels, because from the
   ports the DESKEW write always lands a few tens of cycles after a marker.
-* Size: 244,993 placed cells against the estimate of about 117,000 (review
+* Testbench time: 62 s and 65 s inside the release run's sign-off runs,
+  beside other runs, and 40.1 s alone on an earlier host, against 40 s.
+* CI time: 1,314 s in the last CI run against the aim of 20 minutes. The
+  partition's synthesis and placement through global placement take about
+  19 minutes of it.
+* Size: 245,715 placed cells against the estimate of about 117,000 (review
   finding F1, D2DRX Specification, section 2.1). This is not a target, and
   the specification gives the measured size by unit.
-* Testbench time: 40.1 s alone, and over 50 s inside sign-off runs beside
-  other runs, against 40 s.
-* Release 1.0 is not made.
 
 ## Repository
 
@@ -169,7 +158,7 @@ partition. The partition's CI checks and early sign-off
 and step times are in `build/test/`. In a clean clone with an empty HOME it
 took 844 s at commit af1cbf2.
 
-`make signoff THREADS=8 CHAN_THREADS=7` builds both levels to GDS
+`make signoff THREADS=14 CHAN_THREADS=7` builds both levels to GDS
 (`chan-abstract`, `top-final`, `top-eco`), runs `signoff run --record` on
 the partition beside the top's build and then on the top, and then the
 project's own checks side by side: `scan-shift`, `xsim`, `flat-timing`,
@@ -181,8 +170,10 @@ sign-off once more with `--release` after its recorded run. A stage is
 redone only when its database or its scripts are newer, so a run whose
 layout inputs are unchanged redoes the sign-off and the checks alone. From a
 clean checkout it took about 4 hours and 45 minutes in the views run and
-runs outside CI. On the host of the rerun, the partition's layout alone took
-3 hours 15 minutes at 7 threads, its detailed route 136 minutes.
+runs outside CI. On the host of the rerun and the release run, the
+partition's layout alone took 3 hours 15 minutes at 7 threads. In the
+release run the ECO stage took 110 minutes, and the sign-offs and checks
+2 hours 35 minutes after it.
 `make bench-slip` (about 32 minutes) runs the testbench with synchronizer slips, and
 `make size-table` the per-unit size tables. Results go under `build/` (a link
 to a folder outside the checkout is fine).
