@@ -72,7 +72,8 @@ The run went as follows:
    25 minutes, and the top's sign-off started at 20:25.
 5. 21:29: the top's sign-off passed after 64 minutes. Its release run and
    the project's checks followed side by side. The checks and their cases
-   had ended at 22:01, and the top's release run had not.
+   ended at 22:01, and the top's release run passed at 22:30. ``make
+   signoff`` ended with 16 steps passed and 1 failed (flat timing).
 
 3. Partition
 ============
@@ -96,7 +97,7 @@ database with the flow's SPEF and SDC. It repaired hold on 816 endpoints to
 +3.35 ps and setup on 25 endpoints to +8.75 ps, added 656 cells and
 resized or moved 1,550, and routed all 36,279 nets again to 0 violations.
 The top then has 30,791 placed cells and 4,137 hold cells, 7.79% of its
-cell area. Its sign-off passed:
+cell area. Its sign-off and its release run passed:
 
 .. code-block:: text
 
@@ -104,6 +105,7 @@ cell area. Its sign-off passed:
    PASS  ir           2 of 2 items passed, 1125 s
    PASS  drc          3 of 3 items passed, 2389 s
    SIGNOFF PASS d2drx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS d2drx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The worst paths of the sign-off are given in the next table.
 

@@ -89,7 +89,7 @@ top    views        SIGNOFF FAIL, 27 passed      slack (shift hold, 1 endpoint),
 chan   rerun        SIGNOFF PASS, 27 passed      none
 top    release      stopped, slack failed        slack: a stale pending row, at commit e584f97
 chan   release      SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
-top    release      SIGNOFF PASS, 29 passed      none
+top    release      SIGNOFF PASS, 29 passed      none (30 passed with ``--release``)
 =====  ===========  ===========================  ==============================================
 
 The partition's placed area at depth 11 is 7,010.2 um2 at 56.4% utilization,

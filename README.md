@@ -31,8 +31,8 @@ The block is **not signed off**, because flat timing misses setup by
 4.6 ps. Release 1.0 is commit 4312147. `make signoff THREADS=14
 CHAN_THREADS=7 RELEASE=1` at that commit (run record
 2026-12-21-signoff-release) gave SIGNOFF PASS on the partition `d2drx_chan`
-(27 checks, 28 with `--release`) and on the top `d2drx` (29 checks; its
-`--release` run had not ended when this table was written). Scan shift, the four-state simulation, the
+(27 checks, 28 with `--release`) and on the top `d2drx` (29 checks, 30 with
+`--release`). Scan shift, the four-state simulation, the
 layout checks, the views and the schedule table passed. Flat timing failed
 on 2 of 78 items: two paths from the port `mgmt_req_last` into
 `u_mgmt_decoder/index[3]` and `index[4]` miss setup at SS by 4.6 and 4.0 ps,
