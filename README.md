@@ -169,8 +169,9 @@ thread count that it was built with, and `RELEASE=1` runs each level's
 sign-off once more with `--release` after its recorded run. A stage is
 redone only when its database or its scripts are newer, so a run whose
 layout inputs are unchanged redoes the sign-off and the checks alone. From a
-clean checkout it took about 4 hours and 45 minutes in the views run and
-runs outside CI. On the host of the rerun and the release run, the
+clean checkout it took about 4 hours and 45 minutes in run record
+2026-12-21-signoff-views and runs outside CI. On the host of run records
+2026-12-21-signoff-rerun and 2026-12-21-signoff-release, the
 partition's layout alone took 3 hours 15 minutes at 7 threads. In the
 release run the ECO stage took 110 minutes, and the sign-offs and checks
 2 hours 35 minutes after it.
