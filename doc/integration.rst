@@ -189,7 +189,7 @@ analysed again.
 
 The drop limit of 3% per rail (21 mV at 0.70 V) is shared between the
 levels, because a partition's own drop adds to the drop at its pins. The
-figures of the release run (run record 2026-12-21-signoff-release) are
+figures of the release run (run record 2026-12-21-signoff-trim) are
 given in the next table.
 
 .. table:: Power and static drop at TT
@@ -277,7 +277,7 @@ same parasitics.
 
 The check (``scripts/check_views.py``) holds each view to the database that
 it came from, as given in the next table. On the databases of
-the release run (run record 2026-12-21-signoff-release), with the top after
+the release run (run record 2026-12-21-signoff-trim), with the top after
 its ECO stage, all 60 items passed.
 
 .. table:: View check
@@ -308,11 +308,11 @@ project's own script.
 
 The items below are open at this hand-off. Both levels gave SIGNOFF PASS,
 also with ``--release``, in the release run (run record
-2026-12-21-signoff-release, commit 4312147), and the project's checks
-passed there.
+2026-12-21-signoff-trim, commit c3d2917), and every check of the project
+passed there, flat timing included.
 
-* The release run reused the layout databases of an earlier clone whose
-  stage inputs are the same. No ``make signoff`` has yet run from an empty
+* The release run reused the layout databases of earlier runs whose stage
+  inputs are the same. No ``make signoff`` has yet run from an empty
   ``build/`` to SIGNOFF PASS at both levels.
 * The cross-channel deskew range is open (review finding R9). With random
   synchronizer slips, 2.6 ns between channels never overflows, so the
@@ -320,7 +320,7 @@ passed there.
   slipped, the stated edges fail at some phases (``make bench-slip``).
 * The block has 245,715 placed cells against the estimate of about 117,000
   in the requirements (D2DRX Specification, section 2.1).
-* The testbench runs took 62 s and 65 s inside the release run's sign-off
+* The testbench runs took 55 s and 61 s inside the release run's sign-off
   runs, beside other runs, against an aim of under 40 s.
 * The AFE views are black boxes written from the budgets. The front end's
   own views replace them.

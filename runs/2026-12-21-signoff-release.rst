@@ -11,7 +11,7 @@ make signoff at the Release Commit
 the checkout of run record 2026-12-21-signoff-rerun, moved forward with
 ``git pull`` and with no local change. It was started three times, at
 commits fc4f24b, e584f97 and 4312147, and the run of record is the last,
-from 19:28 at 4312147, the release 1.0 commit. No input of the partition's
+from 19:28 at 4312147, then named release 1.0. No input of the partition's
 stages or of the top's stages up to ``6_final.odb`` differs between
 3d5215e and 4312147, and the ECO stage's inputs are the same at e584f97 and
 4312147. Make therefore kept the layout databases and views of the rerun,

@@ -42,6 +42,8 @@ chan   3d5215e     11      route    +52.9 ps  0          +5.1 ps   0         0  
 top    3d5215e     11      route    -0.1 ps   -0.1 ps    -4.2 ps   0         0      30,135     2026-12-21-signoff-rerun 4
 chan   4312147     11      route    +52.9 ps  0          +5.1 ps   0         0      53,731     2026-12-21-signoff-release 3
 top    4312147     11      eco      +2.3 ps   0          +6.2 ps   n.r.      0      30,791     2026-12-21-signoff-release 4
+chan   c3d2917     11      route    +52.9 ps  0          +5.1 ps   0         0      53,731     2026-12-21-signoff-trim 3
+top    c3d2917     11      eco      +2.3 ps   0          +6.2 ps   n.r.      0      30,791     2026-12-21-signoff-trim 4
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 
 Cells are placed standard cells besides taps; at the top they exclude the
@@ -70,6 +72,9 @@ The rows of 2026-12-21-signoff-release are ``make signoff`` at commit
 ECO stage was built at e584f97, whose inputs are the same. Their figures
 come from the sign-off runs, with the top's hold the worst of both modes at
 FF.
+The rows of 2026-12-21-signoff-trim are ``make signoff`` at commit c3d2917
+in the same clone, with the layout of the release run and the ECO's new
+flavour swaps. Their figures come from the sign-off runs in the same way.
 
 The sign-off verdicts of the routed databases are given in the next table.
 
@@ -90,6 +95,8 @@ chan   rerun        SIGNOFF PASS, 27 passed      none
 top    release      stopped, slack failed        slack: a stale pending row, at commit e584f97
 chan   release      SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
 top    release      SIGNOFF PASS, 29 passed      none (30 passed with ``--release``)
+chan   trim         SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
+top    trim         SIGNOFF PASS, 29 passed      none (30 passed with ``--release``)
 =====  ===========  ===========================  ==============================================
 
 The partition's placed area at depth 11 is 7,010.2 um2 at 56.4% utilization,

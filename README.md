@@ -19,28 +19,29 @@ a hardened partition (`d2drx_chan`) placed four times in the top (`d2drx`).
 
 <img src="runs/2026-12-21-signoff-release-top.png" alt="Routed d2drx top with its four partitions" width="220">
 
-The picture shows the routed top of the release run after its ECO stage:
-the four partitions in a column, the port buffers along the west edge
-(green), and in the strip to the east the eye scan (yellow) around the SRAM
-stacks, the training controller (cyan), the management decoder (magenta)
-and the output registers at the east edge (red).
+The picture shows the routed top after its ECO stage, drawn in run record
+2026-12-21-signoff-release. The release run keeps its placement and wires
+and changes the flavour of two cells. The four partitions stand in a
+column, with the port buffers along the west edge (green). The strip to the
+east holds the eye scan (yellow) around the SRAM stacks, the training
+controller (cyan), the management decoder (magenta) and the output
+registers at the east edge (red).
 
 ## Status
 
-The block is **not signed off**, because flat timing misses setup by
-4.6 ps. Release 1.0 is commit 4312147. `make signoff THREADS=14
-CHAN_THREADS=7 RELEASE=1` at that commit (run record
-2026-12-21-signoff-release) gave SIGNOFF PASS on the partition `d2drx_chan`
-(27 checks, 28 with `--release`) and on the top `d2drx` (29 checks, 30 with
-`--release`). Scan shift, the four-state simulation, the
-layout checks, the views and the schedule table passed. Flat timing failed
-on 2 of 78 items: two paths from the port `mgmt_req_last` into
-`u_mgmt_decoder/index[3]` and `index[4]` miss setup at SS by 4.6 and 4.0 ps,
-where the top's sign-off reads at least +2.3 ps on every path. The run
-reused the layout databases of an earlier clone at commit 3d5215e, whose
-stage inputs are the same, and redid the top's ECO stage, both sign-offs
-and the checks. It did not start from an empty `build/`. Runs are listed
-in `runs/runs.rst`.
+Release 1.0 is commit c3d2917. `make signoff THREADS=14 CHAN_THREADS=7
+RELEASE=1` at that commit (run record 2026-12-21-signoff-trim) gave SIGNOFF
+PASS on the partition `d2drx_chan` (27 checks, 28 with `--release`) and on
+the top `d2drx` (29 checks, 30 with `--release`), and every check of the
+project passed: flat timing (78 items), scan shift, the four-state
+simulation, the layout checks, the views and the schedule table. The run
+reused the layout databases of earlier runs whose stage inputs are the
+same, and redid the top's new ECO step, both sign-offs and the checks. It
+did not start from an empty `build/`, so the rebuild from a clean checkout
+that the requirements ask for has not been shown, and the block is **not
+yet signed off** on that count. An earlier release candidate, commit 4312147
+(run record 2026-12-21-signoff-release), failed flat timing by 4.6 ps. Runs
+are listed in `runs/runs.rst`.
 
 **RTL freeze.** The RTL was frozen at commit ecc43b1. Two changes followed.
 `mgmt_req_ready` is gated by the decoder's synchronized reset (commit
@@ -52,14 +53,14 @@ of the second review of the plan and the flat-timing miss on
 reason from a report, a review or a failing test.
 
 The targets of the requirements are listed below against the measured
-results of the release run (run record 2026-12-21-signoff-release, commit
-4312147), unless a row names another run. Sign-off figures come from
+results of the release run (run record 2026-12-21-signoff-trim, commit
+c3d2917), unless a row names another run. Sign-off figures come from
 `signoff run --record`, the others from the project's checks in the same
 `make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS | 1.125 GHz met | partition +52.9 ps, top +2.3 ps, flat -4.6 ps on 2 endpoints (miss, own check) | sign-off, `make flat-timing` |
+| Core clock setup, SS | 1.125 GHz met | partition +52.9 ps, top +2.3 ps, flat +2.3 ps | sign-off, `make flat-timing` |
 | Word clock setup, SS | 1.0 GHz met | partition +52.9 ps, worst of all its clocks | partition sign-off |
 | Hold, SS and FF | met in every mode | partition +5.1 ps at FF, top +6.2 ps at FF (both modes), flat +0.4 ps at FF in func, +5.9 ps at FF in shift | sign-off, `make flat-timing` |
 | Stream rate | `bench_stream_gbps` at least 1023.5 | 1024.000 Gb/s | bench, both levels |
@@ -79,38 +80,37 @@ results of the release run (run record 2026-12-21-signoff-release, commit
 | Coverage | 90% of lines and branches | partition 99.2% / 98.0%, top 98.2% / 96.3% | sign-off; CI |
 | Mutants | 85% of 30, 70% of 20 in control | partition 90.0%, control 90.0%; top 90.0%, control 85.0% | sign-off |
 | Size | about 117,000 placed cells (an estimate) | 4 x 53,731 + 30,791 = 245,715; 219,485 synthesized (D2DRX Specification, section 2.1) | sign-off, `make layout-checks` |
-| Testbench time | under 40 s | 65 s (partition) and 62 s (top) inside the sign-off runs, beside other runs; 40.1 s alone at 36da4a3 on an earlier host (miss) | sign-off; `scripts/run_bench.sh` |
-| CI time | aim of 20 minutes | 1,314 s (21.9 min) at 213fa61, failing on the floorplan case that commit fc4f24b mends; 1,501 s at 3d5215e beside a layout run (miss) | CI |
+| Testbench time | under 40 s | 55 s (partition) and 61 s (top) inside the sign-off runs, beside other runs; 40.1 s alone at 36da4a3 on an earlier host (miss) | sign-off; `scripts/run_bench.sh` |
+| CI time | aim of 20 minutes | 1,181 s (19.7 min) at 637f3f1 | CI |
 
 ## Open items
 
 The misses of the project's own checks stand in `signoff/pending` with
 their figures.
 
-* Flat timing: setup -4.6 ps and -4.0 ps at SS on the paths from
-  `mgmt_req_last` into the management decoder's `index[3]` and `index[4]`.
-  Each path holds a hold buffer (HB4xp67, 111 ps at SS) that the ECO
-  stage's hold repair added with the flow's SDC. The top's sign-off reads
-  these paths at +3.6 and +4.2 ps of setup and +30.6 ps of hold at FF, so a
-  smaller delay cell there is the next step.
-* One clean run: the release run reused the layout databases of an
-  earlier clone whose stage inputs are the same, so no `make signoff` has
-  yet run from an empty `build/` to SIGNOFF PASS at both levels. On the
-  host of the release run that takes about 8 hours 30 minutes (the
-  partition's layout 3 hours 15 minutes at 7 threads, the top's 2 hours 10
-  minutes, its ECO stage nearly 2 hours, the top's sign-off 1 hour and the
-  release run and checks about 1 hour more).
+* One clean run: the release run reused the layout databases of earlier
+  runs whose stage inputs are the same, so no `make signoff` has yet run
+  from an empty `build/` to SIGNOFF PASS at both levels. On the host of the
+  release run that takes about 8 hours 30 minutes (the partition's layout 3
+  hours 15 minutes at 7 threads, the top's 2 hours 10 minutes, its ECO
+  stage nearly 2 hours, the top's sign-off 1 hour and the release run and
+  checks about 1 hour more).
 * Cross-channel deskew range (review finding R9): with random synchronizer
   slips (`make bench-slip`), 2.6 ns between channels never overflows, so the
   overflow one word beyond the stated range is not seen. With every change
   slipped, the stated edges fail at some phases. Second-review case 3 is
   covered with a burst error that delays the late channels, because from the
   ports the DESKEW write always lands a few tens of cycles after a marker.
-* Testbench time: 62 s and 65 s inside the release run's sign-off runs,
+* Testbench time: 55 s and 61 s inside the release run's sign-off runs,
   beside other runs, and 40.1 s alone on an earlier host, against 40 s.
-* CI time: 1,314 s in the last CI run against the aim of 20 minutes. The
-  partition's synthesis and placement through global placement take about
-  19 minutes of it.
+* The testbench's management host can drive a word of a request posted
+  after a core reset, when `core_rst_n` falls inside its 0.1 ns drive
+  delay. It was seen in `+test=resets +reset=4` with a trial change of the
+  testbench's waits, which did not land. The twelve runs of the bench do
+  not meet that timing.
+* Flat hold at FF in functional mode keeps +0.4 ps, and the top's hold
+  cells are at 7.79% of its cell area against 8%, so little room is left
+  for a later ECO.
 * Size: 245,715 placed cells against the estimate of about 117,000 (review
   finding F1, D2DRX Specification, section 2.1). This is not a target, and
   the specification gives the measured size by unit.
@@ -159,7 +159,8 @@ and step times are in `build/test/`. In a clean clone with an empty HOME it
 took 844 s at commit af1cbf2.
 
 `make signoff THREADS=14 CHAN_THREADS=7` builds both levels to GDS
-(`chan-abstract`, `top-final`, `top-eco`), runs `signoff run --record` on
+(`chan-abstract`, `top-final`, and `top-eco`, which repairs and routes the
+routed top again and then swaps the flavour of listed cells), runs `signoff run --record` on
 the partition beside the top's build and then on the top, and then the
 project's own checks side by side: `scan-shift`, `xsim`, `flat-timing`,
 `layout-checks`, `views` (the hand-off views and their check), `schedule`
@@ -171,10 +172,10 @@ redone only when its database or its scripts are newer, so a run whose
 layout inputs are unchanged redoes the sign-off and the checks alone. From a
 clean checkout it took about 4 hours and 45 minutes in run record
 2026-12-21-signoff-views and runs outside CI. On the host of run records
-2026-12-21-signoff-rerun and 2026-12-21-signoff-release, the
-partition's layout alone took 3 hours 15 minutes at 7 threads. In the
-release run the ECO stage took 110 minutes, and the sign-offs and checks
-2 hours 35 minutes after it.
+2026-12-21-signoff-rerun, 2026-12-21-signoff-release and
+2026-12-21-signoff-trim, the partition's layout alone took 3 hours 15
+minutes at 7 threads, and the ECO's repair and route 110 minutes. With the
+layout up to date, the whole run took 2 hours 38 minutes.
 `make bench-slip` (about 32 minutes) runs the testbench with synchronizer slips, and
 `make size-table` the per-unit size tables. Results go under `build/` (a link
 to a folder outside the checkout is fine).
