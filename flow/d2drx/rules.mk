@@ -59,22 +59,15 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_ORFS) finish
 
-# Timing ECO on the routed top, in two steps: repair and route
-# (flow/d2drx/eco.tcl, into eco_route), then threshold-voltage swaps that
-# keep every wire (flow/d2drx/eco_trim.tcl), written as the flow variant eco
-# with its own final report and GDS. Sign-off and the project's checks read
-# the top from this variant. A change to the swaps alone redoes only the
-# second step.
+# Timing ECO on the routed top (flow/d2drx/eco.tcl), written as the flow
+# variant eco with its own final report and GDS. Sign-off and the project's
+# checks read the top from this variant. The ECO reads the partition's
+# register count from CHAN_LATENCY_FILE.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/d2drx/eco
-TOP_ECO_ROUTE   := $(TOP_WORK)/results/asap7/d2drx/eco_route
 top-eco: $(TOP_ECO_RESULTS)/6_final.odb
 
-$(TOP_ECO_ROUTE)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/d2drx/eco.tcl
-	$(TOP_ORFS) run RUN_SCRIPT=flow/d2drx/eco.tcl ECO_DIR=$(abspath $(TOP_ECO_ROUTE)) RUN_LOG_NAME_STEM=eco
-
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_ROUTE)/6_1_fill.odb flow/d2drx/eco_trim.tcl
-	$(TOP_ORFS) run RUN_SCRIPT=flow/d2drx/eco_trim.tcl ECO_ROUTE_DIR=$(abspath $(TOP_ECO_ROUTE)) \
-		ECO_DIR=$(abspath $(TOP_ECO_RESULTS)) RUN_LOG_NAME_STEM=eco_trim
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/d2drx/eco.tcl $(CHAN_LATENCY)
+	$(TOP_ORFS) run RUN_SCRIPT=flow/d2drx/eco.tcl ECO_DIR=$(abspath $(TOP_ECO_RESULTS)) RUN_LOG_NAME_STEM=eco
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
