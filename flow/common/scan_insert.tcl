@@ -33,9 +33,16 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL"} { incr inputs }
 }
 
-# Tie cells left without loads
+# Tie cells left without loads, in netlist order. Sorting the handles would
+# order them by memory address, which changes from run to run, and the
+# freed database ids, reused later by the tap cells and the clock tree,
+# then change the detailed route.
+set unique {}
+foreach tie $ties {
+  dict set unique [$tie getId] $tie
+}
 set removed 0
-foreach tie [lsort -unique $ties] {
+foreach tie [dict values $unique] {
   if {![string match "TIE*" [[$tie getMaster] getName]]} continue
   set loads 0
   foreach term [$tie getITerms] {
