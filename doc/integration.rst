@@ -307,13 +307,14 @@ project's own script.
 ==============
 
 The items below are open at this hand-off. Both levels gave SIGNOFF PASS,
-also with ``--release``, in the release run (run record
-2026-12-21-signoff-trim, commit c3d2917), and every check of the project
-passed there, flat timing included.
+also with ``--release``, in the run at commit c3d2917 (run record
+2026-12-21-signoff-trim), and every check of the project passed there,
+flat timing included.
 
-* The release run reused the layout databases of earlier runs whose stage
-  inputs are the same. No ``make signoff`` has yet run from an empty
-  ``build/`` to SIGNOFF PASS at both levels.
+* That run reused the layout databases of earlier runs, and commit c3d2917
+  does not rebuild from an empty ``build/``, because its ECO swapped two
+  cells by name. No ``make signoff`` has yet run from an empty ``build/``
+  to SIGNOFF PASS at both levels, so the block is not signed off.
 * The cross-channel deskew range is open (review finding R9). With random
   synchronizer slips, 2.6 ns between channels never overflows, so the
   overflow one word beyond the stated range is not seen. With every change

@@ -29,19 +29,21 @@ registers at the east edge (red).
 
 ## Status
 
-Release 1.0 is commit c3d2917. `make signoff THREADS=14 CHAN_THREADS=7
-RELEASE=1` at that commit (run record 2026-12-21-signoff-trim) gave SIGNOFF
-PASS on the partition `d2drx_chan` (27 checks, 28 with `--release`) and on
-the top `d2drx` (29 checks, 30 with `--release`), and every check of the
-project passed: flat timing (78 items), scan shift, the four-state
-simulation, the layout checks, the views and the schedule table. The run
-reused the layout databases of earlier runs whose stage inputs are the
-same, and redid the top's new ECO step, both sign-offs and the checks. It
-did not start from an empty `build/`, so the rebuild from a clean checkout
-that the requirements ask for has not been shown, and the block is **not
-yet signed off** on that count. An earlier release candidate, commit 4312147
-(run record 2026-12-21-signoff-release), failed flat timing by 4.6 ps. Runs
-are listed in `runs/runs.rst`.
+Commit c3d2917 passed sign-off in `make signoff THREADS=14 CHAN_THREADS=7
+RELEASE=1` (run record 2026-12-21-signoff-trim): SIGNOFF PASS on the
+partition `d2drx_chan` (27 checks, 28 with `--release`) and on the top
+`d2drx` (29 checks, 30 with `--release`), and every check of the project
+passed. That run reused the layout databases of earlier runs. **Commit
+c3d2917 does not rebuild.** From an empty `build/`, the partition's
+detailed route differs from the recorded one (D2DRX Flow Notes, section 3),
+so the top's ECO adds other hold buffers under other names, and its second
+step, which swapped two cells by name, cannot find them. The block is therefore **not signed off**. The ECO now
+repairs the input paths with the budgets that flat timing sees and names no
+cell, and the floorplan no longer orders cells by memory address (D2DRX
+Flow Notes, sections 2 and 3). A `make signoff RELEASE=1` from an empty
+`build/` at one commit is the next run. On this host it takes longer than a
+working session, so it may be stopped at a step boundary and continued at
+the same commit. Runs are listed in `runs/runs.rst`.
 
 **RTL freeze.** The RTL was frozen at commit ecc43b1. Two changes followed.
 `mgmt_req_ready` is gated by the decoder's synchronized reset (commit
@@ -53,8 +55,8 @@ of the second review of the plan and the flat-timing miss on
 reason from a report, a review or a failing test.
 
 The targets of the requirements are listed below against the measured
-results of the release run (run record 2026-12-21-signoff-trim, commit
-c3d2917), unless a row names another run. Sign-off figures come from
+results of the run at commit c3d2917 (run record 2026-12-21-signoff-trim),
+unless a row names another run. Sign-off figures come from
 `signoff run --record`, the others from the project's checks in the same
 `make signoff`.
 
@@ -88,13 +90,10 @@ c3d2917), unless a row names another run. Sign-off figures come from
 The misses of the project's own checks stand in `signoff/pending` with
 their figures.
 
-* One clean run: the release run reused the layout databases of earlier
-  runs whose stage inputs are the same, so no `make signoff` has yet run
-  from an empty `build/` to SIGNOFF PASS at both levels. On the host of the
-  release run that takes about 8 hours 30 minutes (the partition's layout 3
-  hours 15 minutes at 7 threads, the top's 2 hours 10 minutes, its ECO
-  stage nearly 2 hours, the top's sign-off 1 hour and the release run and
-  checks about 1 hour more).
+* One clean run: no `make signoff` has yet run from an empty `build/` to
+  SIGNOFF PASS at both levels, and commit c3d2917 does not rebuild (Status).
+  On this host such a run takes longer than a working session, so it may
+  be stopped at a step boundary and continued at the same commit.
 * Cross-channel deskew range (review finding R9): with random synchronizer
   slips (`make bench-slip`), 2.6 ns between channels never overflows, so the
   overflow one word beyond the stated range is not seen. With every change
@@ -158,24 +157,22 @@ partition. The partition's CI checks and early sign-off
 and step times are in `build/test/`. In a clean clone with an empty HOME it
 took 844 s at commit af1cbf2.
 
-`make signoff THREADS=14 CHAN_THREADS=7` builds both levels to GDS
+`make signoff THREADS=14 RELEASE=1` builds both levels to GDS
 (`chan-abstract`, `top-final`, and `top-eco`, which repairs and routes the
-routed top again and then swaps the flavour of listed cells), runs `signoff run --record` on
-the partition beside the top's build and then on the top, and then the
-project's own checks side by side: `scan-shift`, `xsim`, `flat-timing`,
-`layout-checks`, `views` (the hand-off views and their check), `schedule`
-(the scheduled clock offsets), and the failing cases of flat timing, the
-views and the schedule. `CHAN_THREADS` pins the partition's layout to the
-thread count that it was built with, and `RELEASE=1` runs each level's
-sign-off once more with `--release` after its recorded run. A stage is
-redone only when its database or its scripts are newer, so a run whose
-layout inputs are unchanged redoes the sign-off and the checks alone. From a
-clean checkout it took about 4 hours and 45 minutes in run record
-2026-12-21-signoff-views and runs outside CI. On the host of run records
-2026-12-21-signoff-rerun, 2026-12-21-signoff-release and
-2026-12-21-signoff-trim, the partition's layout alone took 3 hours 15
-minutes at 7 threads, and the ECO's repair and route 110 minutes. With the
-layout up to date, the whole run took 2 hours 38 minutes.
+routed top again), runs `signoff run --record` and `--release` on the
+partition beside the top's build and then on the top, and runs the
+project's own checks: `scan-shift`, `xsim`, `flat-timing`, `layout-checks`,
+`views` (the hand-off views and their check), `schedule` (the scheduled
+clock offsets), and the failing cases of flat timing, the views and the
+schedule. The steps, what runs beside what, and how a stopped run is
+continued are given in the D2DRX Flow Notes, section 1. `CHAN_THREADS`
+sets the partition's layout thread count apart (the same as `THREADS` by
+default), since a layout repeats only at a fixed count. A stage is redone
+only when its database or its scripts are newer. On the host of run records
+2026-12-21-signoff-rerun to 2026-12-21-signoff-trim, the partition's layout
+alone took 3 hours 15 minutes at 7 threads, the top's 2 hours 10 minutes
+and its ECO stage up to 110 minutes, and the run needs more than one
+working session. It runs outside CI.
 `make bench-slip` (about 32 minutes) runs the testbench with synchronizer slips, and
 `make size-table` the per-unit size tables. Results go under `build/` (a link
 to a folder outside the checkout is fine).
