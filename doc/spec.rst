@@ -1211,7 +1211,8 @@ register changes more than one bit per edge.
 The sign-off admits twelve bench runs, so the runs of cases S3 to S5 also run
 inside runs of the list. ``deskew_straddle`` runs at the end of ``skew``,
 ``train_reset`` at the end of ``retrain``, and ``chan_reset_edge`` is the
-channel part of ``resets``. Each of them can also be run alone by its name.
+channel part of ``resets``. ``drive_reset`` closes ``resets``. Each of them
+can also be run alone by its name.
 
 The ``resets`` run asserts each reset alone in mid-traffic and checks the
 outcome given in section 3.2. A channel reset falls 1 fs, 2 ps, 20 ps or
@@ -1228,6 +1229,15 @@ first edge, and the requests must then be served with every register at its
 reset value. After a channel reset, its loops must be at code 64 after the
 first word-clock edge. Every reset ends with a new training and checked
 flits.
+
+The testbench drives every request word 0.1 ns after a core edge.
+``drive_reset`` asserts ``core_rst_n`` 0.05 ns after the edge that takes the
+header of a three-word write, while a one-word read waits behind it. The
+testbench's queue of requests is dropped at once in the first round and at
+the next core edge in the second, and a CONFIG write and two reads are posted
+in the reset. No remaining word of the write or the read may appear on
+``mgmt_req_data`` after the assertion, and the three later requests must be
+answered in order, with the registers at their reset values.
 
 The DESKEW write cannot reach two channels on either side of a marker from the
 block's ports. It leaves a few tens of cycles after the last lane locks, and a

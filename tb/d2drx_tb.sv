@@ -658,7 +658,8 @@ module d2drx_tb;
   // Run: resets
   // ==========================================================================
   // +reset=0 to 3 asserts rx_wrstN_n alone and +reset=4 core_rst_n alone.
-  // Without it the five resets follow each other.
+  // Without it the five resets follow each other. Two core resets inside the
+  // host's drive delay close the run.
   task automatic run_resets();
     int which;
 
@@ -670,6 +671,8 @@ module d2drx_tb;
       for (int r = 0; r <= CORE_RESET; r++)
         reset_alone(r);
     end
+    reset_in_drive(1'b0);
+    reset_in_drive(1'b1);
   endtask
 
   task automatic run_chan_reset_edge();
@@ -1569,6 +1572,76 @@ module d2drx_tb;
   endtask
 
   // ==========================================================================
+  // Core reset inside the host's drive delay
+  // ==========================================================================
+  // Words of the requests posted before the reset that the host had not yet
+  // driven. None of them may appear on the port after the reset.
+  logic [31:0] stale_words [$];
+  bit          stale_watch = 1'b0;
+
+  always @(mgmt_req_data or mgmt_req_valid)
+    if (stale_watch && mgmt_req_valid === 1'b1)
+      foreach (stale_words[i])
+        if (mgmt_req_data === stale_words[i])
+          report_error($sformatf("request word %08h posted before core_rst_n fell, driven after it",
+                                 mgmt_req_data));
+
+  task automatic run_drive_reset();
+    default_wires();
+    power_on();
+    reset_in_drive(1'b0);
+    reset_in_drive(1'b1);
+  endtask
+
+  // core_rst_n falls half a drive delay after the edge that takes a write
+  // header, with a read queued behind the write. The host's queue is dropped
+  // at once, or with forget_late only at the next core edge.
+  task automatic reset_in_drive(input bit forget_late);
+    string       name;
+    logic [31:0] write [$];
+    logic [31:0] read [$];
+    logic [31:0] empty [$];
+
+    name  = forget_late ? "reset in drive delay, queue dropped late" : "reset in drive delay";
+    write = '{host.make_header(OP_WRITE, 3, REG_SCAN_TIMING), 32'h0000_2C33, 32'h0000_0021,
+              32'h0000_0007};
+    read  = '{host.make_header(OP_READ, 1, REG_MARGIN)};
+    host.post_raw(write, 0);
+    host.post_raw(read, 1);
+    stale_words = '{write[1], write[2], write[3], read[0]};
+
+    while (mgmt_req_valid !== 1'b1 || mgmt_req_ready !== 1'b1)
+      @(posedge core_clk);
+    #(DRIVE_DELAY / 2);
+    core_rst_n  = 1'b0;
+    stale_watch = 1'b1;
+    expect_core_drop(name);
+    if (forget_late)
+      @(posedge core_clk);
+    host.forget();
+    eot_armed = 1'b0;
+    host.post_write(REG_CONFIG, '{32'h0000_00F1});
+    host.post_read(REG_ID, 1);
+    host.post_read(REG_SCAN_TIMING, 4);
+
+    repeat (4) begin
+      @(posedge core_clk);
+      #(POST_EDGE);
+      if (mgmt_req_ready !== 1'b0)
+        report_error($sformatf("%s: mgmt_req_ready %b while asserted", name, mgmt_req_ready));
+    end
+    core_rst_n = 1'b1;
+
+    // only the requests posted after the reset are served
+    host.wait_idle();
+    stale_watch = 1'b0;
+    expect_response({name, ": CONFIG write"}, RSP_DONE, empty);
+    expect_response({name, ": ID read"}, RSP_DONE, '{BLOCK_ID});
+    expect_response({name, ": SCAN_TIMING to LOOP read"}, RSP_DONE,
+                    '{32'h0000_4018, 32'h8, 32'h1, 32'h0004_0084});
+  endtask
+
+  // ==========================================================================
   // Channel resets during training
   // ==========================================================================
   task automatic run_train_reset();
@@ -1717,6 +1790,7 @@ module d2drx_tb;
       "deskew_straddle": run_deskew_straddle();
       "chan_reset_edge": run_chan_reset_edge();
       "train_reset":     run_train_reset();
+      "drive_reset":     run_drive_reset();
       default:           report_error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -27,6 +27,7 @@ module mgmt_host
   // in the expect queues. Responses wait as STATUS and data until taken.
   logic [31:0] post_words    [$];
   int          post_sizes    [$];
+  int          post_epochs   [$];
   logic [31:0] expect_header [$];
   int          expect_size   [$];
   logic [3:0]  done_status   [$];
@@ -54,31 +55,38 @@ module mgmt_host
   // The sender sleeps while nothing is queued, because a drive in every idle
   // cycle adds a time step to each core cycle and slows every run. The host
   // runs on scan_clk in capture mode, when core_clk is held.
+  //
+  // A packet leaves the queue whole and is dropped at the first drive time
+  // after a core reset that followed its posting, because core_rst_n can fall
+  // inside the drive delay, before or after the test calls forget().
   int queued_packets = 0;
 
   initial begin
-    int epoch;
-    int size;
+    int          epoch;
+    int          size;
+    logic [31:0] words [$];
     forever begin
       wait (queued_packets > 0);
       @(posedge core_clk or posedge scan_clk);
+      #(DRIVE_DELAY);
       while (post_sizes.size() > 0) begin
-        size = post_sizes.pop_front();
+        size  = post_sizes.pop_front();
+        epoch = post_epochs.pop_front();
         queued_packets--;
-        epoch = reset_epoch;
-        for (int i = 0; i < size; i++) begin
-          #(DRIVE_DELAY);
-          req_data  = post_words.pop_front();
+        words.delete();
+        repeat (size)
+          words.push_back(post_words.pop_front());
+
+        for (int i = 0; i < size && epoch == reset_epoch; i++) begin
+          req_data  = words[i];
           req_last  = (i == size - 1);
           req_valid = 1'b1;
           do
             @(posedge core_clk or posedge scan_clk);
           while (!req_ready && epoch == reset_epoch);
-          if (epoch != reset_epoch)
-            break;
+          #(DRIVE_DELAY);
         end
       end
-      #(DRIVE_DELAY);
       req_valid = 1'b0;
       req_last  = 1'b0;
     end
@@ -151,6 +159,7 @@ module mgmt_host
     foreach (words[i])
       post_words.push_back(words[i]);
     post_sizes.push_back(words.size());
+    post_epochs.push_back(reset_epoch);
     queued_packets++;
     expect_header.push_back(words[0]);
     expect_size.push_back(read_length);
@@ -205,6 +214,7 @@ module mgmt_host
   function automatic void forget();
     post_words.delete();
     post_sizes.delete();
+    post_epochs.delete();
     queued_packets = 0;
     expect_header.delete();
     expect_size.delete();

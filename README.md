@@ -102,11 +102,6 @@ their figures.
   ports the DESKEW write always lands a few tens of cycles after a marker.
 * Testbench time: 55 s and 61 s inside the release run's sign-off runs,
   beside other runs, and 40.1 s alone on an earlier host, against 40 s.
-* The testbench's management host can drive a word of a request posted
-  after a core reset, when `core_rst_n` falls inside its 0.1 ns drive
-  delay. It was seen in `+test=resets +reset=4` with a trial change of the
-  testbench's waits, which did not land. The twelve runs of the bench do
-  not meet that timing.
 * Flat hold at FF in functional mode keeps +0.4 ps, and the top's hold
   cells are at 7.79% of its cell area against 8%, so little room is left
   for a later ECO.
