@@ -81,6 +81,20 @@ flat timing read ``mgmt_req_last`` later than the top's sign-off. The
 rebuilt mean is therefore about 2 ps late, which errs on the safe side for
 setup.
 
+On the routed top of run record 2026-12-22-signoff-clean, built from an
+empty ``build/`` with the partition at 14 threads, the same rule read a flat
+mean of 321.0 ps at SS and 189.5 ps at FF over 8,743 registers, against a
+reference register at 315.6 ps and 181.6 ps, and raised the budgets by
+7.9 ps. The repair found 571 hold endpoints (816 on the first database),
+repaired 18 setup endpoints (20 on the first), added 484 cells and resized
+or moved 1,337. Flat timing after that run's ECO met all 78 of its targets,
+with +9.1 ps of setup at SS. With a latency file that lacks the register
+count, the stage stopped before any repair:
+
+.. code-block:: text
+
+   [ERROR FLW-0943] ...lat_without_count.tcl has no chan_registers(core_clk,slow)
+
 The route of the touched nets alone was tried on the same database. The
 repair added 646 cells and moved or resized 1,548, and 9,750 nets were
 cleared, of which 6,142 only because one of their pins had lost its access
@@ -142,3 +156,44 @@ another layout. The later stages are judged by whether they close on a
 layout that differs a little from the recorded one, not by equal figures.
 The sign-off's record check allows 2% of each main figure (2% of the
 period for a slack), and the top's ECO selects nothing by name.
+
+The release run of run record 2026-12-22-signoff-clean set the partition's
+layout at 14 threads, so its partition differs from those at 7 threads. Its
+figures stayed within the record check of the committed ones: setup
++53.4 ps against +52.9 ps, hold +5.5 ps against +5.1 ps, wire 213,793 um
+against 213,812 um.
+
+4. Step Times
+=============
+
+The next table gives the wall time of each step of ``make signoff`` from an
+empty ``build/``, before the changes of sections 1 to 3 (``make signoff
+THREADS=14 CHAN_THREADS=7 RELEASE=1`` at commit 9a96af7, stopped in the
+ECO, on a host faster than the slower one) and after them (run record
+2026-12-22-signoff-clean, ``THREADS=14`` for both levels, on this
+machine). The figures of the first are those recorded when it ran, and its
+host may differ from this machine. The step times of the slower host
+of run record 2026-12-21-signoff-trim are given beside them; that run
+reused its layouts, so its layout figures come from the earlier runs on
+that host.
+
+.. table:: Wall time of make signoff by step
+
+   ==============================  ===============  ===============  ================
+   Step                            Slower host      9a96af7          ac151a5
+   ==============================  ===============  ===============  ================
+   Partition layout and views      3 h 15 min (7)   85 min (7)       47 min (14)
+   Partition sign-off and release  45 min           12 min, beside   19 min, beside
+   Top layout                      2 h 10 min       51 min           41 min
+   Top ECO                         up to 110 min    28 min, failed   24 min
+   Top sign-off                    55 min           not reached      29 min
+   Top release run and checks      57 min, after    not reached      30 min, beside
+   Checks after the sign-off       in the above     not reached      9 min
+   Whole run                       about 8 h 30     2 h 53, stopped  2 h 30 min
+   ==============================  ===============  ===============  ================
+
+The run is shorter mainly because the partition's layout now uses every
+thread, and because the top's release run and the checks that need no
+sign-off run beside its sign-off. The ECO still routes every signal net
+again (section 2). The run was not repeated on the slower host.
+
