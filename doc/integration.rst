@@ -189,7 +189,7 @@ analysed again.
 
 The drop limit of 3% per rail (21 mV at 0.70 V) is shared between the
 levels, because a partition's own drop adds to the drop at its pins. The
-figures of the release run (run record 2026-12-21-signoff-trim) are
+figures of the release run (run record 2026-12-22-signoff-clean) are
 given in the next table.
 
 .. table:: Power and static drop at TT
@@ -277,8 +277,8 @@ same parasitics.
 
 The check (``scripts/check_views.py``) holds each view to the database that
 it came from, as given in the next table. On the databases of
-the release run (run record 2026-12-21-signoff-trim), with the top after
-its ECO stage, all 60 items passed.
+the release run (run record 2026-12-22-signoff-clean), with the top after
+its ECO stage, all 60 items of the view check passed.
 
 .. table:: View check
 
@@ -307,21 +307,18 @@ project's own script.
 ==============
 
 The items below are open at this hand-off. Both levels gave SIGNOFF PASS,
-also with ``--release``, in the run at commit c3d2917 (run record
-2026-12-21-signoff-trim), and every check of the project passed there,
-flat timing included.
+also with ``--release``, in ``make signoff`` from an empty ``build/`` at
+commit ac151a5 (run record 2026-12-22-signoff-clean), and every check of
+the project passed there, flat timing included. That commit is release 1.0.
 
-* That run reused the layout databases of earlier runs, and commit c3d2917
-  does not rebuild from an empty ``build/``, because its ECO swapped two
-  cells by name. No ``make signoff`` has yet run from an empty ``build/``
-  to SIGNOFF PASS at both levels, so the block is not signed off.
 * The cross-channel deskew range is open (review finding R9). With random
   synchronizer slips, 2.6 ns between channels never overflows, so the
   overflow one word beyond the stated range is not seen. With every change
   slipped, the stated edges fail at some phases (``make bench-slip``).
-* The block has 245,715 placed cells against the estimate of about 117,000
+* The block has 245,471 placed cells against the estimate of about 117,000
   in the requirements (D2DRX Specification, section 2.1).
-* The testbench runs took 55 s and 61 s inside the release run's sign-off
-  runs, beside other runs, against an aim of under 40 s.
+* Flat hold at FF in functional mode keeps +3.8 ps, and the top's hold
+  cells are at 7.29% of its cell area against 8%, so a later ECO has
+  little room.
 * The AFE views are black boxes written from the budgets. The front end's
   own views replace them.

@@ -44,6 +44,8 @@ chan   4312147     11      route    +52.9 ps  0          +5.1 ps   0         0  
 top    4312147     11      eco      +2.3 ps   0          +6.2 ps   n.r.      0      30,791     2026-12-21-signoff-release 4
 chan   c3d2917     11      route    +52.9 ps  0          +5.1 ps   0         0      53,731     2026-12-21-signoff-trim 3
 top    c3d2917     11      eco      +2.3 ps   0          +6.2 ps   n.r.      0      30,791     2026-12-21-signoff-trim 4
+chan   ac151a5     11      route    +53.4 ps  0          +5.5 ps   0         0      53,731     2026-12-22-signoff-clean 3
+top    ac151a5     11      eco      +9.1 ps   0          +7.8 ps   n.r.      0      30,547     2026-12-22-signoff-clean 4
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 
 Cells are placed standard cells besides taps; at the top they exclude the
@@ -75,6 +77,9 @@ FF.
 The rows of 2026-12-21-signoff-trim are ``make signoff`` at commit c3d2917
 in the same clone, with the layout of the release run and the ECO's new
 flavour swaps. Their figures come from the sign-off runs in the same way.
+The rows of 2026-12-22-signoff-clean are ``make signoff`` at commit ac151a5
+in a fresh clone with an empty ``build/``, both levels laid out at 14
+threads. Their figures come from the sign-off runs in the same way.
 
 The sign-off verdicts of the routed databases are given in the next table.
 
@@ -97,6 +102,8 @@ chan   release      SIGNOFF PASS, 27 passed      none (28 passed with ``--releas
 top    release      SIGNOFF PASS, 29 passed      none (30 passed with ``--release``)
 chan   trim         SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
 top    trim         SIGNOFF PASS, 29 passed      none (30 passed with ``--release``)
+chan   clean        SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
+top    clean        SIGNOFF PASS, 29 passed      none (30 passed with ``--release``)
 =====  ===========  ===========================  ==============================================
 
 The partition's placed area at depth 11 is 7,010.2 um2 at 56.4% utilization,

@@ -3,19 +3,19 @@ d2drx,bench_cycles,16244
 d2drx,bench_stream_end_ns,14439.6
 d2drx,bench_stream_gbps,1024
 d2drx,bench_stream_start_ns,6439.56
-d2drx,cell_area_um2,4115.99
+d2drx,cell_area_um2,4094.31
 d2drx,core_area_um2,73808.6
 d2drx,die_area_um2,73946.3
 d2drx,excepted_endpoints,80
 d2drx,exceptions,10
-d2drx,hold_slack_ns,0.00618
+d2drx,hold_slack_ns,0.007839
 d2drx,max_delays_ns,10.8889
 d2drx,period_ns,0.888889
-d2drx,power_mw,154.059
-d2drx,setup_slack_ns,0.002342
+d2drx,power_mw,154.083
+d2drx,setup_slack_ns,0.009139
 d2drx,synth_cells,20701
 d2drx,timed_endpoints,30364
-d2drx,wire_length_um,220726
+d2drx,wire_length_um,221466
 d2drx_chan,bench_cycles,16244
 d2drx_chan,bench_stream_end_ns,14439.6
 d2drx_chan,bench_stream_gbps,1024
@@ -25,11 +25,11 @@ d2drx_chan,core_area_um2,12427.8
 d2drx_chan,die_area_um2,12931.8
 d2drx_chan,excepted_endpoints,1116
 d2drx_chan,exceptions,16
-d2drx_chan,hold_slack_ns,0.005128
+d2drx_chan,hold_slack_ns,0.005474
 d2drx_chan,max_delays_ns,11.8889
 d2drx_chan,period_ns,0.888889
-d2drx_chan,power_mw,31.1586
-d2drx_chan,setup_slack_ns,0.052886
+d2drx_chan,power_mw,31.16
+d2drx_chan,setup_slack_ns,0.053407
 d2drx_chan,synth_cells,49696
 d2drx_chan,timed_endpoints,34274
-d2drx_chan,wire_length_um,213812
+d2drx_chan,wire_length_um,213793

@@ -17,33 +17,29 @@ level holds an eye-scan engine with eight histogram SRAMs, the training and
 repair controller, a management decoder and the output stage. The channel is
 a hardened partition (`d2drx_chan`) placed four times in the top (`d2drx`).
 
-<img src="runs/2026-12-21-signoff-release-top.png" alt="Routed d2drx top with its four partitions" width="220">
+<img src="runs/2026-12-22-signoff-clean-top.png" alt="Routed d2drx top with its four partitions" width="220">
 
-The picture shows the routed top after its ECO stage, drawn in run record
-2026-12-21-signoff-release. The release run keeps its placement and wires
-and changes the flavour of two cells. The four partitions stand in a
-column, with the port buffers along the west edge (green). The strip to the
-east holds the eye scan (yellow) around the SRAM stacks, the training
-controller (cyan), the management decoder (magenta) and the output
-registers at the east edge (red).
+The picture shows the routed top after its ECO stage, drawn from run record
+2026-12-22-signoff-clean. The four partitions stand in a column, with the
+port buffers along the west edge (green). The strip to the east holds the
+eye scan (yellow) around the SRAM stacks, the training controller (cyan),
+the management decoder (magenta) and the output registers at the east edge
+(red).
 
 ## Status
 
-Commit c3d2917 passed sign-off in `make signoff THREADS=14 CHAN_THREADS=7
-RELEASE=1` (run record 2026-12-21-signoff-trim): SIGNOFF PASS on the
+**Release 1.0 is commit ac151a5, and it rebuilds and is signed off.** In a
+fresh clone with an empty `build/` and an empty HOME, `make signoff
+THREADS=14 RELEASE=1` at ac151a5 ran in one piece in 2 hours 30 minutes on
+this host (run record 2026-12-22-signoff-clean). It gave SIGNOFF PASS on the
 partition `d2drx_chan` (27 checks, 28 with `--release`) and on the top
 `d2drx` (29 checks, 30 with `--release`), and every check of the project
-passed. That run reused the layout databases of earlier runs. **Commit
-c3d2917 does not rebuild.** From an empty `build/`, the partition's
-detailed route differs from the recorded one (D2DRX Flow Notes, section 3),
-so the top's ECO adds other hold buffers under other names, and its second
-step, which swapped two cells by name, cannot find them. The block is therefore **not signed off**. The ECO now
-repairs the input paths with the budgets that flat timing sees and names no
-cell, and the floorplan no longer orders cells by memory address (D2DRX
-Flow Notes, sections 2 and 3). A `make signoff RELEASE=1` from an empty
-`build/` at one commit is the next run. On this host it takes longer than a
-working session, so it may be stopped at a step boundary and continued at
-the same commit. Runs are listed in `runs/runs.rst`.
+passed, with `signoff: 17 passed, 0 failed`. The top's ECO stage names no
+cell: it sets the flit and management input budgets from the flat mean
+clock arrival that it rebuilds from the database at hand (D2DRX Flow Notes,
+section 2). Commit c3d2917, the earlier release, passed sign-off only with
+layout databases of earlier runs, and did not rebuild, since its ECO swapped
+two cells by name. Runs are listed in `runs/runs.rst`.
 
 **RTL freeze.** The RTL was frozen at commit ecc43b1. Two changes followed.
 `mgmt_req_ready` is gated by the decoder's synchronized reset (commit
@@ -55,57 +51,61 @@ of the second review of the plan and the flat-timing miss on
 reason from a report, a review or a failing test.
 
 The targets of the requirements are listed below against the measured
-results of the run at commit c3d2917 (run record 2026-12-21-signoff-trim),
+results of the run at commit ac151a5 (run record 2026-12-22-signoff-clean),
 unless a row names another run. Sign-off figures come from
 `signoff run --record`, the others from the project's checks in the same
 `make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS | 1.125 GHz met | partition +52.9 ps, top +2.3 ps, flat +2.3 ps | sign-off, `make flat-timing` |
-| Word clock setup, SS | 1.0 GHz met | partition +52.9 ps, worst of all its clocks | partition sign-off |
-| Hold, SS and FF | met in every mode | partition +5.1 ps at FF, top +6.2 ps at FF (both modes), flat +0.4 ps at FF in func, +5.9 ps at FF in shift | sign-off, `make flat-timing` |
+| Core clock setup, SS | 1.125 GHz met | partition +53.4 ps, top +9.1 ps, flat +9.1 ps | sign-off, `make flat-timing` |
+| Word clock setup, SS | 1.0 GHz met | partition +53.4 ps, worst of all its clocks | partition sign-off |
+| Hold, SS and FF | met in every mode | partition +5.5 ps at FF; top +9.1 ps at FF in func, +7.8 ps at FF in shift; flat +3.8 ps at FF in func, +5.4 ps at FF in shift | sign-off, `make flat-timing` |
 | Stream rate | `bench_stream_gbps` at least 1023.5 | 1024.000 Gb/s | bench, both levels |
 | Partition utilization | 57% at the start | 57.0% at floorplan, 61.1% routed | `make layout-checks` |
 | Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | `make layout-checks` |
-| SLVT share | at most 32% of cells | partition 20.8%, top 10.7% | `make layout-checks` |
-| rx_wclk insertion | at most 350 ps from the partition pin | 303.5 ps max, 287.4 ps mean at SS on the same partition layout; 273.0 ps flat | 2026-12-20-signoff-all, `make chan-summary`; `make flat-timing` |
-| core_clk insertion | at most 595 ps from the block pin | 355.6 ps at SS, flat | `make flat-timing` |
-| Skew, partition domains | at most 80 ps | rx_wclk 33.8 ps, core_clk 10.1 ps at SS | `make flat-timing` |
-| Skew, core_clk through the hierarchy | at most 100 ps | 84.5 ps at SS, 59.4 ps at FF over 8,743 registers | `make flat-timing` |
-| Scheduled offsets | each within 110 ps | SRAM pins -62.9 to -47.8 ps at SS, -44.9 to -31.2 ps at FF; partition core_clk registers +12.5 to +31.4 ps at SS | `make schedule` |
-| Hold-buffer area | under 8% of cell area per level | partition 2.74% (2,858 cells), top 7.79% (4,137 cells) | `make layout-checks` |
+| SLVT share | at most 32% of cells | partition 20.8%, top 10.8% | `make layout-checks` |
+| rx_wclk insertion | at most 350 ps from the partition pin | 272.7 ps at SS, flat | `make flat-timing` |
+| core_clk insertion | at most 595 ps from the block pin | 335.9 ps at SS, flat | `make flat-timing` |
+| Skew, partition domains | at most 80 ps | rx_wclk 33.7 ps, core_clk 10.5 ps at SS | `make flat-timing` |
+| Skew, core_clk through the hierarchy | at most 100 ps | 69.3 ps at SS, 37.5 ps at FF over 8,743 registers | `make flat-timing` |
+| Scheduled offsets | each within 110 ps | SRAM pins -69.7 to -56.1 ps at SS, -48.7 to -36.3 ps at FF; partition core_clk registers +7.5 to +13.4 ps at SS | `make schedule` |
+| Hold-buffer area | under 8% of cell area per level | partition 2.74% (2,858 cells), top 7.29% (3,903 cells) | `make layout-checks` |
 | M7 reservation | a third of the tracks free | 1,000 of 3,004 tracks blocked, no wire inside | `make layout-checks` |
-| Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.49%; top VDD 1.16%, VSS 1.54% at the partitions' pin nodes (0.70% and 0.62% over the top's own cells); 2.02% in all | sign-off, `make layout-checks` |
+| Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.49%; top VDD 1.16%, VSS 1.54% at the partitions' pin nodes (0.67% and 0.61% over the top's own cells); 2.02% in all | sign-off, `make layout-checks` |
 | Scan chains | every chain shifts | 44 chains of both levels; at the top, 37,081 scan flops on traced chains | `make scan-shift` |
 | No unknown control output after reset | four-state simulation | both levels pass | `make xsim` |
 | Coverage | 90% of lines and branches | partition 99.2% / 98.0%, top 98.2% / 96.3% | sign-off; CI |
-| Mutants | 85% of 30, 70% of 20 in control | partition 90.0%, control 90.0%; top 90.0%, control 85.0% | sign-off |
-| Size | about 117,000 placed cells (an estimate) | 4 x 53,731 + 30,791 = 245,715; 219,485 synthesized (D2DRX Specification, section 2.1) | sign-off, `make layout-checks` |
-| Testbench time | under 40 s | 55 s (partition) and 61 s (top) inside the sign-off runs, beside other runs; 40.1 s alone at 36da4a3 on an earlier host (miss) | sign-off; `scripts/run_bench.sh` |
-| CI time | aim of 20 minutes | 1,181 s (19.7 min) at 637f3f1 | CI |
+| Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90.0%; top 90.0%, control 85.0% | sign-off |
+| Size | about 117,000 placed cells (an estimate) | 4 x 53,731 + 30,547 = 245,471; 219,485 synthesized (D2DRX Specification, section 2.1) | sign-off, `make layout-checks` |
+| Testbench time | under 40 s | 31.6 s (partition) and 30.0 s (top) inside the sign-off runs, beside other runs; 55 s and 61 s on the slower host of run record 2026-12-21-signoff-trim | sign-off |
+| CI time | aim of 20 minutes | 509 s (8.5 min) for a dry run of `.ci/run` at ac151a5 in a clean clone with an empty HOME, at nice 19 beside the release run | CI |
+| `make signoff` time | one working session | 2 h 30 min from an empty `build/` at 14 threads on this host | run record 2026-12-22-signoff-clean |
 
 ## Open items
 
 The misses of the project's own checks stand in `signoff/pending` with
 their figures.
 
-* One clean run: no `make signoff` has yet run from an empty `build/` to
-  SIGNOFF PASS at both levels, and commit c3d2917 does not rebuild (Status).
-  On this host such a run takes longer than a working session, so it may
-  be stopped at a step boundary and continued at the same commit.
 * Cross-channel deskew range (review finding R9): with random synchronizer
   slips (`make bench-slip`), 2.6 ns between channels never overflows, so the
   overflow one word beyond the stated range is not seen. With every change
   slipped, the stated edges fail at some phases. Second-review case 3 is
   covered with a burst error that delays the late channels, because from the
   ports the DESKEW write always lands a few tens of cycles after a marker.
-* Testbench time: 55 s and 61 s inside the release run's sign-off runs,
-  beside other runs, and 40.1 s alone on an earlier host, against 40 s.
-* Flat hold at FF in functional mode keeps +0.4 ps, and the top's hold
-  cells are at 7.79% of its cell area against 8%, so little room is left
-  for a later ECO.
-* Size: 245,715 placed cells against the estimate of about 117,000 (review
+  `make bench-slip` was not run again at ac151a5.
+* Flat hold at FF in functional mode keeps +3.8 ps, and the top's hold cells are at
+  7.29% of its cell area against 8%, so little room is left for a later
+  ECO.
+* Repeatability: two partition layouts at one commit and thread count are
+  equal through global route; the whole layout was not shown to repeat, and
+  the release run's partition, at 14 threads, differs from the earlier
+  runs' at 7 (D2DRX Flow Notes, section 3). The ECO's budget rule was run
+  on two routed tops that differ (section 2).
+* `make signoff` time on the slower host of run record
+  2026-12-21-signoff-trim was not measured after the changes; there the
+  partition's layout alone took 3 hours 15 minutes at 7 threads.
+* Size: 245,471 placed cells against the estimate of about 117,000 (review
   finding F1, D2DRX Specification, section 2.1). This is not a target, and
   the specification gives the measured size by unit.
 
@@ -163,11 +163,11 @@ schedule. The steps, what runs beside what, and how a stopped run is
 continued are given in the D2DRX Flow Notes, section 1. `CHAN_THREADS`
 sets the partition's layout thread count apart (the same as `THREADS` by
 default), since a layout repeats only at a fixed count. A stage is redone
-only when its database or its scripts are newer. On the host of run records
-2026-12-21-signoff-rerun to 2026-12-21-signoff-trim, the partition's layout
-alone took 3 hours 15 minutes at 7 threads, the top's 2 hours 10 minutes
-and its ECO stage up to 110 minutes, and the run needs more than one
-working session. It runs outside CI.
+only when its database or its scripts are newer. In run record
+2026-12-22-signoff-clean the whole run took 2 hours 30 minutes at 14
+threads; on the host of run records 2026-12-21-signoff-rerun to
+2026-12-21-signoff-trim the partition's layout alone took 3 hours 15
+minutes at 7 threads. It runs outside CI.
 `make bench-slip` (about 32 minutes) runs the testbench with synchronizer slips, and
 `make size-table` the per-unit size tables. Results go under `build/` (a link
 to a folder outside the checkout is fine).
