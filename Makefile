@@ -8,6 +8,8 @@ THREADS ?= 4
 # release bars
 CHAN_THREADS ?= $(THREADS)
 RELEASE ?= 0
+# The top that make signoff signs off: 1.1, or 1.0 for the frozen release
+TOP_RELEASE ?= 1.1
 
 .PHONY: all test lint bench model vectors pictures
 
@@ -47,55 +49,84 @@ bench:
 -include flow/views.mk
 -include flow/size.mk
 
+# Release 1.1: the patched sources and the functional ECO on the 1.0 top
+-include eco/rules.mk
+-include flow/d2drx/rel11.mk
+
 # ============================================================================
 # The project's own checks on the final databases
 # ============================================================================
 .PHONY: signoff scan-shift scan-shift-case xsim xsim-case layout-checks layout-checks-case
 .PHONY: flat-timing flat-timing-case
 
+# The top under check: its flow variant, sign-off folder and configuration,
+# the design JSON that its RTL is read from and its four-state bench. Release
+# 1.0 is the default.
+TOP_VARIANT    ?= eco
+TOP_SIGNOFF    ?= build/signoff/d2drx
+TOP_CONFIG     ?= signoff/d2drx.toml
+TOP_DESIGN     ?= design.json
+TOP_XSIM_BENCH ?= tests/xsim/d2drx_xsim_tb.sv
+
+# Outputs of any other top go to a subfolder of each check's own folder, so
+# that release 1.0's are kept.
+CHECKS_TAG    ?= $(filter-out eco,$(TOP_VARIANT))
+CHECKS_FOLDER  = $(CHECKS_TAG:%=/%)
+
 CHAN_FINAL := build/flow/d2drx_chan/results/asap7/d2drx_chan/base/6_final.odb
-TOP_FINAL  := build/flow_top/results/asap7/d2drx/eco/6_final.odb
+TOP_FINAL   = build/flow_top/results/asap7/d2drx/$(TOP_VARIANT)/6_final.odb
+
+SCAN_SHIFT_DIR    = build/scan_shift$(CHECKS_FOLDER)
+XSIM_DIR          = build/xsim$(CHECKS_FOLDER)
+LAYOUT_CHECKS_DIR = build/layout_checks$(CHECKS_FOLDER)
+FLAT_TIMING_DIR   = build/flat_timing$(CHECKS_FOLDER)
 
 # Both levels to GDS, the sign-off command at each level, then the checks below
 signoff:
-	THREADS=$(THREADS) CHAN_THREADS=$(CHAN_THREADS) RELEASE=$(RELEASE) bash scripts/signoff_all.sh
+	THREADS=$(THREADS) CHAN_THREADS=$(CHAN_THREADS) RELEASE=$(RELEASE) TOP_RELEASE=$(TOP_RELEASE) \
+		bash scripts/signoff_all.sh
 
 # Every scan chain of both levels
 scan-shift:
-	python3 scripts/scan_shift.py --chan $(CHAN_FINAL) --top $(TOP_FINAL) --threads 2
+	python3 scripts/scan_shift.py --chan $(CHAN_FINAL) --top $(TOP_FINAL) --out $(SCAN_SHIFT_DIR) --threads 2
 
 # The check must fail on a partition netlist with broken chains
 scan-shift-case:
-	bash tests/cases/scan_shift/run.sh
+	SCAN_SHIFT_CASE_DIR=$(SCAN_SHIFT_DIR)/case bash tests/cases/scan_shift/run.sh
 
 # Four-state reset check of both levels with Icarus
 xsim:
-	python3 scripts/xsim.py
+	python3 scripts/xsim.py --top-design $(TOP_DESIGN) --top-bench $(TOP_XSIM_BENCH) --out $(XSIM_DIR)
 
 # The case drops one reset; the target passes only if the check fails
 xsim-case:
-	bash tests/cases/xsim/run.sh
+	TOP_DESIGN=$(TOP_DESIGN) TOP_XSIM_BENCH=$(TOP_XSIM_BENCH) XSIM_CASE_DIR=$(XSIM_DIR)/case \
+		bash tests/cases/xsim/run.sh
 
 # Utilization, channels, SLVT share, hold cells, M7 reservation and IR split
 layout-checks:
-	mkdir -p build/layout_checks
-	status=0; for level in chan top; do \
-		openroad -python -no_splash -exit scripts/layout_checks.py --level $$level \
-			--json build/layout_checks/$$level.json || status=1; \
-	done; exit $$status
+	mkdir -p $(LAYOUT_CHECKS_DIR)
+	status=0; \
+	openroad -python -no_splash -exit scripts/layout_checks.py --level chan \
+		--json $(LAYOUT_CHECKS_DIR)/chan.json || status=1; \
+	openroad -python -no_splash -exit scripts/layout_checks.py --level top --odb $(TOP_FINAL) \
+		--top-config $(TOP_CONFIG) --top-report $(TOP_SIGNOFF)/report.json --top-ir-dir $(TOP_SIGNOFF)/ir \
+		--json $(LAYOUT_CHECKS_DIR)/top.json || status=1; \
+	exit $$status
 
 # Each layout check must fail on its broken input
 layout-checks-case:
-	bash tests/cases/layout_checks/run.sh
+	LAYOUT_CHECKS_CASE_DIR=$(LAYOUT_CHECKS_DIR)/cases bash tests/cases/layout_checks/run.sh
 
 # Setup, hold and clock targets of the block with its four partitions, flat,
 # on each level's netlist and parasitics from its sign-off run
 flat-timing:
-	python3 scripts/flat_timing.py --signoff build/signoff/d2drx build/signoff/d2drx_chan --threads 3
+	python3 scripts/flat_timing.py --signoff $(TOP_SIGNOFF) build/signoff/d2drx_chan \
+		--out $(FLAT_TIMING_DIR)/reports --threads 3
 
 # The flat timing check must fail on broken copies of the final views
 flat-timing-case:
-	bash tests/cases/flat_timing/run.sh
+	TOP_VARIANT=$(TOP_VARIANT) FLAT_TIMING_CASE_DIR=$(FLAT_TIMING_DIR)/case bash tests/cases/flat_timing/run.sh
 
 # ============================================================================
 # Pictures in runs/

@@ -534,20 +534,25 @@ The management registers are listed in the next table.
    ===============  ============  ===  ===========================================================
    Address          Name          Acc  Fields (reset value)
    ===============  ============  ===  ===========================================================
-   0x0000           ID            RO   32'hD2D0_0100
+   0x0000           ID            RO   32'hD2D0_0101
    0x0001           CTRL          WO   [0] TRAIN, [1] MAP_ACK, [2] SCAN; each a one-cycle request
    0x0002           CONFIG        RW   [0] SKIP_SCAN (0), [7:4] SCAN_CHANNELS (4'hF)
    0x0003           STATUS        RO   [3:0] state, [4] link up, [5] DESKEWED, [6] scan running,
                                        [11:8] EXHAUSTED per channel, [15:12] ERROR per channel,
                                        [17:16] alignment rounds, [19:18] DESKEW_RETRIES
    0x0004           SCAN_TIMING   RW   [7:0] SETTLE core cycles (24), [23:8] DWELL tagged words (64)
-   0x0005           MARGIN        RW   [5:0] eye-width floor in phases (8)
+   0x0005           MARGIN        RW   [5:0] eye-width floor in phases (10)
    0x0006           TARGET        RW   [3:0] target fill (1)
    0x0007           LOOP          RW   [3:0] Kp (4), [7:4] Ki (8), [23:8] LOOP_SETTLE (1024)
    0x0010 + c       RETIRE[c]     RW   [17:0] retired-wire mask of channel c (0)
    0x0014 + c       LOCK[c]       RO   [15:0] lanes aligned, [31:16] lanes timed out
    0x0100+32c+w     EYE[c][w]     RO   eye result of wire w of channel c (section 8)
    ===============  ============  ===  ===========================================================
+
+The table gives release 1.1. Release 1.0 reads ID as 32'hD2D0_0100 and
+resets MARGIN to 8 phases, so a wire whose widest eye is 8 or 9 phases
+wide is kept by release 1.0 and retired by release 1.1. The two releases
+differ in nothing else.
 
 A DWELL of 0 counts as 1. LOOP, TARGET and SKIP_SCAN are taken when
 training starts (section 6.1). SCAN_TIMING is taken at the start of each wire

@@ -973,7 +973,7 @@ column and row numbers add to an even number, VSS the others, 36 sites each.
 Every corner has a bump 22.7 um away, and every point lies within 50.7 um of
 a site of each rail (32.0 um inside the array). Each bump has a 16 um pad,
 which lands on every M8 and M9 crossing of its net under it, nine on most
-bumps. These crossings are the feed points in ``signoff/d2drx.toml``,
+bumps. These crossings are the feed points in ``signoff/d2drx.common.toml``,
 written by ``flow/d2drx/bump_sources.py``. The chip's bump map replaces this
 assumption when it is known. Each SRAM is taken at 2 mW. The rest of the
 power comes from the workload run on the final netlist.

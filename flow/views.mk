@@ -4,14 +4,22 @@
 
 .PHONY: views views-files views-check views-case schedule schedule-case
 
+# The top under check, as in the checks' section of the Makefile. This file
+# is read ahead of that section and expands its rules at once, so it sets the
+# same defaults.
+TOP_VARIANT   ?= eco
+TOP_SIGNOFF   ?= build/signoff/d2drx
+CHECKS_TAG    ?= $(filter-out eco,$(TOP_VARIANT))
+CHECKS_FOLDER  = $(CHECKS_TAG:%=/%)
+
 # Signed-off databases of both levels and their sign-off outputs. The top is
 # handed off after its timing ECO.
-VIEWS_DIR          ?= build/handoff
+VIEWS_DIR          ?= build/handoff$(CHECKS_FOLDER)
 VIEWS_JOBS         ?= 2
 VIEWS_CHAN_RESULTS ?= $(CHAN_RESULTS)
-VIEWS_TOP_RESULTS  ?= $(TOP_ECO_RESULTS)
+VIEWS_TOP_RESULTS  ?= build/flow_top/results/asap7/d2drx/$(TOP_VARIANT)
 VIEWS_CHAN_SIGNOFF ?= build/signoff/d2drx_chan
-VIEWS_TOP_SIGNOFF  ?= build/signoff/d2drx
+VIEWS_TOP_SIGNOFF  ?= $(TOP_SIGNOFF)
 
 VIEWS_LOGS    := $(VIEWS_DIR)/logs
 
@@ -129,19 +137,23 @@ views-check:
 		--chan-signoff $(VIEWS_CHAN_SIGNOFF) --top-signoff $(VIEWS_TOP_SIGNOFF) \
 		--chan-odb $(VIEWS_CHAN_RESULTS)/6_final.odb --top-odb $(VIEWS_TOP_RESULTS)/6_final.odb
 
-# The check must fail on broken copies of the views in VIEWS_DIR.
+# The check must fail on broken copies of the views in VIEWS_DIR. A case run
+# empties its folder first, so another top's case folder goes beside it.
+VIEWS_CASE_DIR ?= build/views_case$(CHECKS_TAG:%=_%)
+
 views-case:
 	PYTHON_EXE=$(VIEWS_PYTHON) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHAN_SIGNOFF=$(VIEWS_CHAN_SIGNOFF) VIEWS_TOP_SIGNOFF=$(VIEWS_TOP_SIGNOFF) \
 		VIEWS_CHAN_ODB=$(VIEWS_CHAN_RESULTS)/6_final.odb VIEWS_TOP_ODB=$(VIEWS_TOP_RESULTS)/6_final.odb \
-		bash tests/cases/views/run.sh
+		VIEWS_CASE_DIR=$(VIEWS_CASE_DIR) bash tests/cases/views/run.sh
 
 # ============================================================================
 # Schedule table
 # ============================================================================
 
-SCHEDULE_DIR   ?= build/schedule
-SCHEDULE_TABLE ?= $(SCHEDULE_DIR)/schedule.rst
-SCHEDULE_RUN   ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/dev/null), top after make top-eco
+SCHEDULE_DIR      ?= build/schedule$(CHECKS_FOLDER)
+SCHEDULE_CASE_DIR ?= build/schedule_case$(CHECKS_TAG:%=_%)
+SCHEDULE_TABLE    ?= $(SCHEDULE_DIR)/schedule.rst
+SCHEDULE_RUN      ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/dev/null), top after make top-$(TOP_VARIANT)
 
 schedule:
 	python3 scripts/schedule_table.py --chan $(VIEWS_CHAN_RESULTS) \
@@ -151,4 +163,4 @@ schedule:
 # The table must fail on a late SRAM branch and on a missing netlist.
 schedule-case:
 	VIEWS_CHAN_RESULTS=$(VIEWS_CHAN_RESULTS) VIEWS_CHAN_SIGNOFF=$(VIEWS_CHAN_SIGNOFF) \
-		VIEWS_TOP_SIGNOFF=$(VIEWS_TOP_SIGNOFF) bash tests/cases/views/schedule.sh
+		VIEWS_TOP_SIGNOFF=$(VIEWS_TOP_SIGNOFF) SCHEDULE_CASE_DIR=$(SCHEDULE_CASE_DIR) bash tests/cases/views/schedule.sh

@@ -10,6 +10,7 @@ import os
 import re
 import sys
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("d2drx_chan", "d2drx")
 PROCESSES = ("ss", "tt", "ff")
 MODES = ("func", "shift")
@@ -228,8 +229,11 @@ def check_record(level, signoff, odb):
     path = os.path.join(signoff, "report.json")
     report = json.load(open(path))
     digest = sha256(odb)
+    # The report of an ECO also lists the database that it started from, so
+    # the input must be this database by path as well as by content.
     used = [name for name, value in report.get("inputs", {}).items()
-            if name.endswith("6_final.odb") and value == digest]
+            if name.endswith("6_final.odb") and value == digest
+            and os.path.realpath(os.path.join(ROOT, name)) == os.path.realpath(odb)]
     result(bool(used), level, "sign-off record",
            f"{report.get('name')} {report.get('verdict')}, database "
            f"{'is' if used else 'is not'} the one signed off ({digest[:12]})")

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run under OpenROAD's Python: openroad -python -no_splash -exit
-# scripts/layout_checks.py --level chan|top [--odb PATH] [--json OUT]
+# scripts/layout_checks.py --level chan|top [--odb PATH] [--top-config TOML] [--json OUT]
 
 import argparse
 import json
@@ -51,6 +51,7 @@ SYNTH_STAT       = "build/flow/d2drx_chan/reports/asap7/d2drx_chan/base/synth_st
 CHAN_REPORT      = "build/signoff/d2drx_chan/report.json"
 TOP_REPORT       = "build/signoff/d2drx/report.json"
 TOP_IR_DIR       = "build/signoff/d2drx/ir"
+TOP_CONFIG       = "signoff/d2drx.toml"
 
 # Taps, fill and decap carry no logic, so they count in neither the cell
 # share nor the cell area. Tie cells drive constants of the netlist and are
@@ -365,6 +366,19 @@ def read_drops(path, design):
     return None, f"no ir_drop_pct figure in {path}"
 
 
+def signoff_name(path):
+    """The name that the sign-off command gives a configuration's report."""
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    stem = os.path.splitext(os.path.basename(path))[0]
+    name = str(config.get("name", "main" if stem == "signoff" else stem))
+    variables = config.get("vars", {})
+    name = re.sub(r"\$\{?(\w+)\}?", lambda found: str(variables.get(found.group(1), found.group(0))), name)
+    if "$" in name:
+        raise ValueError(f"name {name} holds a variable that the file does not set")
+    return name
+
+
 def ir_limit(level):
     """The level's share of the drop from its locked limits, or None."""
     path = os.path.join(ROOT, LEVELS[level]["limits"])
@@ -380,7 +394,7 @@ def rail_note(rail):
     return "worst rail, the report gives no figure per rail" if rail == "worst" else ""
 
 
-def check_ir(level, chan_report, top_report):
+def check_ir(level, chan_report, top_report, top_config):
     chan_limit, top_limit = ir_limit("chan"), ir_limit("top")
     if chan_limit is None or top_limit is None:
         fail("ir_drop_pct", "locked limits", "the IR shares of the levels cannot be read", "%")
@@ -395,7 +409,12 @@ def check_ir(level, chan_report, top_report):
                    rail_note(rail))
         return
 
-    top, top_reason = read_drops(top_report, LEVELS["top"]["design"])
+    # The report carries the name of the top's sign-off configuration, which
+    # need not be the design's (d2drx-rel11).
+    try:
+        top, top_reason = read_drops(top_report, signoff_name(top_config))
+    except (OSError, ValueError) as error:
+        top, top_reason = None, f"cannot read the name in {top_config}: {error}"
     if top is None:
         fail("ir_drop_top_pct", f"<= {top_limit:.1f}%", top_reason, "%")
     else:
@@ -482,6 +501,7 @@ def main():
     parser.add_argument("--chan-report", help=f"sign-off report of the partition (default: {CHAN_REPORT})")
     parser.add_argument("--top-report", help=f"sign-off report of the top (default: {TOP_REPORT})")
     parser.add_argument("--top-ir-dir", help=f"the top's sign-off ir folder (default: {TOP_IR_DIR})")
+    parser.add_argument("--top-config", help=f"the top's sign-off configuration (default: {TOP_CONFIG})")
     parser.add_argument("--json", help="write the figures here")
     args = parser.parse_args()
 
@@ -512,7 +532,8 @@ def main():
             check_m7_wires(block)
             check_top_cells_ir(block, path_of(args.top_ir_dir, TOP_IR_DIR))
 
-    check_ir(args.level, path_of(args.chan_report, CHAN_REPORT), path_of(args.top_report, TOP_REPORT))
+    check_ir(args.level, path_of(args.chan_report, CHAN_REPORT), path_of(args.top_report, TOP_REPORT),
+             path_of(args.top_config, TOP_CONFIG))
 
     failed = [result["name"] for result in results if result["status"] == "FAIL"]
     verdict = "FAIL" if failed else "PASS"

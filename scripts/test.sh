@@ -30,6 +30,16 @@ step function_top $background signoff run signoff/d2drx.toml --only lock,design,
 step function_chan $background signoff run signoff/d2drx_chan.toml --only lock,design,bench,coverage \
     --out "$logs/function_chan" &
 
+# Release 1.1: the patched sources, their bench and model, and the 1.1
+# bench on release 1.0's RTL, whose revision run must fail
+{
+    step rel11_src $background make --no-print-directory rel11-src
+    step function_rel11 $background signoff run signoff/d2drx_rel11.toml --only lock,design,bench \
+        --out "$logs/function_rel11"
+    step rel11_model $background make --no-print-directory rel11-model
+} &
+step rel11_bench_1v0 $background make --no-print-directory rel11-bench-1v0 &
+
 # The top from its synthesized netlist, the partition as a black box
 step flow_top $background make --no-print-directory top-early-ci THREADS=4 &
 

@@ -3,7 +3,8 @@
 # xsim.py : four-state X-after-reset simulation with Icarus
 # ============================================================================
 
-# python3 scripts/xsim.py [--out DIR] [--cycles N] [--replace RTL=COPY] [LEVEL ...]
+# python3 scripts/xsim.py [--out DIR] [--cycles N] [--top-design JSON] [--top-bench SV]
+#                         [--replace RTL=COPY] [LEVEL ...]
 
 import argparse
 import json
@@ -123,18 +124,20 @@ def kit_models(out):
 # ============================================================================
 # One level
 # ============================================================================
-def run_level(name, out, cycles, replace, kit):
+def run_level(name, out, cycles, replace, kit, design_file, bench_file):
     level = LEVELS[name]
     work = out / name
     work.mkdir(parents=True, exist_ok=True)
     problems = []
 
-    design = json.loads((ROOT / level["design"]).read_text())
+    design = json.loads((ROOT / design_file).read_text())
     top = design["top"]
+    if top != name:
+        return [f"{design_file} is the design of {top}, not of {name}"], [], []
     files = list(design["files"])
     files += [macro["model"] for macro in design.get("macros", []) if macro.get("model")]
     files = [replace.get(path, path) for path in files]
-    bench = [level["bench"], MONITOR]
+    bench = [bench_file, MONITOR]
 
     missing = [path for path in files + bench if not (ROOT / path).is_file()]
     if missing:
@@ -151,7 +154,7 @@ def run_level(name, out, cycles, replace, kit):
     # elastic buffer's pointer checks use. The Verilator bench runs them.
     binary = work / "sim.vvp"
     command = ["iverilog", "-g2012", "-gno-assertions", "-o", str(binary),
-               "-s", Path(level["bench"]).stem] + bench + files + kit
+               "-s", Path(bench_file).stem] + bench + files + kit
     compile_log = work / "compile.log"
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     compile_log.write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
@@ -239,6 +242,9 @@ def main():
     parser.add_argument("levels", nargs="*", metavar="LEVEL", help=", ".join(LEVELS))
     parser.add_argument("--out", default="build/xsim")
     parser.add_argument("--cycles", type=int, default=600)
+    parser.add_argument("--top-design", default=LEVELS["d2drx"]["design"],
+                        help="design JSON of the top, whose files are relative to the project's root")
+    parser.add_argument("--top-bench", default=LEVELS["d2drx"]["bench"], help="the top's X bench")
     parser.add_argument("--replace", action="append", default=[],
                         help="RTL=COPY compiles COPY in place of the RTL file")
     args = parser.parse_args()
@@ -262,7 +268,9 @@ def main():
     failed = 0
     for name in args.levels:
         try:
-            problems, rows, notes = run_level(name, out, args.cycles, replace, kit)
+            design_file = args.top_design if name == "d2drx" else LEVELS[name]["design"]
+            bench_file = args.top_bench if name == "d2drx" else LEVELS[name]["bench"]
+            problems, rows, notes = run_level(name, out, args.cycles, replace, kit, design_file, bench_file)
         except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
             problems, rows, notes = [str(error)], [], []
         print(f"{name}: {args.cycles} core cycles after reset")

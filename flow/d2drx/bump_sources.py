@@ -4,7 +4,7 @@
 
 # openroad -python -no_splash -exit flow/d2drx/bump_sources.py DB.odb
 #
-# Prints the [power] sources of signoff/d2drx.toml. The bump array splits the
+# Prints the [power] sources of signoff/d2drx.common.toml. The bump array splits the
 # outline into square cells, one bump in the middle of each, with VDD and VSS
 # on alternate sites in both directions. Each bump's pad lands on every M8 and
 # M9 crossing of its net under the pad, and each crossing is one feed point.

@@ -7,13 +7,13 @@ set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
 # Final views of both levels, unless the environment names others
-top=build/flow_top/results/asap7/d2drx/eco
+top=build/flow_top/results/asap7/d2drx/${TOP_VARIANT:-eco}
 chan=build/flow/d2drx_chan/results/asap7/d2drx_chan/base
 top_netlist=${TOP_NETLIST:-$top/6_final.v}
 top_spef=${TOP_SPEF:-$top/6_final.spef}
 chan_netlist=${CHAN_NETLIST:-$chan/6_final.v}
 chan_spef=${CHAN_SPEF:-$chan/6_final.spef}
-work=build/flat_timing/case
+work=${FLAT_TIMING_CASE_DIR:-build/flat_timing/case}
 cases=tests/cases/flat_timing
 
 for path in "$top_netlist" "$top_spef" "$chan_netlist" "$chan_spef"; do

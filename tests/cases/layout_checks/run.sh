@@ -6,7 +6,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-work=build/layout_checks/cases
+work=${LAYOUT_CHECKS_CASE_DIR:-build/layout_checks/cases}
 checker=${LAYOUT_CHECKS:-scripts/layout_checks.py}
 rm -rf "$work"
 mkdir -p "$work"

@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
 placed=${1:-build/flow/d2drx_chan/results/asap7/d2drx_chan/base/3_3_place_gp.odb}
-work=build/scan_shift/case
+work=${SCAN_SHIFT_CASE_DIR:-build/scan_shift/case}
 rm -rf "$work"
 mkdir -p "$work"
 

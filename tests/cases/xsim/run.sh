@@ -6,19 +6,40 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-work=build/xsim/case
+design=${TOP_DESIGN:-design.json}
+bench=${TOP_XSIM_BENCH:-tests/xsim/d2drx_xsim_tb.sv}
+work=${XSIM_CASE_DIR:-build/xsim/case}
 rm -rf "$work"
 mkdir -p "$work"
 
-# Broken copy of the wire loop
-cp rtl/wire_loop.sv "$work/wire_loop.sv"
-if ! patch -s "$work/wire_loop.sv" < tests/cases/xsim/no_integrator_reset.patch; then
-    echo "xsim case: the patch does not apply to rtl/wire_loop.sv"
+# Broken copies of the wire loop: the partition's, and the top's where the
+# top's design reads a patched copy of the sources
+top_loop=$(python3 -c 'import json, sys
+print(*[path for path in json.load(open(sys.argv[1]))["files"] if path.endswith("/wire_loop.sv")])' "$design")
+if [ "$(wc -w <<< "$top_loop")" != 1 ]; then
+    echo "xsim case: $design does not list exactly one wire_loop.sv"
     exit 1
 fi
+sources=(rtl/wire_loop.sv)
+copies=("$work/wire_loop.sv")
+if [ "$top_loop" != rtl/wire_loop.sv ]; then
+    sources+=("$top_loop")
+    copies+=("$work/top/wire_loop.sv")
+fi
+
+replace=()
+for index in "${!sources[@]}"; do
+    mkdir -p "$(dirname "${copies[$index]}")"
+    cp "${sources[$index]}" "${copies[$index]}"
+    if ! patch -s "${copies[$index]}" < tests/cases/xsim/no_integrator_reset.patch; then
+        echo "xsim case: the patch does not apply to ${sources[$index]}"
+        exit 1
+    fi
+    replace+=(--replace "${sources[$index]}=${copies[$index]}")
+done
 
 # Both levels must report X on the phase codes and nothing else may fail
-python3 scripts/xsim.py --out "$work" --replace "rtl/wire_loop.sv=$work/wire_loop.sv" \
+python3 scripts/xsim.py --out "$work" --top-design "$design" --top-bench "$bench" "${replace[@]}" \
     > "$work/xsim.log" 2>&1
 status=$?
 sed -n '/FAIL/p' "$work/xsim.log"
