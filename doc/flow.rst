@@ -10,11 +10,14 @@ D2DRX Flow Notes
 1. Sequence
 ===========
 
-``make signoff`` builds both levels from the committed files and then signs
-them off. Its steps are given in the next table, in the order in which they
-start. ``THREADS`` sets the thread count of every layout step and sign-off
-run, and ``CHAN_THREADS`` that of the partition's layout (the same by
-default).
+``make signoff`` builds both levels of release 1.0 from the committed
+files, makes the release 1.1 ECO on the top (section 5), and then signs off
+the partition and the release 1.1 top. Its steps are given in the next
+table, in the order in which they start. ``THREADS`` sets the thread count
+of every layout step and sign-off run, and ``CHAN_THREADS`` that of the
+partition's layout (the same by default). ``make signoff TOP_RELEASE=1.0``
+leaves out the steps of release 1.1 and signs off release 1.0's top with
+``signoff/d2drx.toml``, as before.
 
 .. table:: Steps of make signoff
 
@@ -24,8 +27,11 @@ default).
    build_chan        ``make chan-abstract``                   nothing
    signoff_chan      ``signoff run ... --record``             build_top, top_eco
    release_chan      ``signoff run ... --release``            build_top, top_eco, after signoff_chan
+   rel11_src         ``make rel11-src``                       the partition's sign-off runs
+   rel11_synth       ``make top-rel11-synth``                 build_top
    build_top         ``make top-final``                       the partition's sign-off runs
    top_eco           ``make top-eco``                         the partition's sign-off runs
+   top_rel11         ``make top-rel11``                       the partition's sign-off runs
    sram_view         ``make sram-view``                       nothing
    signoff_top       ``signoff run ... --record``             release_top, scan_shift, xsim
    release_top       ``signoff run ... --release``            signoff_top, then the checks
@@ -33,7 +39,7 @@ default).
    flat_timing       ``make flat-timing``                     layout_checks, views, schedule, release_top
    layout_checks     ``make layout-checks``                   the other checks
    views, schedule   ``make views``, ``make schedule``        the other checks
-   cases             flat timing, views and schedule cases    each other
+   cases             flat timing, views, schedule, ECO cases  each other
    ================  =======================================  ==================================================
 
 With ``RELEASE=1`` the top's two sign-off runs use half of ``THREADS``
@@ -197,3 +203,152 @@ thread, and because the top's release run and the checks that need no
 sign-off run beside its sign-off. The ECO still routes every signal net
 again (section 2). The run was not repeated on the slower host.
 
+5. Release 1.1 ECO
+==================
+
+Release 1.1 changes two reset values of the management registers, given in
+the next table (D2DRX Interface Reference, section 7.2). It is made as a
+functional ECO on release 1.0's routed top, so the checkout's ``rtl/``,
+``tb/`` and ``model/`` stay those of release 1.0 and ``make`` still
+rebuilds release 1.0's database from them.
+
+.. table:: Registers changed by release 1.1
+
+   =================  ===============  ===============
+   Register           Release 1.0      Release 1.1
+   =================  ===============  ===============
+   ID (0x0000)        32'hD2D0_0100    32'hD2D0_0101
+   MARGIN (0x0005)    8 phases         10 phases
+   =================  ===============  ===============
+
+5.1 Patched Sources
+-------------------
+
+``make rel11-src`` copies the RTL, testbench, model, SRAM model, model
+tests, four-state bench, specification and ``design.json`` to
+``build/rel11/src``, applies the patches in ``eco/`` with no fuzz, writes
+the test vectors from the patched model and points the copy's
+``design.json`` at the copy. A patch that no longer fits stops the copy.
+``eco/rtl.patch`` changes ``BLOCK_ID`` in ``d2drx_pkg.sv`` and the reset
+value of ``margin`` in ``mgmt_decoder.sv``. The testbench patch moves the
+expected reset values and the retire rule to 10 phases, and adds the run
+``revision``. That run reads ID and MARGIN after reset and then trains with
+the faults of the run ``stuck`` and two more eyes, one whose widest run is
+9 phases (channel 3, wire 6, retired by release 1.1 and kept by release 1.0)
+and one of exactly 10 phases (channel 0, wire 13, kept by both). It takes
+the place of ``stuck`` in the list of runs, because the sign-off command
+allows twelve, and it contains every check of ``stuck``.
+
+5.2 ECO Script
+--------------
+
+``make top-rel11`` runs ``flow/d2drx/rel11.tcl`` on release 1.0's final
+top (``6_final.odb`` of the variant ``eco``), writes ``6_1_fill.odb`` with
+its SDC under the variant ``rel11``, and takes that variant through the
+flow's final report and GDS. The script finds every object that it changes
+from the RTL's register names, which synthesis keeps. A register is the one
+sequential instance whose name is the RTL name with the suffix that
+synthesis adds, and it must have a connected D pin and exactly one
+connected output, QN. The registers used are given in the next table. Any
+other count stops the script with an error (FLW-0960 to FLW-0963), as does a
+database that already holds the ECO (FLW-0964) or an address register
+beyond bit 16 (FLW-0965).
+
+.. table:: Registers found by the ECO script
+
+   ==================================  ==========================================================
+   Register                            Use
+   ==================================  ==========================================================
+   ``u_mgmt_decoder/local_rdata[0]``   bit 0 of the read word, whose D pin takes the new ID bit
+   ``u_mgmt_decoder/margin[1]``        bit 1 of MARGIN, whose reset value becomes 1
+   ``u_mgmt_decoder/address[0..16]``   request address, whose QN outputs decode address 0
+   ``u_core_rst_sync/stage2``          core reset synchronizer, whose QN is ``rst_n``
+   ==================================  ==========================================================
+
+``local_rdata`` loads ``local_word`` on every edge, and bit 0 of
+``local_word`` is 0 for ID in release 1.0. The new bit is therefore the old
+D input ORed with a decode of address 0, which is the AND of the 17 address
+QN outputs, built from three AND5, one AND2 and one AND4 cell. ``margin``
+is reset synchronously, and bit 1 of its next state is 0 while ``rst_n`` is
+low. ORing the inverted ``rst_n`` into its D input sets the bit in reset and
+leaves it unchanged otherwise. The inverter takes the nearest net of the
+``rst_n`` buffer tree that has the polarity of ``rst_n``, traced from
+``stage2`` through buffers and inverters. The new cells take the threshold
+flavour of the registers that they feed.
+
+No cell of the start database moves. Each new cell is placed in the
+nearest run of free sites to the centre of the pins that it connects, where
+a site holding only filler or decap cells counts as free, and those fillers
+are removed. The script then checks the placement, clears the wires of the
+nets that it changed, closes the incremental global route, and runs the
+detailed route stage's own ``detailed_route`` on the whole block. The
+router keeps the wires of the other nets and routes again only the nets
+without wires and those at a violation. A driver left without
+loads would be removed, but the change leaves none, because every changed
+net keeps its loads through the new gate. The gaps are filled again and
+the database is written.
+
+The script reports the setup and hold paths to both D pins before the
+change, from the start's SPEF, and after it, from its own extraction.
+Timing repair follows only where these paths or sign-off miss.
+
+The checks of the patched sources are given in the next table. Each ran
+on this host on the copy made by ``make rel11-src``.
+
+.. table:: Checks of the release 1.1 sources
+
+   ==================================================================================  ==============================================
+   Command                                                                             Result
+   ==================================================================================  ==============================================
+   ``make rel11-model``                                                                162 tests pass
+   ``signoff run signoff/d2drx_rel11.toml --only lock,design,bench,mutants,coverage``  bench 20 of 20 items; coverage 98.2% of lines,
+                                                                                       96.3% of branches; mutants 90% (27 of 30), 85%
+                                                                                       in control (17 of 20)
+   ``make rel11-bench-1v0``                                                            run ``revision`` fails on release 1.0's RTL
+   ``make xsim`` with the 1.1 design and four-state bench                              both levels pass
+   ``make xsim-case`` with the same                                                    the loop without its reset is rejected
+   ==================================================================================  ==============================================
+
+On release 1.0's RTL the run ``revision`` reports the four differences
+below, and the runs ``mgmt``, ``resets`` and ``scan_clock``, which read ID or
+MARGIN after a reset, fail as well. The other eight runs pass.
+
+.. code-block:: text
+
+   ERROR 20000004: ID d2d00100 after reset, expected D2D00101
+   ERROR 27111115: MARGIN 00000008 after reset, expected 0000000A
+   ERROR 84227111115: RETIRE[3] 00000000 after training to state 8, expected 00040
+   ERROR 84234222225: RETIRE[3] 00000 in MAP_WAIT, expected 00040
+
+The sign-off configuration of release 1.1, ``signoff/d2drx_rel11.toml``,
+includes the same locked limits and the settings that both tops share
+(``signoff/d2drx.common.toml``). Its design is the patched copy, its
+``files.synth`` the synthesis of the patched RTL (``make
+top-rel11-synth``), so that equivalence proves the ECO's netlist against
+the 1.1 RTL, and its ``[frozen]`` table keeps the ports, pins, pin order,
+outline and clock tree of release 1.0's routed top. Its goals are no cell
+moved, at most 50 cells added and 50 removed, and at most 500 nets routed
+again, under 1.5% of the top's 36,043 signal nets. The lock check finds
+no locked limits file of the name ``d2drx-rel11``, so it only compares the
+locked files, and the configuration includes ``signoff/d2drx.limits.toml``
+by name.
+
+5.3 First Run
+-------------
+
+The first run on a rebuilt release 1.0 top is run record
+2026-12-23-rel11-eco. The script found its registers, added 8 cells and
+moved none, and both changed registers kept over 220 ps of setup and
+30 ps of hold slack, so no timing repair was added. DRT-1231 did not come
+back, because no cell moved and no pin lost its access point. The router
+kept the untouched wires, but its first three iterations reported about
+500 spacing violations on M1 and M2 between untouched signal wires and the
+supply rails, which the fourth cleared. Their cause was not found, and the
+four iterations took as long as the full route of release 1.0's ECO.
+
+That run extracted parasitics before it wrote the database, which drops
+the wires' patches, so its top failed sign-off's minimum-area and
+corner-spacing rules and a GDS comparison. The script now writes the
+database first. It has not been run again. Equivalence with the patched
+RTL, the frozen comparison, timing in every mode and corner, and gatesim
+passed in that sign-off run.

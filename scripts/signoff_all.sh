@@ -14,6 +14,27 @@ chan_threads=${CHAN_THREADS:-$threads}
 # beside the --record run, so its record check compares with runs/signoff.csv
 # as it stands then: the committed figures, or those just recorded.
 release=${RELEASE:-0}
+# The top is release 1.1, the ECO on release 1.0's routed top, unless
+# TOP_RELEASE=1.0 asks for the frozen one. Both build release 1.0 first.
+top_release=${TOP_RELEASE:-1.1}
+case "$top_release" in
+    1.0)
+        top_config=signoff/d2drx.toml
+        top_out=build/signoff/d2drx
+        check_vars=()
+        ;;
+    1.1)
+        top_config=signoff/d2drx_rel11.toml
+        top_out=build/signoff/d2drx_rel11
+        check_vars=(TOP_VARIANT=rel11 TOP_SIGNOFF="$top_out" TOP_CONFIG="$top_config"
+                    TOP_DESIGN=build/rel11/src/design.json
+                    TOP_XSIM_BENCH=build/rel11/src/tests/xsim/d2drx_xsim_tb.sv)
+        ;;
+    *)
+        echo "TOP_RELEASE=$top_release: 1.0 or 1.1 expected"
+        exit 2
+        ;;
+esac
 half=$(( threads > 1 ? threads / 2 : 1 ))
 
 # A run that was stopped is continued by running this script again at the
@@ -45,9 +66,21 @@ chan_signoff() {
 }
 chan_signoff &
 chan_signoff=$!
+
+# The patched sources of release 1.1 and their synthesis, beside the top's
+# layout
+rel11_synth=
+if [ "$top_release" = 1.1 ]; then
+    step rel11_src make --no-print-directory rel11-src
+    step rel11_synth make --no-print-directory top-rel11-synth TOP_CORES=1 &
+    rel11_synth=$!
+fi
 step build_top make --no-print-directory top-final TOP_CORES="$threads"
 step top_eco make --no-print-directory top-eco TOP_CORES="$threads"
-wait "$chan_signoff"
+if [ "$top_release" = 1.1 ]; then
+    step top_rel11 make --no-print-directory top-rel11 TOP_CORES="$threads"
+fi
+wait "$chan_signoff" $rel11_synth
 
 # ============================================================================
 # Sign-off of the top
@@ -61,10 +94,10 @@ step sram_view make --no-print-directory sram-view
 top_jobs=$threads
 if [ "$release" = 1 ]; then
     top_jobs=$half
-    step release_top signoff run signoff/d2drx.toml -j "$half" \
-        --out build/signoff/d2drx_release --release &
+    step release_top signoff run "$top_config" -j "$half" \
+        --out "${top_out}_release" --release &
 fi
-step signoff_top signoff run signoff/d2drx.toml -j "$top_jobs" --out build/signoff/d2drx --record &
+step signoff_top signoff run "$top_config" -j "$top_jobs" --out "$top_out" --record &
 signoff_top=$!
 
 # ============================================================================
@@ -72,19 +105,22 @@ signoff_top=$!
 # ============================================================================
 
 checks=()
-step scan_shift make --no-print-directory scan-shift & checks+=($!)
-step xsim make --no-print-directory xsim & checks+=($!)
+step scan_shift make --no-print-directory scan-shift "${check_vars[@]}" & checks+=($!)
+step xsim make --no-print-directory xsim "${check_vars[@]}" & checks+=($!)
 wait "$signoff_top"
-step flat_timing make --no-print-directory flat-timing & checks+=($!)
-step layout_checks make --no-print-directory layout-checks & checks+=($!)
-step views make --no-print-directory views & checks+=($!)
-step schedule make --no-print-directory schedule & checks+=($!)
+step flat_timing make --no-print-directory flat-timing "${check_vars[@]}" & checks+=($!)
+step layout_checks make --no-print-directory layout-checks "${check_vars[@]}" & checks+=($!)
+step views make --no-print-directory views "${check_vars[@]}" & checks+=($!)
+step schedule make --no-print-directory schedule "${check_vars[@]}" & checks+=($!)
 wait "${checks[@]}"
 
 # The cases follow the checks that they break.
-step flat_timing_case make --no-print-directory flat-timing-case &
-step views_case make --no-print-directory views-case &
-step schedule_case make --no-print-directory schedule-case &
+step flat_timing_case make --no-print-directory flat-timing-case "${check_vars[@]}" &
+step views_case make --no-print-directory views-case "${check_vars[@]}" &
+step schedule_case make --no-print-directory schedule-case "${check_vars[@]}" &
+if [ "$top_release" = 1.1 ]; then
+    step rel11_case make --no-print-directory top-rel11-case &
+fi
 wait
 
 # ============================================================================

@@ -41,6 +41,24 @@ section 2). Commit c3d2917, the earlier release, passed sign-off only with
 layout databases of earlier runs, and did not rebuild, since its ECO swapped
 two cells by name. Runs are listed in `runs/runs.rst`.
 
+**Release 1.1 is open.** It changes the reset value of ID from
+32'hD2D0_0100 to 32'hD2D0_0101 and that of MARGIN from 8 to 10 phases
+(D2DRX Interface Reference, section 7.2), as a functional ECO on release
+1.0's routed top. `rtl/`, `tb/` and `model/` stay those of release 1.0,
+and the change is kept as patches in `eco/`, which `make rel11-src`
+applies to a copy under `build/rel11/src` (D2DRX Flow Notes, section 5).
+On the patched copy the model's 162 tests pass, and the sign-off command's
+bench, coverage (98.2% of lines, 96.3% of branches) and mutants (90%, 85%
+in control) pass at the specification's bars. The new bench run
+`revision` fails on release 1.0's RTL. The ECO script (`make top-rel11`)
+adds 8 cells in free sites and moves none, and stops with FLW-0960 on a
+copy whose MARGIN register was renamed. Its first run (run record
+2026-12-23-rel11-eco) passed equivalence with the patched RTL, the frozen
+comparison, timing in both modes at every corner and gatesim, but failed
+sign-off's routing and GDS checks, because it wrote the database after the
+extraction, which drops the wires' patches. The script was corrected and
+has not been run again, so release 1.0 stays the signed-off release.
+
 **RTL freeze.** The RTL was frozen at commit ecc43b1. Two changes followed.
 `mgmt_req_ready` is gated by the decoder's synchronized reset (commit
 d4a2631, from the crossing report), and commit 0869591 answers cases 3 to 5
@@ -87,6 +105,14 @@ unless a row names another run. Sign-off figures come from
 The misses of the project's own checks stand in `signoff/pending` with
 their figures.
 
+* Release 1.1: the ECO with the corrected write order, its sign-off, the
+  project's flat timing, layout checks, views and schedule on the 1.1 top,
+  the revision run on release 1.0's final netlist, and the clean
+  `make signoff RELEASE=1` run were not run. In the first run the detailed
+  route reported about 500 spacing violations between untouched wires and
+  the supply rails in three iterations before clearing them, and took as
+  long as a full route. Their cause was not found.
+
 * Cross-channel deskew range (review finding R9): with random synchronizer
   slips (`make bench-slip`), 2.6 ns between channels never overflows, so the
   overflow one word beyond the stated range is not seen. With every change
@@ -101,7 +127,13 @@ their figures.
   equal through global route; the whole layout was not shown to repeat, and
   the release run's partition, at 14 threads, differs from the earlier
   runs' at 7 (D2DRX Flow Notes, section 3). The ECO's budget rule was run
-  on two routed tops that differ (section 2).
+  on two routed tops that differ (section 2). A second clean run of
+  `make signoff THREADS=14 RELEASE=1` at 0a852d0 on another host, from
+  14:32 to 17:20 UTC on 2026-12-22 (2 h 48 min), passed 17 of 17 steps with
+  SIGNOFF PASS at both levels, also with `--release`, and its recorded runs
+  left `runs/signoff.csv` byte for byte as committed. Every recorded figure
+  of the layout therefore repeated at 14 threads on two hosts. The
+  databases themselves were not compared.
 * `make signoff` time on the slower host of run record
   2026-12-21-signoff-trim was not measured after the changes; there the
   partition's layout alone took 3 hours 15 minutes at 7 threads.
@@ -168,6 +200,14 @@ only when its database or its scripts are newer. In run record
 threads; on the host of run records 2026-12-21-signoff-rerun to
 2026-12-21-signoff-trim the partition's layout alone took 3 hours 15
 minutes at 7 threads. It runs outside CI.
+With the default `TOP_RELEASE=1.1`, `make signoff` also copies and patches
+the sources (`make rel11-src`), synthesizes them (`make top-rel11-synth`),
+runs the release 1.1 ECO on the routed top (`make top-rel11`), and signs
+off and checks that top with `signoff/d2drx_rel11.toml` in place of release
+1.0's. `make signoff TOP_RELEASE=1.0` signs off release 1.0's top as before.
+`make rel11-model`, `make rel11-bench` and `make rel11-bench-1v0` run the
+patched model's tests, the 1.1 bench, and the 1.1 bench on release 1.0's
+RTL, whose run `revision` must fail (D2DRX Flow Notes, section 5).
 `make bench-slip` (about 32 minutes) runs the testbench with synchronizer slips, and
 `make size-table` the per-unit size tables. Results go under `build/` (a link
 to a folder outside the checkout is fine).
