@@ -347,8 +347,9 @@ supply rails, which the fourth cleared. Their cause was not found, and the
 four iterations took as long as the full route of release 1.0's ECO.
 
 That run extracted parasitics before it wrote the database, which drops
-the wires' patches, so its top failed sign-off's minimum-area and
-corner-spacing rules and a GDS comparison. The script now writes the
+the wires' patches, so its top failed sign-off's minimum-area,
+corner-spacing and via-enclosure rules and a GDS comparison, and every net
+that had a patch counted as routed again (23,291 against the goal of 500). The script now writes the
 database first. It has not been run again. Equivalence with the patched
 RTL, the frozen comparison, timing in every mode and corner, and gatesim
 passed in that sign-off run.

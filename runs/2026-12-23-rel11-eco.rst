@@ -37,8 +37,8 @@ parasitics before it wrote the database, which drops the wires' patches:
          fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS: on M2 at 190.374 125.703 um, ...
 
 The script now writes the database before it extracts. It was not run
-again, so release 1.1 has no signed-off top from this run. The checks that
-passed in the same sign-off run are listed in section 4.
+again, so release 1.1 has no signed-off top from this run. The other
+sign-off figures are given in section 4.
 
 2. ECO Log
 ==========
@@ -102,19 +102,41 @@ The run was limited to four iterations (``-droute_end_iter 3``), a limit
 that did not bind, since the fourth ended with none. The script no longer
 sets it.
 
-4. Sign-off Checks That Passed
-==============================
+4. Sign-off Figures
+===================
 
-In the same run of ``signoff/d2drx_rel11.toml`` the following checks
-passed: lock, placement, size, grid, structure, parasitics, electrical,
-slack (42 items), crossings, corners, equiv (6 items, the ECO's netlist
-against the synthesis of the patched RTL), frozen (5 items: ports, pins,
-pin order, outline and clock tree kept), design, bench, power, coverage,
-macros, ir and gatesim (24 items). gatesim ran every bench run, the run
-``revision`` among them, on the synthesis of the patched RTL and on the
-ECO's final netlist, from three random starts and from all ones, and all
-passed. The frozen figures and the remaining checks are not
-given here, since the run had not ended when this record was written.
+The run ended in SIGNOFF FAIL. Besides ``routing`` and ``lvs``, ``drc``
+failed on the same lost patches (21,700 of V1.M2.EN.2 and 709 of M3.S.6 in
+the windows it drew), ``goals`` failed on ``nets_rerouted``, and
+``record`` stopped because ``runs/signoff.csv`` has no row for
+``d2drx-rel11`` yet, which the first run with ``--record`` writes. The
+other checks passed: lock, placement, size, grid, structure, parasitics,
+electrical, slack (42 items), crossings, corners, equiv (6 items, the
+ECO's netlist against the synthesis of the patched RTL), frozen (ports,
+pins, pin order, outline and clock tree kept), design, bench, power,
+coverage, macros, ir, gatesim (24 items), rtl and mutants. gatesim ran
+every bench run, ``revision`` among them, on the synthesis of the patched
+RTL and on the ECO's final netlist, from three random starts and from all
+ones.
+
+.. table:: Figures against release 1.0's sign-off (run record 2026-12-22-signoff-clean)
+
+   =====================  ===============  ===============
+   Figure                 Release 1.0      This run
+   =====================  ===============  ===============
+   Setup, SS              +9.1 ps          +9.0 ps
+   Hold, worst            +7.8 ps          +8.3 ps
+   cells_added            n.a.             8
+   cells_removed          n.a.             0
+   cells_resized          n.a.             0
+   cells_moved            n.a.             0
+   nets_rerouted          n.a.             23,291
+   =====================  ===============  ===============
+
+``nets_rerouted`` counts every net whose wires differ from the start's.
+Because the extraction dropped the patches of all wires, it counts every
+net that had one, so the figure says nothing about the route itself. The
+corrected script must show it under the goal of 500.
 
 ``make scan-shift`` on the 1.1 top passed 46 of 46 items, with 37,081 scan
 flops on traced chains at the top.

@@ -54,9 +54,10 @@ in control) pass at the specification's bars. The new bench run
 adds 8 cells in free sites and moves none, and stops with FLW-0960 on a
 copy whose MARGIN register was renamed. Its first run (run record
 2026-12-23-rel11-eco) passed equivalence with the patched RTL, the frozen
-comparison, timing in both modes at every corner and gatesim, but failed
-sign-off's routing and GDS checks, because it wrote the database after the
-extraction, which drops the wires' patches. The script was corrected and
+comparison, timing in both modes at every corner (setup +9.0 ps, hold
++8.3 ps) and gatesim, but failed sign-off's routing, DRC and GDS checks and
+the `nets_rerouted` goal (23,291 nets against 500), because it wrote the
+database after the extraction, which drops the wires' patches. The script was corrected and
 has not been run again, so release 1.0 stays the signed-off release.
 
 **RTL freeze.** The RTL was frozen at commit ecc43b1. Two changes followed.
