@@ -138,6 +138,14 @@ Because the extraction dropped the patches of all wires, it counts every
 net that had one, so the figure says nothing about the route itself. The
 corrected script must show it under the goal of 500.
 
+The run ``revision`` on a gate-level top, with the partitions and SRAMs
+from the patched copy, gave BENCH FAIL on release 1.0's final netlist
+(``make rel11-bench-netlist-1v0``, the same four errors as on the 1.0 RTL)
+and BENCH PASS on this run's netlist (``make rel11-bench-netlist``), so
+both targets passed. Each took about 61 minutes, almost all of it one
+compile of the bench's root module, and 14 to 16 s to run. A missing
+netlist makes the target fail with "FAIL: no netlist at".
+
 ``make scan-shift`` on the 1.1 top passed 46 of 46 items, with 37,081 scan
 flops on traced chains at the top.
 
@@ -164,7 +172,4 @@ flops on traced chains at the top.
   extraction, so the 1.1 top is not signed off.
 * The project's flat timing, layout checks, views and schedule were not
   run on the 1.1 top.
-* The revision run on release 1.0's final netlist, which must fail
-  (``make rel11-bench-netlist-1v0``), and ``make rel11-bench-netlist`` were
-  not run to their end.
 * The clean ``make signoff RELEASE=1`` run of release 1.1 was not run.

@@ -50,7 +50,8 @@ applies to a copy under `build/rel11/src` (D2DRX Flow Notes, section 5).
 On the patched copy the model's 162 tests pass, and the sign-off command's
 bench, coverage (98.2% of lines, 96.3% of branches) and mutants (90%, 85%
 in control) pass at the specification's bars. The new bench run
-`revision` fails on release 1.0's RTL. The ECO script (`make top-rel11`)
+`revision` fails on release 1.0's RTL and final netlist, and passes on the
+1.1 netlist. The ECO script (`make top-rel11`)
 adds 8 cells in free sites and moves none, and stops with FLW-0960 on a
 copy whose MARGIN register was renamed. Its first run (run record
 2026-12-23-rel11-eco) passed equivalence with the patched RTL, the frozen
@@ -108,7 +109,7 @@ their figures.
 
 * Release 1.1: the ECO with the corrected write order, its sign-off, the
   project's flat timing, layout checks, views and schedule on the 1.1 top,
-  the revision run on release 1.0's final netlist, and the clean
+  and the clean
   `make signoff RELEASE=1` run were not run. In the first run the detailed
   route reported about 500 spacing violations between untouched wires and
   the supply rails in three iterations before clearing them, and took as
