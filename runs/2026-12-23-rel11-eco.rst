@@ -10,9 +10,8 @@ Release 1.1 ECO on the Rebuilt Top
 Release 1.0 was rebuilt from an empty ``build/`` on a new host, from 20:39
 UTC on 2026-12-22, at commit 0a852d0 with the uncommitted release 1.1
 changes beside it, which touch no stage of release 1.0. The ECO script
-that ran is the one committed with this record, except that it wrote the
-database after the extraction and limited the route to four iterations
-(section 3). The steps were run
+that ran is the one of commit dd811c4, except that it wrote the database
+after the extraction and limited the route to four iterations (section 3). The steps were run
 one at a time by make (``chan-abstract``, ``top-final`` and ``top-eco`` at
 14 threads), not by ``make signoff``, and other runs shared the host, so
 the times below are not those of a clean run. The ECO then ran on the

@@ -46,6 +46,7 @@ chan   c3d2917     11      route    +52.9 ps  0          +5.1 ps   0         0  
 top    c3d2917     11      eco      +2.3 ps   0          +6.2 ps   n.r.      0      30,791     2026-12-21-signoff-trim 4
 chan   ac151a5     11      route    +53.4 ps  0          +5.5 ps   0         0      53,731     2026-12-22-signoff-clean 3
 top    ac151a5     11      eco      +9.1 ps   0          +7.8 ps   n.r.      0      30,547     2026-12-22-signoff-clean 4
+top    dd811c4     11      rel11    +9.0 ps   0          +8.3 ps   n.r.      0      30,555     2026-12-23-rel11-eco 4
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 
 Cells are placed standard cells besides taps; at the top they exclude the

@@ -54,7 +54,8 @@ in control) pass at the specification's bars. The new bench run
 1.1 netlist. The ECO script (`make top-rel11`)
 adds 8 cells in free sites and moves none, and stops with FLW-0960 on a
 copy whose MARGIN register was renamed. Its first run (run record
-2026-12-23-rel11-eco) passed equivalence with the patched RTL, the frozen
+2026-12-23-rel11-eco, on release 1.0 rebuilt at 0a852d0 with the ECO
+script of commit dd811c4 before its write-order fix) passed equivalence with the patched RTL, the frozen
 comparison, timing in both modes at every corner (setup +9.0 ps, hold
 +8.3 ps) and gatesim, but failed sign-off's routing, DRC and GDS checks and
 the `nets_rerouted` goal (23,291 nets against 500), because it wrote the
