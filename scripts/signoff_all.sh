@@ -86,18 +86,14 @@ wait "$chan_signoff" $rel11_synth
 # Sign-off of the top
 # ============================================================================
 
-# The top's sign-off and its release run go side by side on half the cores
-# each, with the checks that read only the layout. The checks that read the
-# sign-off's netlist, parasitics or report follow the sign-off.
+# The top's sign-off runs with the checks that read only the layout. Its
+# release run follows it, since its record check compares with the figures
+# that the --record run writes: release 1.1's top has no committed row until
+# a first --record run. The checks that read the sign-off's netlist,
+# parasitics or report run beside the release run.
 step sram_view make --no-print-directory sram-view
 
-top_jobs=$threads
-if [ "$release" = 1 ]; then
-    top_jobs=$half
-    step release_top signoff run "$top_config" -j "$half" \
-        --out "${top_out}_release" --release &
-fi
-step signoff_top signoff run "$top_config" -j "$top_jobs" --out "$top_out" --record &
+step signoff_top signoff run "$top_config" -j "$threads" --out "$top_out" --record &
 signoff_top=$!
 
 # ============================================================================
@@ -108,6 +104,10 @@ checks=()
 step scan_shift make --no-print-directory scan-shift "${check_vars[@]}" & checks+=($!)
 step xsim make --no-print-directory xsim "${check_vars[@]}" & checks+=($!)
 wait "$signoff_top"
+if [ "$release" = 1 ]; then
+    step release_top signoff run "$top_config" -j "$half" \
+        --out "${top_out}_release" --release & checks+=($!)
+fi
 step flat_timing make --no-print-directory flat-timing "${check_vars[@]}" & checks+=($!)
 step layout_checks make --no-print-directory layout-checks "${check_vars[@]}" & checks+=($!)
 step views make --no-print-directory views "${check_vars[@]}" & checks+=($!)
