@@ -33,8 +33,8 @@ leaves out the steps of release 1.1 and signs off release 1.0's top with
    top_eco           ``make top-eco``                         the partition's sign-off runs
    top_rel11         ``make top-rel11``                       the partition's sign-off runs
    sram_view         ``make sram-view``                       nothing
-   signoff_top       ``signoff run ... --record``             release_top, scan_shift, xsim
-   release_top       ``signoff run ... --release``            signoff_top, then the checks
+   signoff_top       ``signoff run ... --record``             scan_shift, xsim
+   release_top       ``signoff run ... --release``            the checks, after signoff_top
    scan_shift, xsim  ``make scan-shift``, ``make xsim``       the top's sign-off runs
    flat_timing       ``make flat-timing``                     layout_checks, views, schedule, release_top
    layout_checks     ``make layout-checks``                   the other checks
@@ -42,10 +42,11 @@ leaves out the steps of release 1.1 and signs off release 1.0's top with
    cases             flat timing, views, schedule, ECO cases  each other
    ================  =======================================  ==================================================
 
-With ``RELEASE=1`` the top's two sign-off runs use half of ``THREADS``
-each. The release run's record check then compares with
-``runs/signoff.csv`` as it stands when the check runs, which is either the
-committed file or the one that the recorded run beside it has just written.
+With ``RELEASE=1`` the top's release run follows its recorded run and uses
+half of ``THREADS``, beside the checks. Its record check then compares with
+the ``runs/signoff.csv`` that the recorded run has just written: release
+1.1's top has no committed row before its first recorded run, and a
+release run beside the recorded one would find none.
 Each step writes its log, exit code and times under
 ``build/signoff_all/``.
 
@@ -343,13 +344,45 @@ moved none, and both changed registers kept over 220 ps of setup and
 back, because no cell moved and no pin lost its access point. The router
 kept the untouched wires, but its first three iterations reported about
 500 spacing violations on M1 and M2 between untouched signal wires and the
-supply rails, which the fourth cleared. Their cause was not found, and the
-four iterations took as long as the full route of release 1.0's ECO.
+supply rails, which the fourth cleared. The four iterations took as long
+as the full route of release 1.0's ECO. Section 5.4 gives the cause of the
+reports.
 
 That run extracted parasitics before it wrote the database, which drops
 the wires' patches, so its top failed sign-off's minimum-area,
 corner-spacing and via-enclosure rules and a GDS comparison, and every net
 that had a patch counted as routed again (23,291 against the goal of 500). The script now writes the
-database first. It has not been run again. Equivalence with the patched
+database first, and ran again in section 5.4. Equivalence with the patched
 RTL, the frozen comparison, timing in every mode and corner, and gatesim
 passed in that sign-off run.
+
+5.4 Second Run and the Router's Reports
+---------------------------------------
+
+The script with the database written first ran again on the same rebuilt
+top with ``make top-rel11 TOP_CORES=4`` at commit 3cdfe98 (run record
+2026-12-23-signoff-rel11, section 2). The router reported the same counts
+as in the first run, 567, 493, 493 and 0, and
+``signoff run signoff/d2drx_rel11.toml --only frozen,goals,routing,lvs``
+passed routing (6 items), lvs (7) and frozen (5), with 8 cells added, none
+removed, resized or moved, and 277 nets routed again against the goal of
+500. The goals check itself stopped, as it does in any run with
+``--only``, because the bench and size figures were not measured.
+
+The spacing reports come from the clock tree's non-default rule. The
+second iteration's report names 196 nets besides the supplies, and 182 of
+them are clock nets that carry the tree builder's rule of double spacing
+(36 nm on M1 to M3): 82 are driven by an ``ICGx1`` clock gate and 95 by a
+``BUFx12``, and each report lies at the gate's ``GCLK`` pin or the
+buffer's ``A`` pin beside a rail. The top has 193 nets with such a rule.
+``make top-rel11-ndr-probe`` (``flow/d2drx/rel11_ndr_probe.tcl``) reads
+release 1.0's routed top, changes no cell, takes the rule off every net
+and runs one iteration of the same route: it reported no violation, where
+the same iteration with the rules kept reported 567. The router therefore
+leaves these pin connections in its final route of release 1.0 and reports
+them against the rule when it reads them again. Sign-off holds nets with a
+non-default rule to the LEF's spacing and passes them. The release 1.1
+script keeps the rules, so its route clears the reports by routing those
+nets again, which is most of the 277 nets and of the route's time. Taking
+the rule off the unchanged clock nets during the route and putting it back
+afterwards was not tried in the ECO script.

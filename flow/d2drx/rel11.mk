@@ -10,7 +10,7 @@ TOP_REL11_RESULTS := $(TOP_WORK)/results/asap7/d2drx/rel11
 TOP_REL11_SYNTH   := build/flow_top_rel11/results/asap7/d2drx/base/1_2_yosys.v
 REL11_DESIGN      := build/rel11/src/design.json
 
-.PHONY: top-rel11 top-rel11-synth top-rel11-script top-rel11-case
+.PHONY: top-rel11 top-rel11-synth top-rel11-script top-rel11-case top-rel11-ndr-probe
 
 # ============================================================================
 # Layout
@@ -52,3 +52,10 @@ top-rel11-script:
 # The script must stop at its query on a copy with a renamed register.
 top-rel11-case: $(TOP_ECO_RESULTS)/6_final.odb
 	bash tests/cases/rel11_query/run.sh
+
+# The router's first iteration on release 1.0's routed top with the clock
+# tree's non-default rules taken off (D2DRX Flow Notes, section 5). It
+# writes only a log and the router's report.
+top-rel11-ndr-probe: $(TOP_ECO_RESULTS)/6_final.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/d2drx/rel11_ndr_probe.tcl \
+		RUN_LOG_NAME_STEM=rel11_ndr_probe
