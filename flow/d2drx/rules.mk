@@ -101,8 +101,9 @@ top-early-ci: top-synth-ci $(SRAM_POWER_VIEW)
 # ============================================================================
 # Placement picture
 # ============================================================================
+# The top of TOP_VARIANT: eco for release 1.0, rel11 for release 1.1
 top-image:
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_ECO_RESULTS)/$(IMAGE_STAGE).odb IMAGE_FILE=$(TOP_WORK)/d2drx_$(IMAGE_STAGE).png \
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_WORK)/results/asap7/d2drx/$(TOP_VARIANT)/$(IMAGE_STAGE).odb IMAGE_FILE=$(TOP_WORK)/d2drx_$(IMAGE_STAGE).png \
 		openroad -no_splash -exit flow/d2drx/image.tcl
 
 # Slack, clock latency and cell counts of one stage (SUMMARY_STAGE=4_cts)
