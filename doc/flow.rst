@@ -361,13 +361,15 @@ passed in that sign-off run.
 
 The script with the database written first ran again on the same rebuilt
 top with ``make top-rel11 TOP_CORES=4`` at commit 3cdfe98 (run record
-2026-12-23-signoff-rel11, section 2). The router reported the same counts
+2026-12-23-rel11-signoff, section 2). The router reported the same counts
 as in the first run, 567, 493, 493 and 0, and
 ``signoff run signoff/d2drx_rel11.toml --only frozen,goals,routing,lvs``
 passed routing (6 items), lvs (7) and frozen (5), with 8 cells added, none
 removed, resized or moved, and 277 nets routed again against the goal of
 500. The goals check itself stopped, as it does in any run with
-``--only``, because the bench and size figures were not measured.
+``--only``, because the bench and size figures were not measured. The
+whole sign-off of that top then passed, with ``--record`` and with
+``--release`` (section 4 of the same record).
 
 The spacing reports come from the clock tree's non-default rule. The
 second iteration's report names 196 nets besides the supplies, and 182 of

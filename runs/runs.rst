@@ -47,6 +47,8 @@ top    c3d2917     11      eco      +2.3 ps   0          +6.2 ps   n.r.      0  
 chan   ac151a5     11      route    +53.4 ps  0          +5.5 ps   0         0      53,731     2026-12-22-signoff-clean 3
 top    ac151a5     11      eco      +9.1 ps   0          +7.8 ps   n.r.      0      30,547     2026-12-22-signoff-clean 4
 top    dd811c4     11      rel11    +9.0 ps   0          +8.3 ps   n.r.      0      30,555     2026-12-23-rel11-eco 4
+chan   3cdfe98     11      route    +53.4 ps  0          +5.5 ps   0         0      53,731     2026-12-23-rel11-signoff 6
+top    3cdfe98     11      rel11    +9.0 ps   0          +8.3 ps   n.r.      0      30,555     2026-12-23-rel11-signoff 4
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 
 Cells are placed standard cells besides taps; at the top they exclude the
@@ -105,6 +107,8 @@ chan   trim         SIGNOFF PASS, 27 passed      none (28 passed with ``--releas
 top    trim         SIGNOFF PASS, 29 passed      none (30 passed with ``--release``)
 chan   clean        SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
 top    clean        SIGNOFF PASS, 29 passed      none (30 passed with ``--release``)
+chan   rel11-clean  SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
+top    rel11        SIGNOFF PASS, 30 passed      none (31 with ``--release``), not a clean run
 =====  ===========  ===========================  ==============================================
 
 The partition's placed area at depth 11 is 7,010.2 um2 at 56.4% utilization,

@@ -51,16 +51,19 @@ On the patched copy the model's 162 tests pass, and the sign-off command's
 bench, coverage (98.2% of lines, 96.3% of branches) and mutants (90%, 85%
 in control) pass at the specification's bars. The new bench run
 `revision` fails on release 1.0's RTL and final netlist, and passes on the
-1.1 netlist. The ECO script (`make top-rel11`)
-adds 8 cells in free sites and moves none, and stops with FLW-0960 on a
-copy whose MARGIN register was renamed. Its first run (run record
-2026-12-23-rel11-eco, on release 1.0 rebuilt at 0a852d0 with the ECO
-script of commit dd811c4 before its write-order fix) passed equivalence with the patched RTL, the frozen
-comparison, timing in both modes at every corner (setup +9.0 ps, hold
-+8.3 ps) and gatesim, but failed sign-off's routing, DRC and GDS checks and
-the `nets_rerouted` goal (23,291 nets against 500), because it wrote the
-database after the extraction, which drops the wires' patches. The script was corrected and
-has not been run again, so release 1.0 stays the signed-off release.
+1.1 netlist. The ECO script (`make top-rel11`) adds 8 cells in free sites
+and moves none, and stops with FLW-0960 on a copy whose MARGIN register
+was renamed. Its second run, with the script of commit 3cdfe98 on release
+1.0 rebuilt at 0a852d0, gave **SIGNOFF PASS d2drx-rel11** with 30 checks
+(`signoff/d2drx_rel11.toml`, with `--record`; 31 checks with `--release`), with
+8 cells added, none removed, resized or moved, 277 nets routed again
+against the goal of 500, setup +9.0 ps and hold +8.3 ps, and the
+project's flat timing, layout checks, views, schedule, scan shift,
+four-state simulation and cases passed on that top (run record
+2026-12-23-rel11-signoff). That top was not built by a clean
+`make signoff RELEASE=1`: the clean run at 3cdfe98 was stopped in the
+top's layout because it would not have ended within the working session.
+So release 1.0 stays the signed-off release.
 
 **RTL freeze.** The RTL was frozen at commit ecc43b1. Two changes followed.
 `mgmt_req_ready` is gated by the decoder's synchronized reset (commit
@@ -108,13 +111,18 @@ unless a row names another run. Sign-off figures come from
 The misses of the project's own checks stand in `signoff/pending` with
 their figures.
 
-* Release 1.1: the ECO with the corrected write order, its sign-off, the
-  project's flat timing, layout checks, views and schedule on the 1.1 top,
-  and the clean
-  `make signoff RELEASE=1` run were not run. In the first run the detailed
-  route reported about 500 spacing violations between untouched wires and
-  the supply rails in three iterations before clearing them, and took as
-  long as a full route. Their cause was not found.
+* Release 1.1: no clean `make signoff RELEASE=1` run has ended. On this
+  host the whole run comes to about 7 hours from its step times, against
+  the requirement of about 5 h 30 min on the slower host (run record
+  2026-12-23-rel11-signoff, section 7). The ECO's detailed route takes as
+  long as a full route, because the router reports the tree builder's
+  double-spacing rule on 182 unchanged clock nets at their gate and buffer
+  pins and routes them again; with the rule taken off, the same first
+  iteration reports nothing (`make top-rel11-ndr-probe`, D2DRX Flow Notes,
+  section 5.4). A route that keeps those wires was not tried.
+* Testbench time on this host: 64.2 s inside the 1.1 top's recorded
+  sign-off and 60.6 s inside the partition's, against under 40 s (run
+  record 2026-12-23-rel11-signoff, section 8).
 
 * Cross-channel deskew range (review finding R9): with random synchronizer
   slips (`make bench-slip`), 2.6 ns between channels never overflows, so the
@@ -211,6 +219,9 @@ off and checks that top with `signoff/d2drx_rel11.toml` in place of release
 `make rel11-model`, `make rel11-bench` and `make rel11-bench-1v0` run the
 patched model's tests, the 1.1 bench, and the 1.1 bench on release 1.0's
 RTL, whose run `revision` must fail (D2DRX Flow Notes, section 5).
+`make top-rel11-ndr-probe` runs the router's first iteration on release
+1.0's routed top with the clock tree's non-default rules taken off (section
+5.4), and `make pictures TOP_VARIANT=rel11` draws the 1.1 top.
 `make bench-slip` (about 32 minutes) runs the testbench with synchronizer slips, and
 `make size-table` the per-unit size tables. Results go under `build/` (a link
 to a folder outside the checkout is fine).
