@@ -186,19 +186,24 @@ that host.
 
 .. table:: Wall time of make signoff by step
 
-   ==============================  ===============  ===============  ================
-   Step                            Slower host      9a96af7          ac151a5
-   ==============================  ===============  ===============  ================
-   Partition layout and views      3 h 15 min (7)   85 min (7)       47 min (14)
-   Partition sign-off and release  45 min           12 min, beside   19 min, beside
-   Top layout                      2 h 10 min       51 min           41 min
-   Top ECO                         up to 110 min    28 min, failed   24 min
-   Top sign-off                    55 min           not reached      29 min
-   Top release run and checks      57 min, after    not reached      30 min, beside
-   Checks after the sign-off       in the above     not reached      9 min
-   Whole run                       about 8 h 30     2 h 53, stopped  2 h 30 min
-   ==============================  ===============  ===============  ================
+   ==============================  ===============  ===============  ================  ==================
+   Step                            Slower host      9a96af7          ac151a5           cb63181 (1.1)
+   ==============================  ===============  ===============  ================  ==================
+   Partition layout and views      3 h 15 min (7)   85 min (7)       47 min (14)       1 h 26 min (14)
+   Partition sign-off and release  45 min           12 min, beside   19 min, beside    19 + 19 min, beside
+   Top layout                      2 h 10 min       51 min           41 min            1 h 25 min
+   Top ECO                         up to 110 min    28 min, failed   24 min            51 min
+   Release 1.1 ECO                 none             none             none              48 min
+   Top sign-off                    55 min           not reached      29 min            45 min
+   Top release run and checks      57 min, after    not reached      30 min, beside    1 h 16 min, after
+   Checks after the sign-off       in the above     not reached      9 min             in the above
+   Whole run                       about 8 h 30     2 h 53, stopped  2 h 30 min        6 h 34 min
+   ==============================  ===============  ===============  ================  ==================
 
+The last column is release 1.1's clean run (run record
+2026-12-23-rel11-clean) on the host of the release 1.1 runs, where the
+partition's layout takes 1.8 times as long as on the host of ac151a5. The
+top's release run there follows its recorded run (section 1).
 The run is shorter mainly because the partition's layout now uses every
 thread, and because the top's release run and the checks that need no
 sign-off run beside its sign-off. The ECO still routes every signal net

@@ -49,6 +49,8 @@ top    ac151a5     11      eco      +9.1 ps   0          +7.8 ps   n.r.      0  
 top    dd811c4     11      rel11    +9.0 ps   0          +8.3 ps   n.r.      0      30,555     2026-12-23-rel11-eco 4
 chan   3cdfe98     11      route    +53.4 ps  0          +5.5 ps   0         0      53,731     2026-12-23-rel11-signoff 6
 top    3cdfe98     11      rel11    +9.0 ps   0          +8.3 ps   n.r.      0      30,555     2026-12-23-rel11-signoff 4
+chan   cb63181     11      route    +53.4 ps  0          +5.5 ps   0         0      53,731     2026-12-23-rel11-clean 1
+top    cb63181     11      rel11    +9.0 ps   0          +8.3 ps   n.r.      0      30,555     2026-12-23-rel11-clean 5
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 
 Cells are placed standard cells besides taps; at the top they exclude the
@@ -83,6 +85,12 @@ flavour swaps. Their figures come from the sign-off runs in the same way.
 The rows of 2026-12-22-signoff-clean are ``make signoff`` at commit ac151a5
 in a fresh clone with an empty ``build/``, both levels laid out at 14
 threads. Their figures come from the sign-off runs in the same way.
+The rows of 2026-12-23-rel11-eco and 2026-12-23-rel11-signoff are the
+release 1.1 ECO (stage ``rel11``) on release 1.0's routed top, routed at 4
+threads; those of 2026-12-23-rel11-clean are ``make signoff RELEASE=1`` at
+commit cb63181 in a fresh clone with an empty ``build/``, release 1.0's
+layout and the ECO at 14 threads. The top's hold is the worst of both
+modes at FF (shift), from the sign-off runs.
 
 The sign-off verdicts of the routed databases are given in the next table.
 
@@ -107,8 +115,10 @@ chan   trim         SIGNOFF PASS, 27 passed      none (28 passed with ``--releas
 top    trim         SIGNOFF PASS, 29 passed      none (30 passed with ``--release``)
 chan   clean        SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
 top    clean        SIGNOFF PASS, 29 passed      none (30 passed with ``--release``)
-chan   rel11-clean  SIGNOFF PASS, 27 passed      none (28 passed with ``--release``)
+chan   rel11-clean  SIGNOFF PASS, 27 passed      none (28 passed with ``--release``), at 3cdfe98, run stopped
 top    rel11        SIGNOFF PASS, 30 passed      none (31 with ``--release``), not a clean run
+chan   rel11-clean  SIGNOFF PASS, 27 passed      none (28 passed with ``--release``), at cb63181
+top    rel11-clean  SIGNOFF PASS, 30 passed      none (31 passed with ``--release``), at cb63181
 =====  ===========  ===========================  ==============================================
 
 The partition's placed area at depth 11 is 7,010.2 um2 at 56.4% utilization,

@@ -17,53 +17,57 @@ level holds an eye-scan engine with eight histogram SRAMs, the training and
 repair controller, a management decoder and the output stage. The channel is
 a hardened partition (`d2drx_chan`) placed four times in the top (`d2drx`).
 
-<img src="runs/2026-12-22-signoff-clean-top.png" alt="Routed d2drx top with its four partitions" width="220">
+<img src="runs/2026-12-23-rel11-clean-top.png" alt="Routed d2drx top of release 1.1 with its four partitions" width="220">
 
-The picture shows the routed top after its ECO stage, drawn from run record
-2026-12-22-signoff-clean. The four partitions stand in a column, with the
+The picture shows the routed release 1.1 top, drawn from run record
+2026-12-23-rel11-clean. The four partitions stand in a column, with the
 port buffers along the west edge (green). The strip to the east holds the
 eye scan (yellow) around the SRAM stacks, the training controller (cyan),
 the management decoder (magenta) and the output registers at the east edge
-(red).
+(red). The ECO's 8 cells are too small to see at this size.
 
 ## Status
 
-**Release 1.0 is commit ac151a5, and it rebuilds and is signed off.** In a
+**Release 1.1 is commit cb63181, and it rebuilds and is signed off.** In a
 fresh clone with an empty `build/` and an empty HOME, `make signoff
-THREADS=14 RELEASE=1` at ac151a5 ran in one piece in 2 hours 30 minutes on
-this host (run record 2026-12-22-signoff-clean). It gave SIGNOFF PASS on the
-partition `d2drx_chan` (27 checks, 28 with `--release`) and on the top
-`d2drx` (29 checks, 30 with `--release`), and every check of the project
-passed, with `signoff: 17 passed, 0 failed`. The top's ECO stage names no
-cell: it sets the flit and management input budgets from the flat mean
-clock arrival that it rebuilds from the database at hand (D2DRX Flow Notes,
-section 2). Commit c3d2917, the earlier release, passed sign-off only with
-layout databases of earlier runs, and did not rebuild, since its ECO swapped
-two cells by name. Runs are listed in `runs/runs.rst`.
+THREADS=14 RELEASE=1` at cb63181 ran in one piece in 6 h 34 min on a host
+where the partition's layout takes 1 h 26 min, against 47 min on the host
+of release 1.0's clean run (run record 2026-12-23-rel11-clean). It built release 1.0,
+ran the release 1.1 ECO on release 1.0's routed top, and gave SIGNOFF PASS
+on the partition `d2drx_chan` (27 checks, 28 with `--release`) and on the
+1.1 top `d2drx-rel11` (30 checks, 31 with `--release`); every check of the
+project passed, with `signoff: 21 passed, 0 failed`. The recorded
+runs left `runs/signoff.csv` byte for byte as committed. The run took
+longer than the requirement's about 5 h 30 min (see Open items).
 
-**Release 1.1 is open.** It changes the reset value of ID from
-32'hD2D0_0100 to 32'hD2D0_0101 and that of MARGIN from 8 to 10 phases
-(D2DRX Interface Reference, section 7.2), as a functional ECO on release
-1.0's routed top. `rtl/`, `tb/` and `model/` stay those of release 1.0,
-and the change is kept as patches in `eco/`, which `make rel11-src`
-applies to a copy under `build/rel11/src` (D2DRX Flow Notes, section 5).
-On the patched copy the model's 162 tests pass, and the sign-off command's
-bench, coverage (98.2% of lines, 96.3% of branches) and mutants (90%, 85%
-in control) pass at the specification's bars. The new bench run
-`revision` fails on release 1.0's RTL and final netlist, and passes on the
-1.1 netlist. The ECO script (`make top-rel11`) adds 8 cells in free sites
-and moves none, and stops with FLW-0960 on a copy whose MARGIN register
-was renamed. Its second run, with the script of commit 3cdfe98 on release
-1.0 rebuilt at 0a852d0, gave **SIGNOFF PASS d2drx-rel11** with 30 checks
-(`signoff/d2drx_rel11.toml`, with `--record`; 31 checks with `--release`), with
-8 cells added, none removed, resized or moved, 277 nets routed again
-against the goal of 500, setup +9.0 ps and hold +8.3 ps, and the
-project's flat timing, layout checks, views, schedule, scan shift,
-four-state simulation and cases passed on that top (run record
-2026-12-23-rel11-signoff). That top was not built by a clean
-`make signoff RELEASE=1`: the clean run at 3cdfe98 was stopped in the
-top's layout because it would not have ended within the working session.
-So release 1.0 stays the signed-off release.
+Release 1.1 changes the reset value of ID from 32'hD2D0_0100 to
+32'hD2D0_0101 and that of MARGIN from 8 to 10 phases (D2DRX Interface
+Reference, section 7.2); nothing else changes, and the partition not at
+all. It is a functional ECO on release 1.0's routed top (D2DRX Flow
+Notes, section 5). `rtl/`, `tb/` and `model/` stay those of release 1.0;
+the change is kept as patches in `eco/`, which `make rel11-src` applies to
+a copy under `build/rel11/src`. On the patched copy the model's 162 tests
+pass, and the sign-off command's bench, coverage (98.2% of lines, 96.3% of
+branches) and mutants (90%, 85% in control) pass at the specification's
+bars. The bench run `revision` fails on release 1.0's RTL and final
+netlist and passes on the 1.1 RTL and netlist. The ECO script (`make
+top-rel11`) finds the registers by query, adds 8 cells in free sites,
+moves, removes and resizes none, routes 277 nets again against the goal of
+500, and stops with FLW-0960 on a copy whose MARGIN register was renamed.
+Against release 1.0, setup stays at +9.0 ps (+9.1 ps) and the worst hold
+at FF is +8.3 ps (+7.8 ps).
+
+**Release 1.0 is commit ac151a5, and it rebuilds and is signed off.**
+`make signoff THREADS=14 RELEASE=1` at ac151a5 ran in one piece in 2 hours
+30 minutes on another host (run record 2026-12-22-signoff-clean), with
+SIGNOFF PASS on the partition and on the top `d2drx` (29 checks, 30 with
+`--release`). Its scripts and RTL are unchanged since, and `make signoff`
+still builds its layout as the start of release 1.1; `make signoff
+TOP_RELEASE=1.0` signs off its top. Release 1.0's ECO stage names no cell:
+it sets the flit and management input budgets from the flat mean clock
+arrival that it rebuilds from the database at hand (D2DRX Flow Notes,
+section 2). Commit c3d2917, the release before it, passed sign-off only
+with layout databases of earlier runs. Runs are listed in `runs/runs.rst`.
 
 **RTL freeze.** The RTL was frozen at commit ecc43b1. Two changes followed.
 `mgmt_req_ready` is gated by the decoder's synchronized reset (commit
@@ -75,25 +79,27 @@ of the second review of the plan and the flat-timing miss on
 reason from a report, a review or a failing test.
 
 The targets of the requirements are listed below against the measured
-results of the run at commit ac151a5 (run record 2026-12-22-signoff-clean),
-unless a row names another run. Sign-off figures come from
+results of release 1.1's clean run at commit cb63181 (run record
+2026-12-23-rel11-clean), unless a row names another run. The partition's
+figures are those of release 1.0, since the run left its recorded rows
+unchanged. Sign-off figures come from
 `signoff run --record`, the others from the project's checks in the same
 `make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS | 1.125 GHz met | partition +53.4 ps, top +9.1 ps, flat +9.1 ps | sign-off, `make flat-timing` |
+| Core clock setup, SS | 1.125 GHz met | partition +53.4 ps, top +9.0 ps, flat +9.0 ps | sign-off, `make flat-timing` |
 | Word clock setup, SS | 1.0 GHz met | partition +53.4 ps, worst of all its clocks | partition sign-off |
-| Hold, SS and FF | met in every mode | partition +5.5 ps at FF; top +9.1 ps at FF in func, +7.8 ps at FF in shift; flat +3.8 ps at FF in func, +5.4 ps at FF in shift | sign-off, `make flat-timing` |
+| Hold, SS and FF | met in every mode | partition +5.5 ps at FF; top +8.5 ps at FF in func, +8.3 ps at FF in shift; flat +3.8 ps at FF in func, +5.1 ps at FF in shift | sign-off, `make flat-timing` |
 | Stream rate | `bench_stream_gbps` at least 1023.5 | 1024.000 Gb/s | bench, both levels |
 | Partition utilization | 57% at the start | 57.0% at floorplan, 61.1% routed | `make layout-checks` |
 | Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | `make layout-checks` |
-| SLVT share | at most 32% of cells | partition 20.8%, top 10.8% | `make layout-checks` |
+| SLVT share | at most 32% of cells | partition 20.8%, top 10.75% | `make layout-checks` |
 | rx_wclk insertion | at most 350 ps from the partition pin | 272.7 ps at SS, flat | `make flat-timing` |
-| core_clk insertion | at most 595 ps from the block pin | 335.9 ps at SS, flat | `make flat-timing` |
+| core_clk insertion | at most 595 ps from the block pin | 336.4 ps at SS, flat | `make flat-timing` |
 | Skew, partition domains | at most 80 ps | rx_wclk 33.7 ps, core_clk 10.5 ps at SS | `make flat-timing` |
-| Skew, core_clk through the hierarchy | at most 100 ps | 69.3 ps at SS, 37.5 ps at FF over 8,743 registers | `make flat-timing` |
-| Scheduled offsets | each within 110 ps | SRAM pins -69.7 to -56.1 ps at SS, -48.7 to -36.3 ps at FF; partition core_clk registers +7.5 to +13.4 ps at SS | `make schedule` |
+| Skew, core_clk through the hierarchy | at most 100 ps | 69.4 ps at SS, 37.4 ps at FF over 8,743 registers | `make flat-timing` |
+| Scheduled offsets | each within 110 ps | SRAM pins -69.5 to -55.9 ps at SS, -48.5 to -36.1 ps at FF; partition core_clk registers +7.7 to +13.5 ps at SS | `make schedule` |
 | Hold-buffer area | under 8% of cell area per level | partition 2.74% (2,858 cells), top 7.29% (3,903 cells) | `make layout-checks` |
 | M7 reservation | a third of the tracks free | 1,000 of 3,004 tracks blocked, no wire inside | `make layout-checks` |
 | Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.49%; top VDD 1.16%, VSS 1.54% at the partitions' pin nodes (0.67% and 0.61% over the top's own cells); 2.02% in all | sign-off, `make layout-checks` |
@@ -101,28 +107,32 @@ unless a row names another run. Sign-off figures come from
 | No unknown control output after reset | four-state simulation | both levels pass | `make xsim` |
 | Coverage | 90% of lines and branches | partition 99.2% / 98.0%, top 98.2% / 96.3% | sign-off; CI |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90.0%; top 90.0%, control 85.0% | sign-off |
-| Size | about 117,000 placed cells (an estimate) | 4 x 53,731 + 30,547 = 245,471; 219,485 synthesized (D2DRX Specification, section 2.1) | sign-off, `make layout-checks` |
-| Testbench time | under 40 s | 31.6 s (partition) and 30.0 s (top) inside the sign-off runs, beside other runs; 55 s and 61 s on the slower host of run record 2026-12-21-signoff-trim | sign-off |
+| Size | about 117,000 placed cells (an estimate) | 4 x 53,731 + 30,555 = 245,479; 219,537 synthesized (D2DRX Specification, section 2.1) | sign-off, `make layout-checks` |
+| Testbench time | under 40 s | 51.6 s (1.1 top) inside the recorded sign-off, not met; 31.6 s (partition) and 30.0 s (1.0 top) on the host of run record 2026-12-22-signoff-clean; 55 s and 61 s on the slower host of run record 2026-12-21-signoff-trim | sign-off |
 | CI time | aim of 20 minutes | 509 s (8.5 min) for a dry run of `.ci/run` at ac151a5 in a clean clone with an empty HOME, at nice 19 beside the release run | CI |
-| `make signoff` time | one working session | 2 h 30 min from an empty `build/` at 14 threads on this host | run record 2026-12-22-signoff-clean |
+| `make signoff` time | one working session, about 5 h 30 min on the slower host | release 1.1: 6 h 34 min from an empty `build/` at 14 threads, not met; release 1.0: 2 h 30 min on a faster host (run record 2026-12-22-signoff-clean) | run record 2026-12-23-rel11-clean |
 
 ## Open items
 
 The misses of the project's own checks stand in `signoff/pending` with
 their figures.
 
-* Release 1.1: no clean `make signoff RELEASE=1` run has ended. On this
-  host the whole run comes to about 7 hours from its step times, against
-  the requirement of about 5 h 30 min on the slower host (run record
-  2026-12-23-rel11-signoff, section 7). The ECO's detailed route takes as
-  long as a full route, because the router reports the tree builder's
-  double-spacing rule on 182 unchanged clock nets at their gate and buffer
-  pins and routes them again; with the rule taken off, the same first
-  iteration reports nothing (`make top-rel11-ndr-probe`, D2DRX Flow Notes,
-  section 5.4). A route that keeps those wires was not tried.
-* Testbench time on this host: 64.2 s inside the 1.1 top's recorded
-  sign-off and 60.6 s inside the partition's, against under 40 s (run
-  record 2026-12-23-rel11-signoff, section 8).
+* `make signoff` time: the clean run of release 1.1 took 6 h 34 min,
+  against the requirement of about 5 h 30 min on the slower host (run
+  record 2026-12-23-rel11-clean, section 2). The top's release run follows
+  its recorded run (D2DRX Flow Notes, section 1), and the ECO's detailed
+  route takes 39 minutes of its 48, because the router reports the tree
+  builder's double-spacing rule on 182 unchanged clock nets at their gate
+  and buffer pins and routes them again; with the rule taken off, the same
+  first iteration reports nothing (`make top-rel11-ndr-probe`, D2DRX Flow
+  Notes, section 5.4). A route that keeps those wires was not tried, and
+  release 1.1's script is not changed after its release.
+* Testbench time: 51.6 s inside the 1.1 top's recorded sign-off of the
+  clean run, against under 40 s (run record 2026-12-23-rel11-clean,
+  section 7); 30.0 s on the host of run record 2026-12-22-signoff-clean.
+* The netlist runs `make rel11-bench-netlist` and `-1v0` were not run again
+  on the clean run's ECO netlist; the sign-off's gatesim ran `revision` on
+  it.
 
 * Cross-channel deskew range (review finding R9): with random synchronizer
   slips (`make bench-slip`), 2.6 ns between channels never overflows, so the
@@ -143,8 +153,11 @@ their figures.
   14:32 to 17:20 UTC on 2026-12-22 (2 h 48 min), passed 17 of 17 steps with
   SIGNOFF PASS at both levels, also with `--release`, and its recorded runs
   left `runs/signoff.csv` byte for byte as committed. Every recorded figure
-  of the layout therefore repeated at 14 threads on two hosts. The
-  databases themselves were not compared.
+  of the layout therefore repeated at 14 threads on two hosts. The clean
+  run of release 1.1 at cb63181 (run record 2026-12-23-rel11-clean) left
+  the file byte for byte as well, with its ECO at 14 threads against the
+  4 of the run that wrote the 1.1 rows. The databases themselves were not
+  compared.
 * `make signoff` time on the slower host of run record
   2026-12-21-signoff-trim was not measured after the changes; there the
   partition's layout alone took 3 hours 15 minutes at 7 threads.
@@ -210,7 +223,9 @@ only when its database or its scripts are newer. In run record
 2026-12-22-signoff-clean the whole run took 2 hours 30 minutes at 14
 threads; on the host of run records 2026-12-21-signoff-rerun to
 2026-12-21-signoff-trim the partition's layout alone took 3 hours 15
-minutes at 7 threads. It runs outside CI.
+minutes at 7 threads. In run record 2026-12-23-rel11-clean, release
+1.1's whole run took 6 hours 34 minutes at 14 threads on a host where the
+partition's layout alone takes 1 hour 26 minutes. It runs outside CI.
 With the default `TOP_RELEASE=1.1`, `make signoff` also copies and patches
 the sources (`make rel11-src`), synthesizes them (`make top-rel11-synth`),
 runs the release 1.1 ECO on the routed top (`make top-rel11`), and signs
