@@ -245,6 +245,8 @@ def main():
     parser.add_argument("--top-design", default=LEVELS["d2drx"]["design"],
                         help="design JSON of the top, whose files are relative to the project's root")
     parser.add_argument("--top-bench", default=LEVELS["d2drx"]["bench"], help="the top's X bench")
+    parser.add_argument("--chan-design", default=LEVELS["d2drx_chan"]["design"],
+                        help="design JSON of the partition, whose files are relative to the project's root")
     parser.add_argument("--replace", action="append", default=[],
                         help="RTL=COPY compiles COPY in place of the RTL file")
     args = parser.parse_args()
@@ -268,7 +270,7 @@ def main():
     failed = 0
     for name in args.levels:
         try:
-            design_file = args.top_design if name == "d2drx" else LEVELS[name]["design"]
+            design_file = args.top_design if name == "d2drx" else args.chan_design
             bench_file = args.top_bench if name == "d2drx" else LEVELS[name]["bench"]
             problems, rows, notes = run_level(name, out, args.cycles, replace, kit, design_file, bench_file)
         except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../../.."
 
 # Final views of both levels, unless the environment names others
 top=build/flow_top/results/asap7/d2drx/${TOP_VARIANT:-eco}
-chan=build/flow/d2drx_chan/results/asap7/d2drx_chan/base
+chan=build/flow/d2drx_chan/results/asap7/d2drx_chan/${CHAN_VARIANT:-base}
 top_netlist=${TOP_NETLIST:-$top/6_final.v}
 top_spef=${TOP_SPEF:-$top/6_final.spef}
 chan_netlist=${CHAN_NETLIST:-$chan/6_final.v}
