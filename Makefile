@@ -8,8 +8,8 @@ THREADS ?= 4
 # release bars
 CHAN_THREADS ?= $(THREADS)
 RELEASE ?= 0
-# The top that make signoff signs off: 1.1, or 1.0 for the frozen release
-TOP_RELEASE ?= 1.1
+# The release that make signoff signs off: 1.2, or 1.1 or 1.0 for the frozen ones
+TOP_RELEASE ?= 1.2
 
 .PHONY: all test lint bench model vectors pictures
 
@@ -53,6 +53,12 @@ bench:
 -include eco/rules.mk
 -include flow/d2drx/rel11.mk
 
+# Release 1.2: the patched sources, the functional ECO on the 1.0 partition
+# and the 1.1 top with the 1.2 partition
+-include eco/rel12.mk
+-include flow/d2drx_chan/rel12.mk
+-include flow/d2drx/rel12.mk
+
 # ============================================================================
 # The project's own checks on the final databases
 # ============================================================================
@@ -73,7 +79,14 @@ TOP_XSIM_BENCH ?= tests/xsim/d2drx_xsim_tb.sv
 CHECKS_TAG    ?= $(filter-out eco,$(TOP_VARIANT))
 CHECKS_FOLDER  = $(CHECKS_TAG:%=/%)
 
-CHAN_FINAL := build/flow/d2drx_chan/results/asap7/d2drx_chan/base/6_final.odb
+# The partition under check: its flow variant and sign-off folder. Release
+# 1.2 has its own (rel12).
+CHAN_VARIANT ?= base
+CHAN_SIGNOFF ?= build/signoff/d2drx_chan
+CHAN_DESIGN  ?= designs/d2drx_chan.json
+CHAN_CONFIG  ?= signoff/d2drx_chan.toml
+
+CHAN_FINAL := build/flow/d2drx_chan/results/asap7/d2drx_chan/$(CHAN_VARIANT)/6_final.odb
 TOP_FINAL   = build/flow_top/results/asap7/d2drx/$(TOP_VARIANT)/6_final.odb
 
 SCAN_SHIFT_DIR    = build/scan_shift$(CHECKS_FOLDER)
@@ -96,7 +109,8 @@ scan-shift-case:
 
 # Four-state reset check of both levels with Icarus
 xsim:
-	python3 scripts/xsim.py --top-design $(TOP_DESIGN) --top-bench $(TOP_XSIM_BENCH) --out $(XSIM_DIR)
+	python3 scripts/xsim.py --top-design $(TOP_DESIGN) --top-bench $(TOP_XSIM_BENCH) \
+		--chan-design $(CHAN_DESIGN) --out $(XSIM_DIR)
 
 # The case drops one reset; the target passes only if the check fails
 xsim-case:
@@ -107,10 +121,12 @@ xsim-case:
 layout-checks:
 	mkdir -p $(LAYOUT_CHECKS_DIR)
 	status=0; \
-	openroad -python -no_splash -exit scripts/layout_checks.py --level chan \
+	openroad -python -no_splash -exit scripts/layout_checks.py --level chan --odb $(CHAN_FINAL) \
+		--chan-config $(CHAN_CONFIG) --chan-report $(CHAN_SIGNOFF)/report.json \
 		--json $(LAYOUT_CHECKS_DIR)/chan.json || status=1; \
 	openroad -python -no_splash -exit scripts/layout_checks.py --level top --odb $(TOP_FINAL) \
 		--top-config $(TOP_CONFIG) --top-report $(TOP_SIGNOFF)/report.json --top-ir-dir $(TOP_SIGNOFF)/ir \
+		--chan-config $(CHAN_CONFIG) --chan-report $(CHAN_SIGNOFF)/report.json \
 		--json $(LAYOUT_CHECKS_DIR)/top.json || status=1; \
 	exit $$status
 
@@ -121,12 +137,12 @@ layout-checks-case:
 # Setup, hold and clock targets of the block with its four partitions, flat,
 # on each level's netlist and parasitics from its sign-off run
 flat-timing:
-	python3 scripts/flat_timing.py --signoff $(TOP_SIGNOFF) build/signoff/d2drx_chan \
+	python3 scripts/flat_timing.py --signoff $(TOP_SIGNOFF) $(CHAN_SIGNOFF) \
 		--out $(FLAT_TIMING_DIR)/reports --threads 3
 
 # The flat timing check must fail on broken copies of the final views
 flat-timing-case:
-	TOP_VARIANT=$(TOP_VARIANT) FLAT_TIMING_CASE_DIR=$(FLAT_TIMING_DIR)/case bash tests/cases/flat_timing/run.sh
+	TOP_VARIANT=$(TOP_VARIANT) CHAN_VARIANT=$(CHAN_VARIANT) FLAT_TIMING_CASE_DIR=$(FLAT_TIMING_DIR)/case bash tests/cases/flat_timing/run.sh
 
 # ============================================================================
 # Pictures in runs/

@@ -52,6 +52,7 @@ CHAN_REPORT      = "build/signoff/d2drx_chan/report.json"
 TOP_REPORT       = "build/signoff/d2drx/report.json"
 TOP_IR_DIR       = "build/signoff/d2drx/ir"
 TOP_CONFIG       = "signoff/d2drx.toml"
+CHAN_CONFIG      = "signoff/d2drx_chan.toml"
 
 # Taps, fill and decap carry no logic, so they count in neither the cell
 # share nor the cell area. Tie cells drive constants of the netlist and are
@@ -394,12 +395,17 @@ def rail_note(rail):
     return "worst rail, the report gives no figure per rail" if rail == "worst" else ""
 
 
-def check_ir(level, chan_report, top_report, top_config):
+def check_ir(level, chan_report, top_report, top_config, chan_config):
     chan_limit, top_limit = ir_limit("chan"), ir_limit("top")
     if chan_limit is None or top_limit is None:
         fail("ir_drop_pct", "locked limits", "the IR shares of the levels cannot be read", "%")
         return
-    chan, chan_reason = read_drops(chan_report, LEVELS["chan"]["design"])
+    # Both reports carry the name of their sign-off configuration, which need
+    # not be the design's (d2drx_chan-rel12, d2drx-rel11).
+    try:
+        chan, chan_reason = read_drops(chan_report, signoff_name(chan_config))
+    except (OSError, ValueError) as error:
+        chan, chan_reason = None, f"cannot read the name in {chan_config}: {error}"
     if level == "chan":
         if chan is None:
             fail("ir_drop_chan_pct", f"<= {chan_limit:.1f}%", chan_reason, "%")
@@ -409,8 +415,6 @@ def check_ir(level, chan_report, top_report, top_config):
                    rail_note(rail))
         return
 
-    # The report carries the name of the top's sign-off configuration, which
-    # need not be the design's (d2drx-rel11).
     try:
         top, top_reason = read_drops(top_report, signoff_name(top_config))
     except (OSError, ValueError) as error:
@@ -502,6 +506,7 @@ def main():
     parser.add_argument("--top-report", help=f"sign-off report of the top (default: {TOP_REPORT})")
     parser.add_argument("--top-ir-dir", help=f"the top's sign-off ir folder (default: {TOP_IR_DIR})")
     parser.add_argument("--top-config", help=f"the top's sign-off configuration (default: {TOP_CONFIG})")
+    parser.add_argument("--chan-config", help=f"the partition's sign-off configuration (default: {CHAN_CONFIG})")
     parser.add_argument("--json", help="write the figures here")
     args = parser.parse_args()
 
@@ -533,7 +538,7 @@ def main():
             check_top_cells_ir(block, path_of(args.top_ir_dir, TOP_IR_DIR))
 
     check_ir(args.level, path_of(args.chan_report, CHAN_REPORT), path_of(args.top_report, TOP_REPORT),
-             path_of(args.top_config, TOP_CONFIG))
+             path_of(args.top_config, TOP_CONFIG), path_of(args.chan_config, CHAN_CONFIG))
 
     failed = [result["name"] for result in results if result["status"] == "FAIL"]
     verdict = "FAIL" if failed else "PASS"

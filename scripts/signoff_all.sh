@@ -14,9 +14,12 @@ chan_threads=${CHAN_THREADS:-$threads}
 # beside the --record run, so its record check compares with runs/signoff.csv
 # as it stands then: the committed figures, or those just recorded.
 release=${RELEASE:-0}
-# The top is release 1.1, the ECO on release 1.0's routed top, unless
-# TOP_RELEASE=1.0 asks for the frozen one. Both build release 1.0 first.
-top_release=${TOP_RELEASE:-1.1}
+# The release is 1.2, the ECO on release 1.0's routed partition inside
+# release 1.1's top, unless TOP_RELEASE asks for 1.1 (the ECO on release
+# 1.0's routed top) or 1.0. Each builds release 1.0 first.
+top_release=${TOP_RELEASE:-1.2}
+chan_config=signoff/d2drx_chan.toml
+chan_out=build/signoff/d2drx_chan
 case "$top_release" in
     1.0)
         top_config=signoff/d2drx.toml
@@ -30,8 +33,21 @@ case "$top_release" in
                     TOP_DESIGN=build/rel11/src/design.json
                     TOP_XSIM_BENCH=build/rel11/src/tests/xsim/d2drx_xsim_tb.sv)
         ;;
+    1.2)
+        chan_config=signoff/d2drx_chan_rel12.toml
+        chan_out=build/signoff/d2drx_chan_rel12
+        top_config=signoff/d2drx_rel12.toml
+        top_out=build/signoff/d2drx_rel12
+        check_vars=(TOP_VARIANT=rel12 TOP_SIGNOFF="$top_out" TOP_CONFIG="$top_config"
+                    TOP_DESIGN=build/rel12/src/design.json
+                    TOP_XSIM_BENCH=build/rel12/src/tests/xsim/d2drx_xsim_tb.sv
+                    CHAN_VARIANT=rel12 CHAN_SIGNOFF="$chan_out"
+                    CHAN_DESIGN=build/rel12/src/designs/d2drx_chan.json CHAN_CONFIG="$chan_config"
+                    VIEWS_CHAN_RESULTS=build/flow/d2drx_chan/results/asap7/d2drx_chan/rel12
+                    VIEWS_CHAN_SIGNOFF="$chan_out")
+        ;;
     *)
-        echo "TOP_RELEASE=$top_release: 1.0 or 1.1 expected"
+        echo "TOP_RELEASE=$top_release: 1.0, 1.1 or 1.2 expected"
         exit 2
         ;;
 esac
@@ -56,31 +72,44 @@ source scripts/steps.sh
 # the cores; the top's sign-off waits for both, since --record rewrites one
 # file.
 step build_chan make --no-print-directory chan-abstract CHAN_CORES="$chan_threads"
+
+# Release 1.2's partition is the ECO on release 1.0's, with views of its own.
+# The top's layout runs on the other cores meanwhile.
 chan_signoff() {
-    step signoff_chan signoff run signoff/d2drx_chan.toml -j "$threads" \
-        --out build/signoff/d2drx_chan --record
+    if [ "$top_release" = 1.2 ]; then
+        step chan_rel12 make --no-print-directory chan-rel12-abstract CHAN_CORES="$half"
+        step chan_rel12_synth make --no-print-directory chan-rel12-synth CHAN_CORES=1
+    fi
+    step signoff_chan signoff run "$chan_config" -j "$threads" --out "$chan_out" --record
     if [ "$release" = 1 ]; then
-        step release_chan signoff run signoff/d2drx_chan.toml -j "$threads" \
-            --out build/signoff/d2drx_chan_release --release
+        step release_chan signoff run "$chan_config" -j "$threads" \
+            --out "${chan_out}_release" --release
     fi
 }
+if [ "$top_release" = 1.2 ]; then
+    step rel12_src make --no-print-directory rel12-src
+fi
 chan_signoff &
 chan_signoff=$!
 
 # The patched sources of release 1.1 and their synthesis, beside the top's
 # layout
 rel11_synth=
-if [ "$top_release" = 1.1 ]; then
+if [ "$top_release" != 1.0 ]; then
     step rel11_src make --no-print-directory rel11-src
     step rel11_synth make --no-print-directory top-rel11-synth TOP_CORES=1 &
     rel11_synth=$!
 fi
 step build_top make --no-print-directory top-final TOP_CORES="$threads"
 step top_eco make --no-print-directory top-eco TOP_CORES="$threads"
-if [ "$top_release" = 1.1 ]; then
+if [ "$top_release" != 1.0 ]; then
     step top_rel11 make --no-print-directory top-rel11 TOP_CORES="$threads"
 fi
 wait "$chan_signoff" $rel11_synth
+if [ "$top_release" = 1.2 ]; then
+    step top_rel12 make --no-print-directory top-rel12 TOP_CORES="$threads"
+    step top_rel12_synth make --no-print-directory top-rel12-synth TOP_CORES=1
+fi
 
 # ============================================================================
 # Sign-off of the top
@@ -118,8 +147,11 @@ wait "${checks[@]}"
 step flat_timing_case make --no-print-directory flat-timing-case "${check_vars[@]}" &
 step views_case make --no-print-directory views-case "${check_vars[@]}" &
 step schedule_case make --no-print-directory schedule-case "${check_vars[@]}" &
-if [ "$top_release" = 1.1 ]; then
+if [ "$top_release" != 1.0 ]; then
     step rel11_case make --no-print-directory top-rel11-case &
+fi
+if [ "$top_release" = 1.2 ]; then
+    step rel12_case make --no-print-directory chan-rel12-case &
 fi
 wait
 

@@ -40,6 +40,18 @@ step function_chan $background signoff run signoff/d2drx_chan.toml --only lock,d
 } &
 step rel11_bench_1v0 $background make --no-print-directory rel11-bench-1v0 &
 
+# Release 1.2: the patched sources, their bench and the partition's design
+# description, and the 1.2 bench on release 1.1's RTL, whose runs with the
+# new cases must fail
+{
+    step rel12_src $background make --no-print-directory rel12-src
+    step function_rel12 $background signoff run signoff/d2drx_rel12.toml --only lock,design,bench \
+        --out "$logs/function_rel12"
+    step design_chan_rel12 $background signoff run signoff/d2drx_chan_rel12.toml --only lock,design \
+        --out "$logs/design_chan_rel12"
+} &
+step rel12_bench_1v1 $background make --no-print-directory rel12-bench-1v1 &
+
 # The top from its synthesized netlist, the partition as a black box
 step flow_top $background make --no-print-directory top-early-ci THREADS=4 &
 
