@@ -390,6 +390,140 @@ leaves these pin connections in its final route of release 1.0 and reports
 them against the rule when it reads them again. Sign-off holds nets with a
 non-default rule to the LEF's spacing and passes them. The release 1.1
 script keeps the rules, so its route clears the reports by routing those
-nets again, which is most of the 277 nets and of the route's time. Taking
-the rule off the unchanged clock nets during the route and putting it back
-afterwards was not tried in the ECO script.
+nets again, which is most of the 277 nets and of the route's time. The
+release 1.1 script was left as it is. The release 1.2 script takes the rule
+off during its route and puts it back afterwards (section 6.2).
+
+6. Release 1.2 ECO
+==================
+
+Release 1.2 changes the partition alone. A read of an empty data lane now
+raises ``ch_error`` at the edge of the read, so that the output stage never
+marks the held word valid (D2DRX Interface Reference, section 3.1), and the
+elastic buffer's checks of the synchronized pointers, which exist only in
+simulation, apply to armed lanes only. It is made as a functional ECO on
+release 1.0's routed partition. The top is release 1.1's routed top with
+the 1.2 partition's views and GDS, and its ID stays 32'hD2D0_0101, because
+a new ID would need an ECO of the top as well. ``rtl/``, ``tb/`` and
+``model/`` stay those of release 1.0, and the patches and scripts of
+release 1.1 stay as they are.
+
+6.1 Patched Sources
+-------------------
+
+``make rel12-src`` makes the release 1.1 copy (section 5.1) under
+``build/rel12/src``, applies the patches in ``eco/rel12/`` with no fuzz,
+writes the vectors again and points both design descriptions
+(``design.json`` and ``designs/d2drx_chan.json``) at the copy.
+``eco/rel12/rtl.patch`` gives ``elastic_buf`` the output ``empty_read``,
+which is high in a cycle in which the lane is armed and read with a fill
+of 0, and ORs the 16 data lanes' ``empty_read`` into the next state of
+``ch_error`` in ``chan_regs``. The underflow flag and STATUS are unchanged.
+The check that the read pointer's copy in ``rx_wclk`` moves at most two
+steps, and that it is a folded Gray code, now applies only while
+``wr_arm`` is set, and the check that the write pointer's copy in
+``core_clk`` changes at most one bit only while ``rd_arm`` is set. These
+are the conditions under which the copies are used.
+
+The testbench patch adds the three cases given in the next table. The
+sign-off command admits twelve bench runs, so each case runs inside a run
+of the list, and each can also be run alone by its name.
+
+.. table:: Bench cases of release 1.2
+
+   ===================  ====================  ======================================================
+   Case                 Runs inside           Stimulus and check
+   ===================  ====================  ======================================================
+   ``underflow_drift``  end of ``eot``        link up at TARGET 1, then one channel's word clock and
+                                              data drift later by 1 ps every 1 to 6 edges until the
+                                              link falls; every valid beat is compared with the
+                                              partner's flit, and ERROR must name that channel alone
+   ``wclk_stop``        end of ``retrain``    ``rx_wrstN_n`` asserted in LINK_UP, the word clock
+                                              stopped low 1 to 3 core cycles later for 50 to 280
+                                              cycles, restarted, and the reset released 20 cycles
+                                              later; the flags must stay low, training must run
+                                              again and 300 flits must be correct
+   ``wclk_late``        start of ``resets``   one word clock held low from power-on, the other
+                                              resets and ``core_rst_n`` released and TRAIN written,
+                                              the clock started 200 to 500 cycles later and its
+                                              reset released 20 cycles after that; the link must
+                                              come up with 300 correct flits
+   ===================  ====================  ======================================================
+
+The run ``resets`` starts from random power-on values
+(``+verilator+rand+reset+2``, added by ``make rel12-src``). From the
+sign-off command's start of zeros, release 1.1's RTL passes the late
+start, and from random values its checks fail at the clock's first edges
+(run record 2026-12-24-rel12, section 2). ``make rel12-bench-1v1`` runs
+the 1.2 bench on release 1.1's RTL and passes only if the three runs fail
+and the other nine pass.
+
+The clock source gives the link model a word clock of its own, so that a
+stopped ``rx_wclkN`` loses the partner's words instead of delaying them,
+as a forwarded clock that stops at the receiver would.
+
+6.2 ECO Script
+--------------
+
+``make chan-rel12`` runs ``flow/d2drx_chan/rel12.tcl`` on release 1.0's
+final partition (``6_final.odb`` of the variant ``base``), writes
+``6_1_fill.odb`` with its SDC under the variant ``rel12``, and takes that
+variant through the flow's final report and GDS. ``make
+chan-rel12-abstract`` then writes its abstract and its three timing views,
+one corner a session, and the clock latency file, as for release 1.0, and
+stops unless the abstract equals release 1.0's. The script finds its
+objects from the RTL's names, as the release 1.1 script does, and stops
+with an error (FLW-0970 to FLW-0979) on any other count. They are given in
+the next table.
+
+.. table:: Objects found by the partition's ECO script
+
+   =====================================  ======================================================
+   Object                                 Use
+   =====================================  ======================================================
+   ``u_regs/ch_error``                    register whose D pin takes the new term
+   ``u_regs/ctrl[3]``                     CTRL.DESKEW (``rd_arm`` of the data lanes), by its QN
+   ``lane[0..15].u_buf/fill[0..4]``       fill registers, whose QN outputs are all high at fill 0
+   ``ch_rd_en`` and ``ch_rd_go``          ports, through the output net of their input buffers
+   ``u_crst_sync/stage2``                 core reset synchronizer, whose QN is the reset
+   =====================================  ======================================================
+
+``ch_error`` is reset synchronously, so its new next state is the old one
+ORed with the AND of the core reset, CTRL.DESKEW, ``ch_rd_en``,
+``ch_rd_go`` and the OR of the lanes' zero decodes. This takes 24 cells:
+16 AND5 decodes of the fill QN outputs, five OR4 cells, one inverter for
+CTRL.DESKEW, one AND5 and one OR2 in front of the D pin. The reset input
+takes the nearest net of the reset's buffer tree that has its polarity.
+Each new cell is placed in the nearest run of free sites to the centre of
+its pins, two sites clear of every other cell. In the first run of the
+script the cells could abut existing cells, and the route stopped in its
+third iteration with DRT-1231 on the SE pin of a storage register of lane
+7 (run record 2026-12-24-rel12).
+
+The tree builder's double-spacing rule is taken off the partition's 455
+clock nets for the detailed route and put back on the same nets
+afterwards. With the rule kept, the first run's route reported 1,079 to
+1,365 violations in each of its first three iterations, at clock pins
+beside the rails, as at the top in section 5.4. Without it the route
+reported 184, 9 and 0 and took 20 minutes, and no unchanged net is routed
+again with the rule off except where a changed net runs beside it.
+
+6.3 Top and Sign-off
+--------------------
+
+``make top-rel12`` copies release 1.1's filled top (``6_1_fill.odb`` of the
+variant ``rel11``) into the variant ``rel12`` and takes it through the
+final report and GDS with the 1.2 partition's abstract, timing views, clock
+latency and GDS, given on the command line after those of release 1.0. No
+cell or wire of the top changes.
+
+``signoff/d2drx_chan_rel12.toml`` includes the partition's locked limits
+and the settings that both partitions share
+(``signoff/d2drx_chan.common.toml``). Its design is the patched copy's
+``designs/d2drx_chan.json``, its ``files.synth`` the synthesis of the
+patched RTL (``make chan-rel12-synth``), and its ``[frozen]`` table keeps
+the ports, pins, pin order, outline and clock tree of release 1.0's
+partition. Its goals are no cell moved, at most 50 cells added and 50
+removed, and at most 300 nets routed again. ``signoff/d2drx_rel12.toml``
+does the same for the top against release 1.1's routed top, with the goals
+of no cell moved, added or removed and no net routed again.

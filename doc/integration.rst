@@ -83,6 +83,10 @@ clock running. The recommended sequence is as follows:
    divider are stable.
 3. Release ``core_rst_n`` last, so that training runs once.
 
+A word clock may stop, or start for the first time, while its ``rx_wrstN_n``
+is asserted. Channel N's codes and monitor offsets (``afeN_pi_code``,
+``afeN_mon_phase`` and ``afeN_mon_volt``) are undefined until its first edge.
+
 The effect of each reset asserted alone is given in the next table
 (D2DRX Interface Reference, section 6.3).
 
@@ -310,6 +314,11 @@ The items below are open at this hand-off. Both levels gave SIGNOFF PASS,
 also with ``--release``, in ``make signoff`` from an empty ``build/`` at
 commit ac151a5 (run record 2026-12-22-signoff-clean), and every check of
 the project passed there, flat timing included. That commit is release 1.0.
+Release 1.1 (commit cb63181) changes two reset values of the top and is
+signed off in the same way (run record 2026-12-23-rel11-clean). Release 1.2
+changes only the partition, whose ECO is signed off (run record
+2026-12-24-rel12); the top's sign-off with the 1.2 partition and
+flat timing are open.
 
 * The cross-channel deskew range is open (review finding R9). With random
   synchronizer slips, 2.6 ns between channels never overflows, so the

@@ -137,7 +137,9 @@ cycle, with ``ch_mon_valid`` high if the count lane was read. ``ch_data`` and
 ``ch_mon_count`` hold their values in cycles without a read.
 
 A read of a lane whose fill is 0 is an underflow. Nothing is read, the read
-pointer holds and the lane's output word keeps its value.
+pointer holds and the lane's output word keeps its value. ``ch_error`` is
+high in the next cycle, together with the held word, so that the output
+stage never marks the held word valid.
 
 ``ch_ready`` is high when every data lane has started writing since the last
 ``DESKEW`` request and the least-filled data lane, by the synchronized write
@@ -172,18 +174,18 @@ MON or GAIN restores.
 
 .. table:: Partition registers
 
-   =====  ==========  ===  ==============================================================
+   =====  ==========  ===  ===================================================================
    Addr   Name        Acc  Fields (reset value)
-   =====  ==========  ===  ==============================================================
+   =====  ==========  ===  ===================================================================
    0      CTRL        RW   [0] LOOP_EN (0), [1] COUNT_EN (0), [2] ALIGN_EN (0), [3] DESKEW (0)
    1      RETIRE      RW   [17:0] retired-wire mask (0)
    2      MON         RW   [4:0] phase (16), [8:5] voltage (8), [13:9] wire (0), [14] tag (0)
    3      GAIN        RW   [3:0] Kp (4), [7:4] Ki (8)
-   4      TARGET      RW   [3:0] target fill in words (1)
+   4      TARGET      RW   [3:0] target fill in words (1). Values above 3 are not supported.
    5      LOCK        RO   [15:0] lane l aligned
    6      TIMEOUT     RO   [15:0] lane l not aligned within ``LOCK_WORDS``
    7      STATUS      RO   [0] ready, [1] count lane started, [2] overflow, [3] underflow
-   =====  ==========  ===  ==============================================================
+   =====  ==========  ===  ===================================================================
 
 The word-clock side takes phase, voltage, wire and tag of MON together in one
 cycle. Writing CTRL with a 0-to-1 change of ALIGN_EN restarts every aligner
@@ -376,7 +378,8 @@ the first cycle of training. The states are listed in the next table.
    0      IDLE        no training since reset
    1      SETTLE      GAIN and TARGET written, CTRL cleared, LOOP_EN and COUNT_EN set,
                       then a wait of LOOP_SETTLE cycles
-   2      SCAN        eye scan of all 72 wires (skipped when SKIP_SCAN is set)
+   2      SCAN        eye scan of all 72 wires (with SKIP_SCAN set, it lasts one cycle
+                      and scans nothing)
    3      RETIRE      each channel's failed wires become its RETIRE mask
    4      MAP_WAIT    RETIRE written to the partitions, then a wait for MAP_ACK
    5      ALIGN       ALIGN_EN cleared and set, then a wait until every lane is
@@ -457,7 +460,8 @@ without a clock edge, and no request word is accepted at the edge at which
 the reset arrives. After release, training starts.
 
 ``rx_wrstN_n`` restarts channel N's loops, aligners and capture, and stops its
-buffer writes. Its write pointers and core-side registers keep their values,
+buffer writes. Its codes are 64 from the first word-clock edge after the
+assertion. Its write pointers and core-side registers keep their values,
 and the word-clock copy of CTRL is cleared (section 3.2). Its core-domain
 synchronizer asserts asynchronously and is followed by a ``sync2``, so
 ``fa_valid`` and ``fa_link_up`` fall together at the third core edge after
@@ -542,17 +546,18 @@ The management registers are listed in the next table.
                                        [17:16] alignment rounds, [19:18] DESKEW_RETRIES
    0x0004           SCAN_TIMING   RW   [7:0] SETTLE core cycles (24), [23:8] DWELL tagged words (64)
    0x0005           MARGIN        RW   [5:0] eye-width floor in phases (10)
-   0x0006           TARGET        RW   [3:0] target fill (1)
+   0x0006           TARGET        RW   [3:0] target fill (1). Values above 3 are not supported.
    0x0007           LOOP          RW   [3:0] Kp (4), [7:4] Ki (8), [23:8] LOOP_SETTLE (1024)
    0x0010 + c       RETIRE[c]     RW   [17:0] retired-wire mask of channel c (0)
    0x0014 + c       LOCK[c]       RO   [15:0] lanes aligned, [31:16] lanes timed out
    0x0100+32c+w     EYE[c][w]     RO   eye result of wire w of channel c (section 8)
    ===============  ============  ===  ===========================================================
 
-The table gives release 1.1. Release 1.0 reads ID as 32'hD2D0_0100 and
-resets MARGIN to 8 phases, so a wire whose widest eye is 8 or 9 phases
-wide is kept by release 1.0 and retired by release 1.1. The two releases
-differ in nothing else.
+The table gives releases 1.1 and 1.2, which read the same ID. Release 1.0
+reads ID as 32'hD2D0_0100 and resets MARGIN to 8 phases, so a wire whose
+widest eye is 8 or 9 phases wide is kept by release 1.0 and retired by
+release 1.1. The registers of the releases differ in nothing else. Release
+1.2 changes the timing of ``ch_error`` at an underflow (section 3.1).
 
 A DWELL of 0 counts as 1. LOOP, TARGET and SKIP_SCAN are taken when
 training starts (section 6.1). SCAN_TIMING is taken at the start of each wire
@@ -560,13 +565,14 @@ of a scan, MARGIN when each wire's result is formed, and SCAN_CHANNELS when a
 management SCAN is requested. SCAN_CHANNELS selects the channels of a
 management scan only, and a training scan covers all four.
 
-ERROR[c] is set by a data-lane overflow or underflow in channel c and cleared
-when training starts, except at a start that the error itself causes in
-LINK_UP (section 6.1). A deskew retry does not set ERROR. DESKEWED stays set
-until training starts again, so an error in EOT_WAIT leaves FAILED with
-DESKEWED set. DESKEW_RETRIES counts the deskew retries of the current
-training and is cleared when training starts. LOCK[c] holds the values
-read at the end of the last ALIGN.
+ERROR[c] is set by a data-lane overflow or underflow in channel c. It is
+cleared when training starts, and at a start that an error in LINK_UP causes,
+it holds the channels of that error (section 6.1). A deskew retry does not
+set ERROR. DESKEWED stays set until training starts again, so an error in
+EOT_WAIT leaves FAILED with DESKEWED set. EXHAUSTED is cleared when training
+starts. DESKEW_RETRIES counts the deskew retries of the current training and
+is cleared when training starts. LOCK[c] holds the values read at the end of
+the last ALIGN.
 
 7.3 Requests that meet
 ----------------------
@@ -586,12 +592,16 @@ The outcome is defined wherever two requests can meet on one resource.
   training. A mask written outside training is used by the next training
   only if SKIP_SCAN is set, because a training scan replaces the masks.
 * A SCAN while a scan is running, or during training, is answered with STATUS
-  4 and changes nothing. A training start during a management scan stops the
+  4 and changes nothing. A SCAN with SCAN_CHANNELS 0 is answered with STATUS
+  0 and scans nothing. A training start during a management scan stops the
   scan once its MON write in progress, if any, is acknowledged. The points
   in flight are dropped, and the results of the wires not finished keep
   their previous values. STATUS.scan running falls two cycles after the
   start, even when that write waits for the release of a word-clock reset,
-  and a scan started meanwhile begins once the write is acknowledged.
+  and a scan started meanwhile begins once the write is acknowledged. A
+  TRAIN or ``fa_retrain`` during a training scan stops it, and the results
+  of the wires not finished keep their previous values. Section 6.3 gives
+  the outcome of a word-clock reset during a training scan.
 * A read of EYE[c][w] in the cycle in which its result is written returns the
   whole old or the whole new result; which one is not defined.
 

@@ -587,8 +587,10 @@ lanes of one channel up to D - 9 words apart. A lane's start is its arrival
 rounded up to its own word-clock edge, which adds up to 1 ns between lanes of
 different channels, so the arrival skew of any two lanes can be up to
 D - 10.4 ns. The latest lane keeps a margin of one core cycle (0.89 ns)
-against underflow at TARGET = 1, so the default TARGET needs no change. The
-range at each depth is given in the next table.
+against underflow at TARGET = 1, so the default TARGET needs no change. Each
+word of TARGET above 1 takes 1 ns from every column of the range, because the
+latest lane must then hold one more word before the read starts. The range
+at each depth, at TARGET = 1, is given in the next table.
 
 .. table:: Deskew range
 
@@ -602,9 +604,12 @@ range at each depth is given in the next table.
    12        2.6 ns                  1.6 ns (25 UI)         3 words
    ========  ======================  =====================  ====================
 
+The columns do not hold together. All 64 lanes share one read start, so a
+spread within a channel adds to the spread between channels.
+
 Depths below 10 leave no range between channels. Depth 11 is the smallest
-that holds the plan's two words within a channel and any arrival skew
-between channels (section 2.1). Phase wander
+that holds the plan's two words within a channel, and the smallest with any
+range of arrival skew between channels (section 2.1). Phase wander
 after deskew is taken from the same range, so a link with arrival skew s
 keeps (D - 10.4 - s) ns for wander.
 

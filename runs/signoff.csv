@@ -50,3 +50,20 @@ d2drx_chan,setup_slack_ns,0.053407
 d2drx_chan,synth_cells,49696
 d2drx_chan,timed_endpoints,34274
 d2drx_chan,wire_length_um,213793
+d2drx_chan-rel12,bench_cycles,16244
+d2drx_chan-rel12,bench_stream_end_ns,14439.6
+d2drx_chan-rel12,bench_stream_gbps,1024
+d2drx_chan-rel12,bench_stream_start_ns,6439.56
+d2drx_chan-rel12,cell_area_um2,7598.8
+d2drx_chan-rel12,core_area_um2,12427.8
+d2drx_chan-rel12,die_area_um2,12931.8
+d2drx_chan-rel12,excepted_endpoints,1116
+d2drx_chan-rel12,exceptions,16
+d2drx_chan-rel12,hold_slack_ns,0.005486
+d2drx_chan-rel12,max_delays_ns,11.8889
+d2drx_chan-rel12,period_ns,0.888889
+d2drx_chan-rel12,power_mw,31.1629
+d2drx_chan-rel12,setup_slack_ns,0.05319
+d2drx_chan-rel12,synth_cells,50662
+d2drx_chan-rel12,timed_endpoints,34274
+d2drx_chan-rel12,wire_length_um,214228
