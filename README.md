@@ -136,9 +136,11 @@ unchanged. Sign-off figures come from
 | `make signoff` time | one working session, about 5 h 30 min on the slower host | release 1.1: 6 h 34 min from an empty `build/` at 14 threads, not met; release 1.0: 2 h 30 min on a faster host (run record 2026-12-22-signoff-clean) | run record 2026-12-23-rel11-clean |
 
 The partition of release 1.2 is given against the same targets in the
-next table, from its sign-off in run record 2026-12-24-rel12 and `make
-layout-checks` on its database. The rows of the table above that the
-partition does not change, and those of the top, stand for release 1.1.
+next table, from its sign-off with `--record` and `--release` at commit
+01029c4 (run record 2026-12-24-rel12) and `make layout-checks` on its
+database. The rows of the table above that the partition does not change,
+and those of the top, stand for release 1.1 at cb63181. The 1.2 top has no
+measured row yet.
 
 | Target | Specification | Measured, 1.2 partition | Run |
 |---|---|---|---|
