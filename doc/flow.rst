@@ -515,7 +515,8 @@ again with the rule off except where a changed net runs beside it.
 variant ``rel11``) into the variant ``rel12`` and takes it through the
 final report and GDS with the 1.2 partition's abstract, timing views, clock
 latency and GDS, given on the command line after those of release 1.0. No
-cell or wire of the top changes.
+cell or wire of the top changes, and the step fails unless its
+``6_final.odb`` equals release 1.1's.
 
 ``signoff/d2drx_chan_rel12.toml`` includes the partition's locked limits
 and the settings that both partitions share
@@ -524,6 +525,10 @@ and the settings that both partitions share
 patched RTL (``make chan-rel12-synth``), and its ``[frozen]`` table keeps
 the ports, pins, pin order, outline and clock tree of release 1.0's
 partition. Its goals are no cell moved, at most 50 cells added and 50
-removed, and at most 300 nets routed again. ``signoff/d2drx_rel12.toml``
-does the same for the top against release 1.1's routed top, with the goals
-of no cell moved, added or removed and no net routed again.
+removed, and at most 750 nets routed again, under 1.5% of the
+partition's 52,612 signal nets, as at the 1.1 top. ``signoff/d2drx_rel12.toml``
+does the same for the top. Its database equals release 1.1's byte for
+byte, which ``make top-rel12`` checks, and the sign-off command refuses a
+``[frozen]`` start that is the final layout itself. Its ``[frozen]`` table
+and goals therefore compare it with release 1.0's routed top, from which
+the 1.1 ECO started, as ``signoff/d2drx_rel11.toml`` does.

@@ -4,9 +4,9 @@
 
 # Release 1.2 changes only the partition, whose abstract equals release
 # 1.0's. The variant rel12 takes release 1.1's filled top through the
-# flow's final stage again with the 1.2 partition's views and GDS. The
-# patched sources (make rel12-src) are synthesized on their own for the
-# equivalence proof.
+# flow's final stage again with the 1.2 partition's views and GDS, and its
+# database must come out equal to release 1.1's. The patched sources
+# (make rel12-src) are synthesized on their own for the equivalence proof.
 TOP_REL12_RESULTS := $(TOP_WORK)/results/asap7/d2drx/rel12
 TOP_REL12_SYNTH   := build/flow_top_rel12/results/asap7/d2drx/base/1_2_yosys.v
 REL12_DESIGN      := build/rel12/src/design.json
@@ -32,6 +32,7 @@ $(TOP_REL12_RESULTS)/6_final.odb: $(TOP_REL11_RESULTS)/6_final.odb $(CHAN_REL12_
 	cp $(TOP_REL11_RESULTS)/6_1_fill.odb $(TOP_REL11_RESULTS)/6_1_fill.sdc \
 		$(TOP_REL11_RESULTS)/6_final.sdc $(TOP_REL11_RESULTS)/1_2_yosys.v $(TOP_REL12_RESULTS)/
 	$(TOP_ORFS) $(TOP_REL12_CHAN) FLOW_VARIANT=rel12 do-6_report do-gds
+	cmp $(TOP_REL11_RESULTS)/6_final.odb $@
 
 # ============================================================================
 # Synthesis of the patched RTL
