@@ -316,9 +316,10 @@ commit ac151a5 (run record 2026-12-22-signoff-clean), and every check of
 the project passed there, flat timing included. That commit is release 1.0.
 Release 1.1 (commit cb63181) changes two reset values of the top and is
 signed off in the same way (run record 2026-12-23-rel11-clean). Release 1.2
-changes only the partition, whose ECO is signed off (run record
-2026-12-24-rel12); the top's sign-off with the 1.2 partition and
-flat timing are open.
+(commit a05026c) changes only the partition. Its partition and its top,
+which is release 1.1's with the 1.2 partition, gave SIGNOFF PASS, and
+flat timing and the project's checks passed (run record
+2026-12-24-rel12), with the steps run one at a time.
 
 * The cross-channel deskew range is open (review finding R9). With random
   synchronizer slips, 2.6 ns between channels never overflows, so the

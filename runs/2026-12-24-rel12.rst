@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   2026-12-24-rel12.rst : release 1.2 ECO on the partition and its sign-off
+   2026-12-24-rel12.rst : release 1.2 ECO and sign-off at both levels
    ===========================================================================
 
 ###############################################
-Release 1.2 ECO on the Partition
+Release 1.2 ECO and Sign-off
 ###############################################
 
 Release 1.0 was rebuilt from an empty ``build/`` on a new host from 00:55
@@ -17,7 +17,10 @@ was shared throughout, so the times below are not those of a clean run.
 The files were committed at 01029c4 as the second ECO run and the release
 run read them. The first ECO run, the recorded sign-off and the first
 bench on release 1.1 read earlier versions, as sections 2 and 3 give.
-Figures are at SS unless named otherwise.
+The top's ECO of release 1.1, the 1.2 top, its sign-off and the checks
+followed at c6e652e on the same host from 07:28 UTC, and the top's files
+of a05026c were in place for them (section 5). Figures are at SS unless
+named otherwise.
 
 1. Faults and Fix
 =================
@@ -82,8 +85,17 @@ zeros. Its build of the 1.1 RTL gave
 
 and its build of the 1.2 RTL passed ``resets`` from the random start. The
 unoptimized build of ``scripts/run_bench.sh``'s sources failed ``resets`` on
-1.1 from zeros, ones and random values alike. Why the two builds differ
-from zeros was not found. ``make rel12-src`` now gives ``resets`` the random
+1.1 from zeros, ones and random values alike. A reading of the two
+builds' sources, not confirmed by a run, points at the flip-flop models
+that ``scripts/run_bench.sh`` writes. They keep QN as the stored bit, and
+the reset flip-flop of ``reset_sync`` acts only at a falling edge of its
+reset. A reset held low from time 0 has no such edge, so its first stage
+is never cleared, the late word clock's reset releases one edge early,
+and the read pointer's copy in ``rx_wclk`` still holds its power-on code
+when the check at line 293 first looks. In the sign-off command's build
+from zeros every pointer starts at its reset value, so the write pointer
+cannot jump when its clock starts, and only a power-on value other than
+the reset value shows the fault. ``make rel12-src`` now gives ``resets`` the random
 start (``eco/rel12/random_start``), and ``make rel12-bench-1v1`` was run
 again (section 4).
 
@@ -121,8 +133,15 @@ Its own extraction gave
 clock latency file moved from 185.4 to 189.0 ps on ``core_clk`` and from
 287.6 to 287.8 ps on ``rx_wclk`` at SS (113.1 to 114.7 and 174.9 to 175.0
 ps at FF). A comparison of the two databases found the wires and rules of
-all 1,425 clock nets unchanged, so the shift comes from the extraction of
-the wires beside them, which was not traced further.
+all 1,425 clock nets unchanged. The two SPEF files show the cause. The
+net ``cclk``, the output of the core clock's mode mux ahead of every
+core_clk branch, rose from 3.94 to 4.88 fF. Its new wire neighbour ``rel12_lane_empty``,
+the OR of the 16 lanes' empty flags, adds 1.57 fF of coupling, and the
+capacitance to ground and to other nets falls by 0.63 fF, since the new
+wire shields them. No other net of the core clock's tree changed by
+more than 0.1 fF, and timing counts coupling as capacitance to ground, so
+the mux's slower edge reaches every core_clk register. The shift was not
+split into the mux's delay and its slew's effect on the buffers after it.
 
 ``signoff run signoff/d2drx_chan_rel12.toml -j 7 --record`` ended in
 SIGNOFF FAIL with 27 checks passed and one failed, the goal that the
@@ -207,18 +226,106 @@ database. ``make layout-checks`` at the partition level on the 1.2
 database passed, with 57.0% utilization at floorplan, 61.1% routed, 20.8%
 SLVT cells, 2.74% hold-cell area and 0.49% IR drop.
 
-5. Not Run
+5. Top and Checks
+=================
+
+Release 1.1's ECO on the top (``make top-rel11``) was run again from 07:28
+UTC at 14 threads, since the first try had been stopped in its route. Its
+route reported 567, 493, 493 and 0 violations, and the step took 45 min.
+``make top-rel12`` then took 4 min and wrote a ``6_final.odb`` equal
+to release 1.1's byte for byte and a GDS with the 1.2 partition. The
+synthesis of the patched top (``make top-rel12-synth``) gave 20,753 cells,
+as release 1.1's.
+
+The first ``signoff run signoff/d2drx_rel12.toml -j 14 --record`` stopped
+its ``frozen`` check, whose start was release 1.1's database:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 134 s
+           error run: frozen.start is the final layout itself
+
+The run was stopped. The configuration now compares the top with release
+1.0's routed top, from which the 1.1 ECO started, with the goals of the
+1.1 top, and ``make top-rel12`` fails unless its database equals release
+1.1's (``cmp`` of release 1.0's database against it fails, as it must).
+This is commit a05026c. The second run gave
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 236 s
+   PASS  slack        42 of 42 items passed, 187 s
+   PASS  bench        20 of 20 items passed, 498 s
+           note: the runs took 59 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      24 of 24 items passed, 844 s
+   PASS  mutants      2 of 2 items passed, 2156 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS d2drx-rel12: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+in 48 min, and wrote the top's 17 rows ``d2drx-rel12`` to
+``runs/signoff.csv``. The run with ``--release`` followed at 7 threads
+beside the checks and gave ``SIGNOFF PASS d2drx-rel12: 31 passed`` in
+1 h 18 min, with its record check equal to the rows just written. The top's figures against release 1.1's recorded ones
+are given in the next table.
+
+.. table:: Top, release 1.1 and 1.2
+
+   ==========================  ===========  ===========
+   Figure                      1.1          1.2
+   ==========================  ===========  ===========
+   Setup slack, SS             +9.0 ps      +9.0 ps
+   Hold slack, FF              +8.3 ps      +8.5 ps
+   Power, TT, workload         154.083 mW   154.094 mW
+   Flat setup, SS              +9.0 ps      +9.0 ps
+   Flat hold, FF, func         +3.8 ps      +3.8 ps
+   Flat hold, FF, shift        +5.1 ps      +4.6 ps
+   core_clk skew, flat, SS     69.4 ps      69.4 ps
+   Partition registers, SS     +7.7 to      +11.2 to
+                               +13.5 ps     +17.1 ps
+   Coverage, lines/branches    98.2/96.3%   98.2/96.5%
+   Mutants, all/control        90.0/85.0%   90.0/85.0%
+   ==========================  ===========  ===========
+
+The worst hold at FF, in both modes, is a path of the eye scan inside the
+top. The partitions' later core_clk (section 3) shows in the scheduled
+offset of their registers and in flat shift hold, and left every target
+met. With the 1.2 variant and partition, ``make flat-timing`` met 78 of 78
+targets, ``make layout-checks`` passed at both levels, ``make views``
+passed 60 checks (with the partition's release run as its sign-off
+record), ``make schedule`` 40, ``make scan-shift`` 46 (8,121 and 37,081
+scan flops on traced chains) and ``make xsim`` both levels. The cases of
+flat timing, the views, the schedule and both ECO scripts ran after them.
+
+6. Surviving Mutants
+====================
+
+The mutant checks passed at both levels, at the same scores as before the
+release, but each left mutants alive:
+
+.. code-block:: text
+
+   d2drx   20 all      elastic_buf.sv:263  u_chan0.lane[0].u_buf.rd_rst_n stuck at 0, logic of lane[10] underflow
+   d2drx   26 all      sync2.sv:23         status synchronizer clock inverted at a write-pointer stage 2
+   d2drx   27 all      elastic_buf.sv:262  u_chan0.lane[13].u_buf.underflow stuck at 0
+   d2drx   93 control  elastic_buf.sv:94   u_chan2.lane[6].u_buf.wr_arm_last inverted
+   d2drx   99 control  eyescan_slice.sv:469  'state == RESULT' inverted, u_slice0 result_fields
+   d2drx  105 control  chan_regs.sv:77     'accept & ch_reg_we' stuck at 0, u_chan3 target
+   chan    16 all      elastic_buf.sv:58   Gray decode term inverted, u_count_buf rd_index_sync
+   chan    26 all      elastic_buf.sv:76   bit 5 of the pointer difference stuck at 0, u_count_buf wr_overflow
+   chan    96 control  chan_regs.sv:77     'accept & ch_reg_we' inverted, gain_reg
+   chan   108 control  chan_regs.sv:223    take inverted, kp
+
+Three of the top's (20, 26 and 27) are the kinds that the D2DRX
+Specification, section 16, gives as unobservable at the ports: a
+half-cycle change of one synchronizer stage, and the underflow flag of a
+single data lane. No better test was written for the other seven in this
+release, and they stay open.
+
+7. Not Run
 ==========
 
-The top of release 1.2 was not signed off. Release 1.0's partition took
-1 h 46 min to lay out at 14 threads, its top 2 h 6 min and its timing ECO
-1 h 17 min, with the partition's ECO and sign-offs beside them, and
-release 1.1's ECO on the top was still routing when this record was
-written. ``make top-rel12``, ``signoff run signoff/d2drx_rel12.toml``,
-``make flat-timing``, the top's layout checks, views, schedule, scan shift
-and xsim with the 1.2 partition, and ``make signoff`` in one piece were
-therefore not run. The partition's own sign-off does not time it inside
-the top, so hold at the partition's boundary with the top's clock tree
-(its core_clk latency in the views rose by 3.6 ps at SS) is not known
-yet. ``make rel12-bench`` was not run again after ``resets`` got its random
-start; the release run's bench and gatesim ran the final list.
+``make signoff`` was not run in one piece for release 1.2, and its time
+is not known. ``make rel12-bench`` was not run again after ``resets`` got
+its random start; the release runs' bench and gatesim ran the final list.
+The flip-flop models of ``scripts/run_bench.sh`` (section 2) were not
+changed or run to confirm the reading.

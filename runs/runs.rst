@@ -52,6 +52,7 @@ top    3cdfe98     11      rel11    +9.0 ps   0          +8.3 ps   n.r.      0  
 chan   cb63181     11      route    +53.4 ps  0          +5.5 ps   0         0      53,731     2026-12-23-rel11-clean 1
 top    cb63181     11      rel11    +9.0 ps   0          +8.3 ps   n.r.      0      30,555     2026-12-23-rel11-clean 5
 chan   01029c4     11      rel12    +53.2 ps  0          +5.5 ps   0         0      53,755     2026-12-24-rel12 3
+top    a05026c     11      rel12    +9.0 ps   0          +8.5 ps   n.r.      0      30,555     2026-12-24-rel12 5
 =====  ==========  ======  =======  ========  =========  ========  ========  =====  =========  ========================
 
 Cells are placed standard cells besides taps; at the top they exclude the
@@ -90,9 +91,10 @@ The rows of 2026-12-23-rel11-eco and 2026-12-23-rel11-signoff are the
 release 1.1 ECO (stage ``rel11``) on release 1.0's routed top, routed at 4
 threads; those of 2026-12-23-rel11-clean are ``make signoff RELEASE=1`` at
 commit cb63181 in a fresh clone with an empty ``build/``, release 1.0's
-layout and the ECO at 14 threads. The row of 2026-12-24-rel12 is the
-release 1.2 ECO (stage ``rel12``) on release 1.0's routed partition,
-routed at 7 threads beside the top's layout. The top's hold is the worst of both
+layout and the ECO at 14 threads. The partition's row of 2026-12-24-rel12 is
+the release 1.2 ECO (stage ``rel12``) on release 1.0's routed partition,
+routed at 7 threads beside the top's layout, and the top's row is release
+1.1's routed top with the 1.2 partition (stage ``rel12``). The top's hold is the worst of both
 modes at FF (shift), from the sign-off runs.
 
 The sign-off verdicts of the routed databases are given in the next table.
@@ -124,6 +126,8 @@ chan   rel11-clean  SIGNOFF PASS, 27 passed      none (28 passed with ``--releas
 top    rel11-clean  SIGNOFF PASS, 30 passed      none (31 passed with ``--release``), at cb63181
 chan   rel12        SIGNOFF FAIL, 27 passed      goals (``nets_rerouted`` 549 against the first goal of 300)
 chan   rel12        SIGNOFF PASS, 29 passed      none, with ``--release`` and the goal of 750, at 01029c4
+top    rel12        stopped, frozen error        ``frozen.start`` was the final layout itself, at c6e652e
+top    rel12        SIGNOFF PASS, 30 passed      none (31 passed with ``--release``), at a05026c
 =====  ===========  ===========================  ==============================================
 
 The partition's placed area at depth 11 is 7,010.2 um2 at 56.4% utilization,

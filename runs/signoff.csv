@@ -33,6 +33,23 @@ d2drx-rel11,setup_slack_ns,0.009022
 d2drx-rel11,synth_cells,20753
 d2drx-rel11,timed_endpoints,30364
 d2drx-rel11,wire_length_um,221565
+d2drx-rel12,bench_cycles,16244
+d2drx-rel12,bench_stream_end_ns,14439.6
+d2drx-rel12,bench_stream_gbps,1024
+d2drx-rel12,bench_stream_start_ns,6439.56
+d2drx-rel12,cell_area_um2,4095.07
+d2drx-rel12,core_area_um2,73808.6
+d2drx-rel12,die_area_um2,73946.3
+d2drx-rel12,excepted_endpoints,80
+d2drx-rel12,exceptions,10
+d2drx-rel12,hold_slack_ns,0.008484
+d2drx-rel12,max_delays_ns,10.8889
+d2drx-rel12,period_ns,0.888889
+d2drx-rel12,power_mw,154.094
+d2drx-rel12,setup_slack_ns,0.009022
+d2drx-rel12,synth_cells,20753
+d2drx-rel12,timed_endpoints,30364
+d2drx-rel12,wire_length_um,221565
 d2drx_chan,bench_cycles,16244
 d2drx_chan,bench_stream_end_ns,14439.6
 d2drx_chan,bench_stream_gbps,1024

@@ -17,39 +17,45 @@ level holds an eye-scan engine with eight histogram SRAMs, the training and
 repair controller, a management decoder and the output stage. The channel is
 a hardened partition (`d2drx_chan`) placed four times in the top (`d2drx`).
 
-<img src="runs/2026-12-23-rel11-clean-top.png" alt="Routed d2drx top of release 1.1 with its four partitions" width="220">
+<img src="runs/2026-12-24-rel12-top.png" alt="Routed d2drx top of release 1.2 with its four partitions" width="220">
 
-The picture shows the routed release 1.1 top, drawn from run record
-2026-12-23-rel11-clean. The four partitions stand in a column, with the
+The picture shows the routed release 1.2 top, drawn from run record
+2026-12-24-rel12. The four partitions stand in a column, with the
 port buffers along the west edge (green). The strip to the east holds the
 eye scan (yellow) around the SRAM stacks, the training controller (cyan),
 the management decoder (magenta) and the output registers at the east edge
-(red). The ECO's 8 cells are too small to see at this size.
+(red). The top's cells are those of release 1.1.
 
 <img src="runs/2026-12-24-rel12-chan.png" alt="Routed d2drx_chan partition of release 1.2" width="450">
 
-The second picture shows the routed release 1.2 partition, drawn from run
-record 2026-12-24-rel12, with the wire capture at the west edge, the
-loops, the repair muxes, the aligners and the elastic buffers in the
-order of the data flow. Its 24 ECO cells are too small to see.
+The second picture shows the routed release 1.2 partition from the same
+run record, with the wire capture at the west edge, the loops, the repair
+muxes, the aligners and the elastic buffers in the order of the data flow.
+Its 24 ECO cells are too small to see.
 
 ## Status
 
-**Release 1.2 is at commit 01029c4, with its partition signed off and its top
-not yet signed off.** It changes the partition alone. A read of an empty
-data lane raises `ch_error` at the edge of the read, so that no beat marked
-valid carries a held word (D2DRX Interface Reference, section 3.1), and
-the elastic buffer's pointer checks, which exist only in simulation, apply
-to armed lanes only. It is a functional ECO on release 1.0's routed
-partition (D2DRX Flow Notes, section 6), whose patches `make rel12-src`
-applies to a copy after those of release 1.1. The ECO script (`make
-chan-rel12`) adds 24 cells, moves none, and routes 549 nets again. The
-partition `d2drx_chan-rel12` gave SIGNOFF PASS with `--release` (29 checks, run record
-2026-12-24-rel12). Its recorded run before that failed only its own goal for
-the nets routed again, which was then set by the rule of the 1.1 top. The three new bench cases fail on release 1.1's RTL
-and pass on the 1.2 RTL and, in gatesim, on the partition's ECO netlist.
-The 1.2 top is release 1.1's routed top with the 1.2 partition (`make
-top-rel12`). That top has not been signed off, and flat timing and the project's top-level checks have not been run on it, because release 1.0's and 1.1's layouts had to be rebuilt on a new host first (run record 2026-12-24-rel12, section 5). ID stays 32'hD2D0_0101.
+**Release 1.2 is commit a05026c, and it is signed off.** It changes the
+partition alone. A read of an empty data lane raises `ch_error` at the
+edge of the read, so that no beat marked valid carries a held word (D2DRX
+Interface Reference, section 3.1), and the elastic buffer's pointer
+checks, which exist only in simulation, apply to armed lanes only. It is
+a functional ECO on release 1.0's routed partition (D2DRX Flow Notes,
+section 6), whose patches `make rel12-src` applies to a copy after those
+of release 1.1. The ECO script (`make chan-rel12`) adds 24 cells, moves
+none, and routes 549 nets again. The partition `d2drx_chan-rel12` gave
+SIGNOFF PASS with `--release` (29 checks) at 01029c4, whose partition
+files a05026c keeps. The 1.2 top is release 1.1's routed top, byte for
+byte, with the 1.2 partition's views and GDS (`make top-rel12`), and
+`d2drx-rel12` gave SIGNOFF PASS (30 checks, 31 with `--release`) with
+setup +9.0 ps and hold +8.5 ps at FF. Flat timing met its 78 targets,
+and the layout checks, views, schedule, scan shift and xsim passed with
+the 1.2 partition (run record 2026-12-24-rel12). The three new bench
+cases fail on release 1.1's RTL and pass on the 1.2 RTL and, in gatesim,
+on the ECO netlists. The steps were run one at a time by make on a host
+where release 1.0's and 1.1's layouts had been rebuilt, and `make
+signoff` has not been run in one piece for release 1.2. ID stays
+32'hD2D0_0101.
 
 **Release 1.1 is commit cb63181, and it rebuilds and is signed off.** In a
 fresh clone with an empty `build/` and an empty HOME, `make signoff
@@ -102,81 +108,72 @@ of the second review of the plan and the flat-timing miss on
 reason from a report, a review or a failing test.
 
 The targets of the requirements are listed below against the measured
-results of release 1.1's clean run at commit cb63181 (run record
-2026-12-23-rel11-clean), unless a row names another run. The partition's
-figures are those of release 1.0, since the run left its recorded rows
-unchanged. Sign-off figures come from
-`signoff run --record`, the others from the project's checks in the same
-`make signoff`.
+results of release 1.2 (run record 2026-12-24-rel12): the partition's
+sign-off at commit 01029c4 and the top's at a05026c, with the project's
+checks on the same databases, unless a row names another run. Sign-off
+figures come from `signoff run --record`, the others from the project's
+checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup, SS | 1.125 GHz met | partition +53.4 ps, top +9.0 ps, flat +9.0 ps | sign-off, `make flat-timing` |
-| Word clock setup, SS | 1.0 GHz met | partition +53.4 ps, worst of all its clocks | partition sign-off |
-| Hold, SS and FF | met in every mode | partition +5.5 ps at FF; top +8.5 ps at FF in func, +8.3 ps at FF in shift; flat +3.8 ps at FF in func, +5.1 ps at FF in shift | sign-off, `make flat-timing` |
+| Core clock setup, SS | 1.125 GHz met | partition +53.2 ps, top +9.0 ps, flat +9.0 ps | sign-off, `make flat-timing` |
+| Word clock setup, SS | 1.0 GHz met | partition +53.2 ps, worst of all its clocks | partition sign-off |
+| Hold, SS and FF | met in every mode | partition +5.5 ps at FF; top +8.5 ps at FF in func and in shift; flat +3.8 ps at FF in func, +4.6 ps at FF in shift | sign-off, `make flat-timing` |
 | Stream rate | `bench_stream_gbps` at least 1023.5 | 1024.000 Gb/s | bench, both levels |
 | Partition utilization | 57% at the start | 57.0% at floorplan, 61.1% routed | `make layout-checks` |
 | Channels between partitions | at most 12 um | 10.518, 10.710, 10.518 um | `make layout-checks` |
 | SLVT share | at most 32% of cells | partition 20.8%, top 10.75% | `make layout-checks` |
-| rx_wclk insertion | at most 350 ps from the partition pin | 272.7 ps at SS, flat | `make flat-timing` |
+| rx_wclk insertion | at most 350 ps from the partition pin | 273.0 ps at SS, flat | `make flat-timing` |
 | core_clk insertion | at most 595 ps from the block pin | 336.4 ps at SS, flat | `make flat-timing` |
-| Skew, partition domains | at most 80 ps | rx_wclk 33.7 ps, core_clk 10.5 ps at SS | `make flat-timing` |
-| Skew, core_clk through the hierarchy | at most 100 ps | 69.4 ps at SS, 37.4 ps at FF over 8,743 registers | `make flat-timing` |
-| Scheduled offsets | each within 110 ps | SRAM pins -69.5 to -55.9 ps at SS, -48.5 to -36.1 ps at FF; partition core_clk registers +7.7 to +13.5 ps at SS | `make schedule` |
+| Skew, partition domains | at most 80 ps | rx_wclk 33.5 ps, core_clk 10.1 ps at SS | `make flat-timing` |
+| Skew, core_clk through the hierarchy | at most 100 ps | 69.4 ps at SS, 39.2 ps at FF over 8,743 registers | `make flat-timing` |
+| Scheduled offsets | each within 110 ps | SRAM pins -69.5 to -55.9 ps at SS, -48.5 to -36.1 ps at FF; partition core_clk registers +11.2 to +17.1 ps at SS | `make schedule` |
 | Hold-buffer area | under 8% of cell area per level | partition 2.74% (2,858 cells), top 7.29% (3,903 cells) | `make layout-checks` |
 | M7 reservation | a third of the tracks free | 1,000 of 3,004 tracks blocked, no wire inside | `make layout-checks` |
 | Static IR drop | partition 1.0%, top 2.0%, 3% in all | partition 0.49%; top VDD 1.16%, VSS 1.54% at the partitions' pin nodes (0.67% and 0.61% over the top's own cells); 2.02% in all | sign-off, `make layout-checks` |
-| Scan chains | every chain shifts | 44 chains of both levels; at the top, 37,081 scan flops on traced chains | `make scan-shift` |
+| Scan chains | every chain shifts | 44 chains of both levels; 8,121 scan flops in the partition and 37,081 at the top, all on traced chains | `make scan-shift` |
 | No unknown control output after reset | four-state simulation | both levels pass | `make xsim` |
-| Coverage | 90% of lines and branches | partition 99.2% / 98.0%, top 98.2% / 96.3% | sign-off; CI |
+| Coverage | 90% of lines and branches | partition 99.2% / 98.1%, top 98.2% / 96.5% | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3%, control 90.0%; top 90.0%, control 85.0% | sign-off |
-| Size | about 117,000 placed cells (an estimate) | 4 x 53,731 + 30,555 = 245,479; 219,537 synthesized (D2DRX Specification, section 2.1) | sign-off, `make layout-checks` |
-| Testbench time | under 40 s | 51.6 s (1.1 top) inside the recorded sign-off, not met; 31.6 s (partition) and 30.0 s (1.0 top) on the host of run record 2026-12-22-signoff-clean; 55 s and 61 s on the slower host of run record 2026-12-21-signoff-trim | sign-off |
-| CI time | aim of 20 minutes | 2,182 s (36 min) for a dry run of `.ci/run` at 01029c4 in a clean clone with an empty HOME, at nice 19 beside the top's layout and the partition's sign-off, 22 of 22 steps passed; 509 s at ac151a5 beside the release run | CI |
-| `make signoff` time | one working session, about 5 h 30 min on the slower host | release 1.1: 6 h 34 min from an empty `build/` at 14 threads, not met; release 1.0: 2 h 30 min on a faster host (run record 2026-12-22-signoff-clean) | run record 2026-12-23-rel11-clean |
-
-The partition of release 1.2 is given against the same targets in the
-next table, from its sign-off with `--record` and `--release` at commit
-01029c4 (run record 2026-12-24-rel12) and `make layout-checks` on its
-database. The rows of the table above that the partition does not change,
-and those of the top, stand for release 1.1 at cb63181. The 1.2 top has no
-measured row yet.
-
-| Target | Specification | Measured, 1.2 partition | Run |
-|---|---|---|---|
-| Core and word clock setup, SS | 1.125 GHz and 1.0 GHz met | +53.2 ps, worst of all its clocks | partition sign-off |
-| Hold, SS and FF | met in every mode | +5.5 ps at FF, +23.4 ps at SS | partition sign-off |
-| Partition utilization | 57% at the start | 57.0% at floorplan, 61.1% routed | `make layout-checks` |
-| SLVT share | at most 32% of cells | 20.8% | `make layout-checks` |
-| Hold-buffer area | under 8% of cell area | 2.74% (2,858 cells) | `make layout-checks` |
-| Static IR drop | partition 1.0% | 0.49% | sign-off, `make layout-checks` |
-| Coverage | 90% of lines and branches | 99.2% / 98.1% | partition sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, control 90.0% | partition sign-off |
-| ECO | the partition's outline, pins and clock tree kept | 24 cells added, none moved or removed, 549 nets routed again, abstract equal to release 1.0's | partition sign-off (`[frozen]`, goals) |
-| Testbench time | under 40 s | 71.8 s inside the recorded sign-off on a shared host, not met | partition sign-off |
+| ECO | outline, pins and clock tree kept | partition: 24 cells added, none moved or removed, 549 nets routed again, abstract equal to release 1.0's; top: release 1.1's database | sign-off (`[frozen]`, goals), `make top-rel12` |
+| Size | about 117,000 placed cells (an estimate) | 4 x 53,755 + 30,555 = 245,575; release 1.0's synthesis 219,537 (D2DRX Specification, section 2.1) | sign-off, `make layout-checks` |
+| Testbench time | under 40 s | 59 s (top) and 71.8 s (partition) inside the recorded sign-offs on a shared host, not met; 31.6 s (partition) and 30.0 s (1.0 top) on the host of run record 2026-12-22-signoff-clean | sign-off |
+| CI time | aim of 20 minutes | 1,915 s (32 min) for a dry run of `.ci/run` at a05026c in a clean clone with an empty HOME, at nice 19 beside the top's release run, 22 of 22 steps passed; 2,182 s at 01029c4; 509 s at ac151a5 beside the release run | CI |
+| `make signoff` time | one working session, about 5 h 30 min on the slower host | release 1.2: not run in one piece; release 1.1: 6 h 34 min from an empty `build/` at 14 threads, not met; release 1.0: 2 h 30 min on a faster host (run record 2026-12-22-signoff-clean) | run record 2026-12-23-rel11-clean |
 
 ## Open items
 
 The misses of the project's own checks stand in `signoff/pending` with
 their figures.
 
-* Release 1.2's top: `signoff run signoff/d2drx_rel12.toml`, `make flat-timing`, the
-  layout checks, views, schedule, scan shift and xsim with the 1.2
-  partition have not been run, so release 1.2 is not signed off as a
-  block. `make signoff` (default `TOP_RELEASE=1.2`) runs them after the
-  layouts of releases 1.0 and 1.1; it has not been run in one piece.
+* `make signoff` has not been run in one piece for release 1.2. Its steps
+  were run one at a time by make, with the same commands (run record
+  2026-12-24-rel12, section 5).
+* Surviving mutants: the mutant checks pass at both levels, but six
+  mutants of the top's draw and four of the partition's survive, and no
+  better test has been written for them yet. Three were explained earlier
+  as unobservable at the ports (D2DRX Specification, section 16), and the
+  others are listed with their reasons in
+  run record 2026-12-24-rel12, section 6.
 * Release 1.2's late word-clock case fails on release 1.1's RTL in the
   sign-off command's bench only from random power-on values, so its run
-  `resets` starts from them (`+verilator+rand+reset+2`). From zeros the
-  sign-off command's build passes it on 1.1, while the unoptimized build
-  of the same sources fails it; the difference was not found (run record
-  2026-12-24-rel12, section 2). A held `EOT_WORD` on the beat after EOT,
-  the second symptom of the underflow fault, has no case of its own.
+  `resets` starts from them (`+verilator+rand+reset+2`). From zeros every
+  pointer starts at its reset value there, so the write pointer cannot
+  jump when its clock starts. The unoptimized build of
+  `scripts/run_bench.sh` fails the case from zeros as well. A reading of
+  its flip-flop models, not confirmed by a run, finds that they apply a
+  reset held from time 0 only at a falling edge, which never comes (run
+  record 2026-12-24-rel12, section 2). A held `EOT_WORD` on the beat
+  after EOT, the second symptom of the underflow fault, has no case of
+  its own.
 * Release 1.2 keeps ID at 32'hD2D0_0101, because a new ID lies in the top
   and would need an ECO there.
 * The release 1.2 partition's core_clk latency, as its views give it,
-  rose from 185.4 to 189.0 ps at SS with every clock wire unchanged; the
-  cause was not traced (run record 2026-12-24-rel12, section 3).
+  rose from 185.4 to 189.0 ps at SS with every clock wire unchanged,
+  because a new wire beside the clock mux's output adds 1.57 fF of
+  coupling (run record 2026-12-24-rel12, section 3). The top's hold and
+  flat timing met with it, and the scheduled offset of the partitions'
+  core_clk registers rose to +17.1 ps.
 * The partition's ECO script repeats the placement procedures of release
   1.1's, which stays as it was released.
 
@@ -190,9 +187,10 @@ their figures.
   first iteration reports nothing (`make top-rel11-ndr-probe`, D2DRX Flow
   Notes, section 5.4). A route that keeps those wires was not tried, and
   release 1.1's script is not changed after its release.
-* Testbench time: 51.6 s inside the 1.1 top's recorded sign-off of the
-  clean run, against under 40 s (run record 2026-12-23-rel11-clean,
-  section 7); 30.0 s on the host of run record 2026-12-22-signoff-clean.
+* Testbench time: 59 s inside the 1.2 top's recorded sign-off and 71.8 s
+  inside the partition's, on a shared host, against under 40 s (run record
+  2026-12-24-rel12); 30.0 s on the host of run record
+  2026-12-22-signoff-clean.
 * The netlist runs `make rel11-bench-netlist` and `-1v0` were not run again
   on the clean run's ECO netlist; the sign-off's gatesim ran `revision` on
   it.
@@ -224,7 +222,7 @@ their figures.
 * `make signoff` time on the slower host of run record
   2026-12-21-signoff-trim was not measured after the changes; there the
   partition's layout alone took 3 hours 15 minutes at 7 threads.
-* Size: 245,471 placed cells against the estimate of about 117,000 (review
+* Size: 245,575 placed cells in release 1.2 against the estimate of about 117,000 (review
   finding F1, D2DRX Specification, section 2.1). This is not a target, and
   the specification gives the measured size by unit.
 
